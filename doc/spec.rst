@@ -1,0 +1,452 @@
+Design specification
+====================
+
+The reorder engine makes the completions and fences of sprayed RDMA writes
+visible in issue order. The send engine sprays every write's packets over all
+fabric paths and the host memory places them as they arrive, so the placement
+engine reports finished packets (done events) in any order. The block keeps,
+for each of 256 connections, a window of up to 32 outstanding entries and
+retires them in order as they finish. It is built for ASAP7 at 900 MHz on the
+restricted cell list described in `Cell list`_.
+
+The block is one top level, ``rob_top``, that holds eight copies of one
+hardened partition, ``rob_slice`` (instances ``u_slice_0`` to ``u_slice_7``).
+Slice i serves the connections whose number has bits 2:0 equal to i. What is
+seen at the ports and registers is given in the interface document; this
+document gives the structure behind it.
+
+Parameters and names
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Value
+   * - ``CONNS``
+     - Connections per slice, 32 (allowed range 24 to 32). The ring macros
+       stay sized for 32.
+   * - Clocks
+     - ``clk``, 1.111 ns in ``func``; ``ring_clk``, 5.0 ns in ``func``; both
+       10.0 ns in ``shift``
+   * - Resets
+     - ``rst_n`` (core) and ``ring_rst_n`` (ring), active low
+   * - Modes
+     - ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1)
+   * - Corners
+     - SS (0.63 V, 100 C) for setup, SS and FF for hold, TT for power and IR
+       drop
+   * - Memory
+     - ``fakeram7_256x32`` behind ``rob_ring_bank``, four per slice
+   * - Wrappers
+     - ``rob_clock_gate`` (ICG cell), ``rob_sync`` (two-flop synchronizer),
+       ``rob_ring_bank`` (ring macro)
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - ``rob_slice_in``
+     - Done input registers and done filter, issue FIFO (six entries) with
+       the issue checks, credit return to the top
+   * - ``rob_context``
+     - For each connection: head and tail (16 bits each), pending fence
+       (valid and ``seq``), release-check flag
+   * - ``rob_done_map``
+     - 32 done flops per connection, set from both done ports and cleared by
+       the scanner
+   * - ``rob_ring``
+     - Four ``rob_ring_bank`` macros and a four-entry write queue for each
+   * - ``rob_scanner``
+     - Eligibility, round-robin pick, head advance, release test, ring read
+   * - ``rob_formatter``
+     - Retired-entry queue (16 entries, signaled entries only, up to four in
+       and one out per cycle), completion output register
+   * - ``rob_notice``
+     - Notice queue (four slots) and notice output register (two slots)
+
+Done filter and done map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The done input registers capture both ports at edge 3. In the next cycle each
+event is checked against its connection's head and tail: the entry is
+outstanding when ``seq - head`` is below ``tail - head`` (16-bit
+differences). An outstanding event sets flop ``seq[4:0]`` of its connection's
+done word at edge 4.
+
+The scanner clears the flops of the entries that it retires at the edge at
+which it writes the new head. A flop that is set and cleared at the same edge
+is cleared. The filter compares against the head held in the context, which is
+the head before that edge, so a duplicate event for an entry that retires at
+that edge passes the filter. The clear wins, and the coincidence of a set and
+a clear on one flop is counted as a dropped event one cycle later. Both rules
+together make the done word exactly the set of finished outstanding entries.
+
+Each done word has its own clock gate, enabled while either port addresses its
+connection, while the scanner has picked the connection, or while reset is
+asserted.
+
+Issue checks and ring write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue FIFO is written at edge 3. Its oldest record is checked in the next
+cycle (see the interface document) and, if accepted, enters the write queue of
+its bank at edge 4, where the tail advances in the same edge. The FIFO holds
+its oldest record while that bank's queue is full. A popped record returns one
+credit to the top through a registered pulse, whether it was accepted or
+dropped.
+
+The ring entry of connection c and sequence number s lies in bank
+``(s[1:0] + c[1:0]) mod 4`` at address ``{c, s[4:2]}``. The skew by the
+connection spreads connections that issue in lock step with equal sequence
+numbers over all four banks, while four consecutive entries of one connection
+still lie in four banks. Each bank takes one write from its queue at every
+edge at which it is not read.
+
+Scanner
+~~~~~~~
+
+The scanner is a two-stage pipeline.
+
+*Pick stage.* A connection is eligible when its head entry is finished
+(``done[head[4:0]]``) or its release-check flag is set. The flag is set when a
+fence is written and cleared when the connection is picked. A round-robin
+arbiter picks one eligible connection, and the pick register captures it at
+edge 5 together with its head, pending fence and the tail. When the connection
+being advanced in the same cycle is picked again, the new head and fence state
+are forwarded into the pick register, so one connection can retire back to
+back. The eligibility of that connection is taken from its old head, so a
+pick can find nothing to retire. Such a scan writes nothing and sends no
+notice.
+
+No pick is made in a cycle in which any of the following holds:
+
+* a ring write queue holds three or more entries, so that at the next edge no
+  bank is read and every bank can write,
+* the retired-entry queue has fewer than four free places for every scan in
+  flight, the new one included,
+* the notice queue has no free slot for every scan in flight, the new one
+  included.
+
+*Advance stage.* The picked connection's done word is selected and the bits at
+``head``, ``head + 1``, ``head + 2`` and ``head + 3`` are counted from the
+head up to the first unfinished entry, stopping before a pending fence. The
+head advances by the count at edge 6, and the same edge clears the retired
+flops. The release test runs in the same stage on the unrotated word: the
+fence is released when every flop from the head up to, but not including, the
+fence is set, which is also true when the head equals the fence. A released
+fence is no longer pending, so the fence entry itself retires in a later scan,
+as an ordinary entry.
+
+The ring read uses the pick register alone. All four banks are read at edge 6
+at the addresses of entries ``head`` to ``head + 3``. A read whose entry is
+still in its bank's write queue takes the queued word instead. The ring words
+are registered at edge 7 together with the count and the connection.
+
+A scan that retires entries or releases a fence writes one notice slot at
+edge 7: connection, credit (the count) and release.
+
+Formatter and notice
+~~~~~~~~~~~~~~~~~~~~
+
+Of the four ring words registered at edge 7, the retired ones whose signaled
+bit is set are packed, in ``seq`` order, into the retired-entry queue. When
+the queue is empty, the first of them is written straight into the completion
+output register at edge 8. The output register holds one record until the top
+grants it, and is loaded from the queue at the edge that ends the granted
+cycle.
+
+The notice output register holds up to two slots and is loaded from the
+notice queue in the same way.
+
+Interface to the top
+~~~~~~~~~~~~~~~~~~~~
+
+Completion records and notices move under a grant. The slice offers valid and
+more, where more means that another record (or notice) stands behind the one
+offered. The top registers a one-cycle grant for a slice whose valid is high,
+and whose more is high when it was granted in the cycle before. The slice
+takes the granted record out of its output register at the edge that ends the
+granted cycle and loads the next one at that edge, so one slice can send in
+every cycle.
+
+.. list-table:: Slice ports
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock from the slice's root gate
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top's reset pipeline, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Scan chains
+   * - ``issue_valid``, ``issue_data``
+     - in
+     - 1, 54
+     - Issue record: local connection 4:0, ``seq`` 20:5, fence 21, ring word
+       53:22
+   * - ``issue_credit``
+     - out
+     - 1
+     - One FIFO entry freed
+   * - ``done0_valid``, ``done0_data``
+     - in
+     - 1, 21
+     - Done event: local connection 4:0, ``seq`` 20:5
+   * - ``done1_valid``, ``done1_data``
+     - in
+     - 1, 21
+     - Second done port
+   * - ``cmpl_valid``, ``cmpl_more``, ``cmpl_data``
+     - out
+     - 1, 1, 53
+     - Completion: local connection 4:0, ``seq`` 20:5, ring word 52:21
+   * - ``cmpl_grant``
+     - in
+     - 1
+     - The record offered is taken at the end of this cycle
+   * - ``notice_valid``, ``notice_more``, ``notice_data``
+     - out
+     - 1, 1, 20
+     - Two slots, each: valid 0, local connection 5:1, credit 8:6,
+       release 9
+   * - ``notice_grant``
+     - in
+     - 1
+     - The notice offered is taken at the end of this cycle
+   * - ``done_drop``
+     - out
+     - 2
+     - Done events dropped in this cycle
+   * - ``issue_drop``
+     - out
+     - 1
+     - An issue record was dropped in this cycle
+   * - ``busy``
+     - out
+     - 1
+     - The slice needs its clock
+
+``busy`` is high while any queue, FIFO or output register holds an entry, a
+connection is eligible, a pick or scan is in flight, a write queue is not
+empty, or a credit or drop pulse is on an output. Every output is driven by a
+register except ``busy``, ``cmpl_more`` and ``notice_more``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - ``rob_issue_steer``
+     - Issue port register and a second skid entry, steering register beside
+       each slice, one credit counter per slice (six credits); the reserved
+       bits are not carried
+   * - ``rob_done_steer``
+     - Two done port registers, and a steering register beside each slice for
+       both ports
+   * - ``rob_cmpl_merge``
+     - Round-robin grant over eight slices, select chain along the spine,
+       completion port register with two skid entries
+   * - ``rob_notice_merge``
+     - Round-robin grant and select chain for the notices, retire port
+       register
+   * - ``rob_regs``
+     - Ring node (``ring_clk``), registers and counters (``clk``), request
+       and acknowledge crossing
+   * - ``rob_clock_ctrl``
+     - Reset synchronizers for both domains, reset pipelines to the slices,
+       one root clock gate beside each slice
+
+Issue records are sent to a slice only while the top holds a credit for it,
+so the slice's FIFO never overflows. The credit loop (send, FIFO write, pop,
+credit pulse, counter) is four cycles, and six credits let one slice take a
+record in every cycle with two to spare for a held FIFO. The port register
+and its skid entry hold a record for a slice without credit, and
+``issue_ready`` falls when both are full.
+
+The completion merge registers a grant one cycle after the slice's output
+register is loaded. In the granted cycle the record passes one select stage at
+each slice column on its way east and is captured at the east port. The port
+stage holds three records (the port register and two skid entries): a grant
+is registered only if, counting the grant in flight, one place stays free, so
+the grant never needs ``cmpl_ready``. The notice merge works the same way
+without the skid entries, since the retire port is never held. The slice
+number is inserted as ``conn[2:0]`` by the select stage of its column.
+
+Pipeline and latency
+--------------------
+
+A cycle number is the edge at which a value is captured. The done event is at
+its west port in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Place
+     - Step
+   * - 1
+     - top, west
+     - Done port register
+   * - 2
+     - top, spine
+     - Steering register beside the slice
+   * - 3
+     - slice
+     - Done input register
+   * - 4
+     - slice
+     - Done flop set
+   * - 5
+     - slice
+     - Pick register
+   * - 6
+     - slice
+     - Head advance and release; ring read captured by the macros
+   * - 7
+     - slice
+     - Notice queue slot; ring words registered
+   * - 8
+     - top, slice
+     - Notice grant; completion output register
+   * - 9
+     - top
+     - Retire port register (release visible); completion grant
+   * - 10
+     - top
+     - Completion port register (record visible)
+
+The issue path is one edge shorter on the slice side: port register at 1,
+steering register at 2, FIFO at 3, tail and write queue at 4. A fence written
+at edge 4 sets the release-check flag, so a fence on a drained connection is
+picked at 5 and released at 6, and its notice reaches the retire port at 9,
+nine cycles after the issue transfer. When the notice queue is empty, a slot
+written at edge 7 is loaded into the notice output register at the same edge.
+
+Records that come out of one scan leave one cycle apart. Unsignaled entries
+make no record and cost no cycle.
+
+Rates
+-----
+
+One issue record, one done event and one completion record per cycle are
+sustained NIC-wide and on a single slice. Each slice accepts two done events
+per cycle. A scan retires up to four entries, and the formatter sends one
+record per cycle, so the retired-entry queue throttles the scanner.
+
+The banks are read by every scan, so writes proceed only at edges without a
+scan. Connections that issue in lock step fill each bank's queue at a quarter
+of the issue rate. A pick is withheld while any queue holds three entries, so
+every bank writes at the next edge. In the worst case one edge in four has no
+scan, and the remaining scans retire the backlog of finished entries several
+at a time, because a scan takes up to four.
+
+A notice carries two slots and the retire port takes one notice per cycle, so
+the east port carries two slots per cycle. A slice can make one slot per
+cycle, and eight slices eight. The scanner waits for a free notice slot, so a
+burst of retirements on many slices slows the scans instead of losing
+credits.
+
+Clocks, resets and modes
+------------------------
+
+The core clock enters at the north edge, runs down the central channel and is
+split at the centre of the spine. Each slice's clock passes a root gate beside
+the slice. The gate is enabled while the slice reports ``busy``, while its
+steering registers hold a record or event for it, while ``CLOCK_FORCE`` bit 0
+is set, while its reset is asserted, or while ``scan_en`` is high. Inside the
+slice every done word, context entry, queue and FIFO stage has its own gate,
+and the reset is part of every gate's enable. The top's registers are gated
+the same way: each steering register on its slice's valid, the skid, merge and
+select stages on their valids, and the counters on their increments. With no
+traffic only the input port registers, the synchronizers and the clock trunk
+run.
+
+Every flop has a synchronous reset, because no scan flop of the kit has an
+asynchronous one. Each reset is synchronized by two flops in its own domain,
+and the core reset is pipelined to the slices through two registers. Each
+reset is also synchronized into the other domain.
+
+Register accesses cross between ``ring_clk`` and ``clk`` by a four-phase
+handshake. The ring side raises a request level with the address, write flag
+and data held stable, the core side synchronizes it, performs the access once
+and raises an acknowledge with the read data held stable, and the ring side
+takes the data and lowers the request. The ring side starts a new request only
+when the synchronized acknowledge is low. A ring reset lowers the request, so
+the core side never sees a spurious rising request. While the core reset is
+seen in the ring domain, the ring side answers core-register requests with
+status 1 and abandons a request in flight.
+
+The minimum reset length covers the slowest of these: the synchronizer (two
+cycles), the reset pipeline (two cycles), the slice's own reset register (one
+cycle), one gated edge for every clock gate, and the round trip of the other
+domain's synchronizer and the handshake (four ring cycles). This gives 5
+``ring_clk`` cycles and 16 ``clk`` cycles.
+
+Scan shift runs at 100 MHz on both clocks. Latches other than the clock gate
+are banned, so there are no lockup latches, and no chain mixes the two
+domains. Each slice has four chains, and the top has two in the ``clk`` domain
+and one in the ``ring_clk`` domain. No chain ends on a synchronizer's first
+stage.
+
+Floorplan
+---------
+
+A slice is 112.05 x 70.2 um (2,075 sites by 260 rows, 1.6 to 1, landscape)
+with every signal pin on its south edge. Two macros stand at each end against
+the north edge, each with its pins facing the slice's centre and a pin channel
+of about 5 um in front of it. The done flops and the scanner fill the middle,
+and the input registers, FIFOs and formatter lie along the pin edge. Slice
+routing uses M1 to M6, and the supply pins are M6 straps.
+
+The top is about 480 x 155 um. Four slices stand in each row, 8 um apart,
+with the spine of top logic between the rows. The north row (``u_slice_0`` to
+``u_slice_3``, west to east) is placed R0 and the south row (``u_slice_4`` to
+``u_slice_7``) MX, so every pin edge faces the spine. Issue and done ports
+sit at the west end of the spine, completion and retire ports at its east
+end, and the ring, clocks, resets, ``scan_en`` and the top's own scan ports at
+the north edge above the central channel. A slice's scan ports stand on the
+die edge beside it and reach it over the slice on M7. Top routing uses M1 to
+M7, and M8 and M9 carry the top's supply grid.
+
+Power
+-----
+
+M8 and M9 carry the top's grid, which joins each slice's M6 straps through
+M7. The static drop budget of 2.5% of the supply is shared: 2.0% for the top
+and 0.5% inside a slice. Supply is fed at points on the M9 straps at a 50 um
+pitch. Each ring macro counts 1.2 mW.
+
+Cell list
+---------
+
+The restricted cell list is built from the installed kit at build time. It
+removes every logic cell with a drive below x1 (fill and tap cells stay),
+every latch other than the integrated clock gate, and the full-adder and
+majority cells. SLVT cells may make up at most 28% of the instances at each
+level.
