@@ -241,7 +241,8 @@ bits 31:16 the length.
      - 0
 
 A slot is valid whenever its credit is not zero or its release bit is set.
-Slot 0 is always valid in a notice, and slot 1 may be valid or not. When both
+Slot 0 is always valid in a notice, and slot 1 may be valid or not. An empty
+slot is all zeros. When both
 slots carry the same connection, slot 0 is the older.
 
 Operation
@@ -457,9 +458,17 @@ no frame is sent, ``ring_out_strobe`` and ``ring_out_data`` are 0.
        nothing was written
 
 The ring master keeps at most one request for node 0 outstanding and sends
-nothing else on the ring until its response has passed. A frame that reaches
-``ring_in`` while the node is sending its response is lost, and a request for
-node 0 that arrives while the node holds one is forwarded unchanged.
+nothing else on the ring until its response has passed. The node holds a
+request from its header until the response's data word has left. A frame whose
+header reaches ``ring_in`` while the node is sending its response is lost
+whole, and a request for node 0 that arrives while the node holds one is
+forwarded unchanged. A response waits for the data word of a frame being
+forwarded. A header that is not followed by a data word is dropped without a
+response.
+
+If the core reset is seen in the same ring cycle as the acknowledge of a core
+register access, the response has status 1. A write may then have been
+performed, but the core reset clears the register in any case.
 
 The response to a ring-domain register leaves within 4 ring cycles of the
 request's last word. The response to a core register leaves within 16 ring
@@ -531,17 +540,17 @@ inside the block, in its own domain and in the other domain.
 
 A shorter reset pulse has no defined effect.
 
-While ``rst_n`` is low, and until ``issue_ready`` first rises after it,
-``issue_ready``, ``cmpl_valid`` and ``retire_valid`` are low and done events
-are dropped without being counted. ``issue_ready`` rises within 12 cycles of
+From no later than 5 cycles after ``rst_n`` falls until ``issue_ready``
+first rises after it, ``issue_ready``, ``cmpl_valid`` and ``retire_valid`` are
+low and done events are dropped without being counted. ``issue_ready`` rises within 12 cycles of
 the rising edge of ``rst_n``. From the cycle in which it first rises, every
 input is handled normally, including a done event in that cycle, which is
 dropped and counted because no entry is outstanding. A core reset alone leaves
 the ring node working: accesses to core registers answer with status 1 from no
 later than 4 ring cycles after ``rst_n`` falls until the core leaves reset.
 
-While ``ring_rst_n`` is low, ``ring_out_strobe`` is 0 and frames on ``ring_in``
-are lost. The node takes a frame whose header arrives 4 or more ring cycles
+From no later than 3 ring cycles after ``ring_rst_n`` falls until it rises,
+``ring_out_strobe`` is 0 and frames on ``ring_in`` are lost. The node takes a frame whose header arrives 4 or more ring cycles
 after ``ring_rst_n`` rises. A ring reset alone leaves the core running: the
 traffic ports are not affected, and a core register write that the core had
 already performed stays performed.
