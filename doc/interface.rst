@@ -376,7 +376,9 @@ Latency and rate
 Latency is counted in cycles from the cycle in which an event is at its west
 port (cycle 0) to the cycle in which the result is at its east port. The
 bounds hold without contention: no other record or notice is waiting in the
-slice or in the top, and ``cmpl_ready`` is high.
+slice or in the top, ``cmpl_ready`` is high, and at most seven finished
+entries stand ahead of the entry (a scan retires four, so each further four
+add a cycle).
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +395,10 @@ slice or in the top, and ``cmpl_ready`` is high.
      - The done event after which the entry can retire
      - 11
 
-A fence behind any number of finished entries, or behind entries whose
-records are held up by ``cmpl_ready``, meets the same bound. The design
+A fence behind any number of finished entries meets the same bound, and so
+does a fence behind entries whose records are held up by ``cmpl_ready`` while
+at most eight records wait in the slice. With more, the retired-entry queue
+holds the scanner. The design
 reaches 9 and 10 cycles for the two results.
 
 The block sustains one issue record, one done event and one completion record

@@ -1,0 +1,86 @@
+{
+  "top": "rob_slice",
+  "files": [
+    "rtl/rob_clock_gate.v",
+    "rtl/rob_ring_bank.v",
+    "rtl/rob_context.v",
+    "rtl/rob_done_map.v",
+    "rtl/rob_ring.v",
+    "rtl/rob_scanner.v",
+    "rtl/rob_formatter.v",
+    "rtl/rob_notice.v",
+    "rtl/rob_slice_in.v",
+    "rtl/rob_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rob_tb",
+    "files": [
+      "rtl/rob_sync.v",
+      "rtl/rob_clock_ctrl.v",
+      "rtl/rob_issue_steer.v",
+      "rtl/rob_done_steer.v",
+      "rtl/rob_cmpl_merge.v",
+      "rtl/rob_notice_merge.v",
+      "rtl/rob_ring_node.v",
+      "rtl/rob_core_regs.v",
+      "rtl/rob_regs.v",
+      "rtl/rob_top.v",
+      "tb/models/fakeram7_256x32.v",
+      "model/rob_ref.sv",
+      "tb/rob_bus.sv",
+      "tb/rob_env.sv",
+      "tb/rob_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=errors",
+      "+test=ready",
+      "+test=gaps",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rob_ref.sv",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rob_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
