@@ -2,6 +2,7 @@
   "top": "rob_top",
   "files": [
     "rtl/rob_clock_gate.v",
+    "rtl/rob_onehot_select.v",
     "rtl/rob_ring_bank.v",
     "rtl/rob_context.v",
     "rtl/rob_done_map.v",
