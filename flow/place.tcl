@@ -1,0 +1,45 @@
+source flow/openroad.tcl
+source flow/scan.tcl
+open_stage $::env(PDN_ODB)
+read_mode func
+set_parasitics
+set reports $build/reports
+file mkdir $reports
+
+global_placement -timing_driven -routability_driven -density $place_density
+write_stage 3_1_global
+
+# a level with chains of its own stitches them in flow/DESIGN/scan.tcl
+if {[file exists flow/$design/scan.tcl]} {
+    source flow/$design/scan.tcl
+} else {
+    stitch_scan_chains $scan_chains
+}
+
+# electrical repair, then one round of setup repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+write_stage 3_2_repair
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_stage 3_place
+write_verilog $build/3_place.v
+
+# timing at the slow corner with derates and uncertainty
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -scenes ss -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 10 -scenes ss -format end > $reports/3_place_ends.rpt
+set slow [sta::find_scene ss]
+set handle [open $reports/3_place_summary.rpt w]
+puts $handle [format "wns_ss_ps %.1f" [expr {[sta::worst_slack_scene $slow max] * 1e12}]]
+puts $handle [format "tns_ss_ps %.1f" [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]]
+close $handle
+report_design_area > $reports/3_place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+# congestion estimate; the routed guides are not kept
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt

@@ -1,0 +1,24 @@
+set macro_masters {fakeram7_256x32}
+
+# floorplan
+# 2,075 sites by 260 rows
+set die_area {0 0 112.05 70.2}
+set macro_pin_channel 5.0
+set macro_halo 1.0
+set pin_layer M5
+set pin_pitch 0.48
+
+# power grid
+set supply_pin_layer M6
+
+# placement
+set place_density 0.66
+
+# synthesis
+set clock_period 1111
+
+# floorplan checks
+set max_placed_utilization 0.66
+set macro_orientations {{gen_bank\\\[[01]\\\]} MY {gen_bank\\\[[23]\\\]} R0}
+set macro_edges {MY north R0 north}
+set pin_edges {{.*} south}

@@ -1,0 +1,40 @@
+# one fault for each group of checks, on an otherwise good database
+set block [ord::get_db_block]
+
+# macro turned
+set bank [lindex [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] 0]
+[$block findInst $bank] setOrient R0
+
+# pin moved off its edge
+set pin [lindex [[$block findBTerm {done0_valid}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 50000 40000 50024 40240
+
+# supply pin left open
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set supply [$inst findITerm VDD]
+    if {$supply ne "NULL"} {
+        $supply disconnect
+        break
+    }
+}
+
+# chain broken
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+    }
+}
+
+# cell in a macro halo
+set box [[$block findInst $bank] getBBox]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+        $inst setLocation [expr {[$box xMax] + 100}] [$box yMin]
+        break
+    }
+}
