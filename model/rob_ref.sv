@@ -1,6 +1,6 @@
 package rob_ref_pkg;
 
-  localparam int CONNS_TOTAL = 256;
+  localparam int CONNS_TOTAL = 224;
   localparam int WINDOW = 32;
   localparam int DONE_SETTLE = 64;
   localparam int COUNT_MAX = 'hFFFF;
@@ -35,7 +35,8 @@ package rob_ref_pkg;
     DONE_DROPPED = 2,
     DONE_MAYBE_DROPPED = 3,
     DONE_IGNORED = 4,
-    DONE_UNDECIDED = 5
+    DONE_UNDECIDED = 5,
+    DONE_MAYBE_FINISHED = 6
   } done_result_e;
 
   class rob_ref;
@@ -48,6 +49,8 @@ package rob_ref_pkg;
 
     // outstanding entries, indexed by seq[5:0]
     bit        finished [CONNS_TOTAL][64];
+    // finished by an event that came early and may have been dropped
+    bit        maybe [CONNS_TOTAL][64];
     longint    issued_at [CONNS_TOTAL][64];
     longint    finished_at [CONNS_TOTAL][64];
 
@@ -69,6 +72,7 @@ package rob_ref_pkg;
     int dones_dropped;
     int dones_maybe_dropped;
     int dones_ignored;
+    int dones_early;
     int fences_accepted;
     int slots_checked;
     int credits_checked;
@@ -86,6 +90,7 @@ package rob_ref_pkg;
       dones_dropped = 0;
       dones_maybe_dropped = 0;
       dones_ignored = 0;
+      dones_early = 0;
       fences_accepted = 0;
       slots_checked = 0;
       credits_checked = 0;
@@ -103,6 +108,7 @@ package rob_ref_pkg;
         owed[c].delete();
         for (int i = 0; i < 64; i++) begin
           finished[c][i] = 0;
+          maybe[c][i] = 0;
           issued_at[c][i] = 0;
           finished_at[c][i] = 0;
         end
@@ -135,6 +141,10 @@ package rob_ref_pkg;
       return finished[conn][seq[5:0]];
     endfunction
 
+    function bit possibly_finished(int conn, bit [15:0] seq);
+      return finished[conn][seq[5:0]] || maybe[conn][seq[5:0]];
+    endfunction
+
     function longint entry_issued_at(int conn, bit [15:0] seq);
       return issued_at[conn][seq[5:0]];
     endfunction
@@ -143,7 +153,7 @@ package rob_ref_pkg;
     function bit finished_through(int conn, bit [15:0] seq);
       bit [15:0] s = head[conn];
       while (s != 16'(seq + 1)) begin
-        if (!finished[conn][s[5:0]])
+        if (!possibly_finished(conn, s))
           return 0;
         s++;
       end
@@ -154,7 +164,7 @@ package rob_ref_pkg;
     function bit fence_releasable(int conn);
       bit [15:0] s = head[conn];
       while (s != fence_seq[conn]) begin
-        if (!finished[conn][s[5:0]])
+        if (!possibly_finished(conn, s))
           return 0;
         s++;
       end
@@ -207,7 +217,7 @@ package rob_ref_pkg;
       // the block's head can be ahead of the credits, so a full window is
       // certain only while the head entry is unfinished
       if (outstanding(conn) >= WINDOW) begin
-        if (finished[conn][head[conn][5:0]]) begin
+        if (possibly_finished(conn, head[conn])) begin
           error = $sformatf("record for conn %0d seq %0d sent against a full window whose head may retire", conn, seq);
           return ISSUE_UNDECIDED;
         end
@@ -227,6 +237,7 @@ package rob_ref_pkg;
       end
 
       finished[conn][index] = 0;
+      maybe[conn][index] = 0;
       issued_at[conn][index] = cycle;
       finished_at[conn][index] = 0;
       tail[conn] = tail[conn] + 1;
@@ -242,8 +253,9 @@ package rob_ref_pkg;
     endfunction
 
     // done event at a west port in the given cycle; counted forces a
-    // duplicate that meets its entry's retirement to be counted
-    function done_result_e done(bit [23:0] data, longint cycle, bit counted = 0);
+    // duplicate that meets its entry's retirement to be counted, and early
+    // marks an event sent less than DONE_SETTLE cycles after its issue
+    function done_result_e done(bit [23:0] data, longint cycle, bit counted = 0, bit early = 0);
       int conn = data[7:0];
       bit [15:0] seq = data[23:8];
       bit [5:0] index = seq[5:0];
@@ -260,6 +272,16 @@ package rob_ref_pkg;
         return DONE_DROPPED;
       end
 
+      // An early event is accepted or dropped depending on the traffic ahead.
+      // Either outcome is allowed until a settled event decides it, and each
+      // early event adds at most one to the counter.
+      if (early && !finished[conn][index] && cycle - issued_at[conn][index] < DONE_SETTLE) begin
+        count_done_drop(0);
+        maybe[conn][index] = 1;
+        dones_early++;
+        return DONE_MAYBE_FINISHED;
+      end
+
       if (!finished[conn][index]) begin
         if (cycle - issued_at[conn][index] < DONE_SETTLE) begin
           error = $sformatf("done for conn %0d seq %0d only %0d cycles after its issue", conn, seq,
@@ -267,6 +289,7 @@ package rob_ref_pkg;
           return DONE_UNDECIDED;
         end
         finished[conn][index] = 1;
+        maybe[conn][index] = 0;
         finished_at[conn][index] = cycle;
         dones_finished++;
         return DONE_FINISHED;
@@ -324,7 +347,7 @@ package rob_ref_pkg;
           error = $sformatf("credit for conn %0d beyond the issued entries (tail %0d)", conn, tail[conn]);
           return 0;
         end
-        if (!finished[conn][s[5:0]]) begin
+        if (!possibly_finished(conn, s)) begin
           error = $sformatf("credit for conn %0d seq %0d, which is not finished", conn, s);
           return 0;
         end
@@ -333,6 +356,7 @@ package rob_ref_pkg;
           return 0;
         end
         finished[conn][s[5:0]] = 0;
+        maybe[conn][s[5:0]] = 0;
         head[conn] = s + 1;
         credits_checked++;
       end

@@ -61,7 +61,7 @@ module rob_cmpl_merge (
         end
     end
 
-    assign priority_mask = ~(last_lower | last_grant);
+    assign priority_mask = last_lower;
     assign pick = (|masked) ? (masked & ~masked_lower) : (request & ~request_lower);
     assign grant = pick & {8{grant_allowed}};
 

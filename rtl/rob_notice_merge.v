@@ -43,7 +43,7 @@ module rob_notice_merge (
         end
     end
 
-    assign priority_mask = ~(last_lower | last_grant);
+    assign priority_mask = last_lower;
     assign pick = (|masked) ? (masked & ~masked_lower) : (request & ~request_lower);
 
     // grant register

@@ -2,6 +2,7 @@
 
 interface rob_bus;
   logic        clk;
+  logic        clk_stop = 0;
   logic        ring_clk;
   logic        rst_n;
   logic        ring_rst_n;

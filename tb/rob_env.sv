@@ -12,6 +12,7 @@ class rob_env;
   localparam int RING_TIMEOUT = 40;
   localparam int RING_LATENCY = 4;
   localparam int CORE_LATENCY = 16;
+  localparam int DROP_LATENCY = 16;
   localparam int FENCE_BOUND = 9;
   localparam int CMPL_BOUND = 11;
 
@@ -79,9 +80,12 @@ class rob_env;
   int checks_forward;
   int checks_latency;
   int checks_rate;
+  int checks_fairness;
   int issue_transfers;
   int cmpl_transfers;
   int notices_seen;
+  bit log_notices;
+  int notice_log[$];
   int dones_sent;
   int offers_held;
 
@@ -119,6 +123,7 @@ class rob_env;
     bit seq_given;
     bit [15:0] seq;
     int done_delay;
+    int early_delay;
     bit force_send;
     bit behind_fence;
     bit done_same_cycle;
@@ -144,6 +149,8 @@ class rob_env;
     bit [15:0] seq;
     int port;
     bit counted;
+    bit early;
+    bit backup;
   } done_event_t;
 
   done_event_t wheel[WHEEL][$];
@@ -182,6 +189,7 @@ class rob_env;
   int tr_p_dup_same;
   int tr_p_stale;
   int tr_p_early;
+  int tr_p_early_done;
 
   function issue_req_t make_req(int conn, bit fence = 0, bit signaled = 1, int done_delay = -1);
     issue_req_t r;
@@ -196,6 +204,7 @@ class rob_env;
     r.seq_given = 0;
     r.seq = 0;
     r.done_delay = done_delay;
+    r.early_delay = -1;
     r.force_send = 0;
     r.behind_fence = 0;
     r.done_same_cycle = 0;
@@ -228,7 +237,8 @@ class rob_env;
     return 1;
   endfunction
 
-  function void schedule_done(int conn, bit [15:0] seq, longint at, int port = -1, bit counted = 0);
+  function void schedule_done(int conn, bit [15:0] seq, longint at, int port = -1, bit counted = 0,
+                             bit early = 0, bit backup = 0);
     done_event_t e;
     if (at <= cycle)
       at = cycle + 1;
@@ -240,6 +250,8 @@ class rob_env;
     e.seq = seq;
     e.port = port;
     e.counted = counted;
+    e.early = early;
+    e.backup = backup;
     wheel[at % WHEEL].push_back(e);
     wheel_count++;
   endfunction
@@ -316,6 +328,10 @@ class rob_env;
       return 0;
     r = make_req(conn, fence, chance(tr_p_signaled), tr_delay_min + urange(0, tr_delay_spread));
     r.behind_fence = 1;
+    if (chance(tr_p_early_done)) begin
+      r.done_delay = -1;
+      r.early_delay = chance(500) ? urange(1, 4) : urange(5, 40);
+    end
     return 1;
   endfunction
 
@@ -341,6 +357,8 @@ class rob_env;
     e.conn = conn;
     e.port = -1;
     e.counted = 0;
+    e.early = 0;
+    e.backup = 0;
     if (chance(tr_p_stale)) begin
       e.seq = model.head[conn] - 16'(urange(1, 60));
       return 1;
@@ -442,6 +460,8 @@ class rob_env;
       // retire port
       if (rv) begin
         notices_seen++;
+        if (log_notices)
+          notice_log.push_back(int'(rd[3:1]));
         if (!model.notice(rd))
           model_fail();
         for (int i = 0; i < 2; i++)
@@ -499,6 +519,9 @@ class rob_env;
     while (wheel[cycle % WHEEL].size() > 0) begin
       e = wheel[cycle % WHEEL].pop_front();
       wheel_count--;
+      // the settled copy behind an early event goes out only while its entry is open
+      if (e.backup && (!model.in_window(e.conn, e.seq) || model.entry_finished(e.conn, e.seq)))
+        continue;
       if (e.port >= 0) begin
         if (port_used[e.port])
           fail("bench: two done events for one port in one cycle");
@@ -522,6 +545,8 @@ class rob_env;
       e.seq = offer_data[23:8];
       e.port = -1;
       e.counted = 0;
+      e.early = 0;
+      e.backup = 0;
       for (int p = 0; p < 2; p++)
         if (!port_used[p]) begin
           port_used[p] = 1;
@@ -560,7 +585,8 @@ class rob_env;
       if (port_used[p]) begin
         dones_sent++;
         last_input_cycle = cycle;
-        if (model.done({port_event[p].seq, 8'(port_event[p].conn)}, cycle, port_event[p].counted) == DONE_UNDECIDED)
+        if (model.done({port_event[p].seq, 8'(port_event[p].conn)}, cycle, port_event[p].counted,
+                       port_event[p].early) == DONE_UNDECIDED)
           model_fail();
       end
 
@@ -579,6 +605,10 @@ class rob_env;
       issue_seq_of[offer.id] = seq;
       if (result == ISSUE_ACCEPTED && offer.done_delay >= 0)
         schedule_done(offer.conn, seq, cycle + offer.done_delay);
+      if (result == ISSUE_ACCEPTED && offer.early_delay >= 0) begin
+        schedule_done(offer.conn, seq, cycle + offer.early_delay, -1, 0, 1);
+        schedule_done(offer.conn, seq, cycle + DONE_SETTLE, -1, 0, 0, 1);
+      end
       if (result == ISSUE_ACCEPTED && offer.group_last) begin
         schedule_done(offer.conn, seq - 16'd7, cycle + offer.done_delay + 1);
         group_open[offer.conn] = 0;
@@ -1041,6 +1071,7 @@ class rob_env;
     tr_p_dup_same = with_errors ? urange(0, 60) : 0;
     tr_p_stale = with_errors ? urange(0, 20) : 0;
     tr_p_early = with_errors ? urange(0, 20) : 0;
+    tr_p_early_done = with_errors ? urange(50, 300) : 0;
   endtask
 
   // tests
@@ -1148,6 +1179,31 @@ class rob_env;
       wait_cycles(20);
     end
 
+    // a fence on a drained connection for every local connection, four to a slice
+    begin
+      issue_req_t fences[32];
+      for (int k = 0; k < 32; k++) begin
+        fences[k] = make_req(8 * k + k % 8, 1, k % 2, -1);
+        issue_q.push_back(fences[k]);
+      end
+      issue_drain_queue();
+      wait_cycles(FENCE_BOUND + 2);
+      foreach (fences[k]) begin
+        int conn = fences[k].conn;
+        int latency = int'(release_seen_cycle[conn] - issue_cycle_of[fences[k].id]);
+        if (release_seen_cycle[conn] < issue_cycle_of[fences[k].id])
+          fail($sformatf("no release for the fence on drained conn %0d", conn));
+        checks_latency++;
+        if (latency > fence_latency_max)
+          fence_latency_max = latency;
+        if (latency > FENCE_BOUND)
+          fail($sformatf("release latency %0d above %0d (fence on drained conn %0d)", latency, FENCE_BOUND, conn));
+        schedule_done(conn, issue_seq_of[fences[k].id], issue_cycle_of[fences[k].id] + DONE_SETTLE);
+      end
+      foreach (fences[k])
+        wait_conn_idle(fences[k].conn);
+    end
+
     // unsignaled entries ahead of a signaled one, the head finished last
     foreach (aheads[i]) begin
       int ahead = aheads[i];
@@ -1194,6 +1250,47 @@ class rob_env;
       schedule_done(conn, seq, cycle + 1);
       wait_conn_idle(conn);
       wait_cycles(20);
+    end
+
+    // a fence 31 entries ahead of a late head on every slice, with head bit 1
+    // set so that the fence lies below the head in the done word
+    begin
+      int conns[8];
+      bit [15:0] heads[8];
+      issue_req_t fences[8];
+      for (int s = 0; s < 8; s++) begin
+        conns[s] = 8 * ((s * 7 + 5) % 32) + s;
+        wait_conn_idle(conns[s]);
+        for (int k = 0; k < (6 + s % 2 - int'(model.tail[conns[s]][1:0])) % 4; k++)
+          issue_q.push_back(make_req(conns[s], 0, 0, DONE_SETTLE));
+      end
+      issue_drain_queue();
+      foreach (conns[s])
+        wait_conn_idle(conns[s]);
+      foreach (conns[s])
+        heads[s] = model.tail[conns[s]];
+      for (int k = 0; k < 31; k++)
+        foreach (conns[s])
+          issue_q.push_back(make_req(conns[s], 0, k % 7 == 0, k == 0 ? -1 : DONE_SETTLE));
+      foreach (conns[s]) begin
+        fences[s] = make_req(conns[s], 1, 0, -1);
+        issue_q.push_back(fences[s]);
+      end
+      issue_drain_queue();
+      wait_quiet(30);
+      foreach (conns[s])
+        if (!model.fence_pending[conns[s]] || model.head[conns[s]] != heads[s])
+          fail($sformatf("conn %0d released or retired before its head finished", conns[s]));
+      // slices far enough apart to meet no contention at the retire port
+      t0 = cycle + 1;
+      foreach (conns[s])
+        schedule_done(conns[s], heads[s], t0 + 12 * s, s % 2);
+      foreach (conns[s])
+        expect_release(conns[s], t0 + 12 * s, $sformatf("fence 31 entries ahead, slice %0d", s));
+      foreach (fences[s])
+        schedule_done(conns[s], issue_seq_of[fences[s].id], issue_cycle_of[fences[s].id] + DONE_SETTLE);
+      foreach (conns[s])
+        wait_conn_idle(conns[s]);
     end
 
     // fences while cmpl_ready is low and records are held
@@ -1281,6 +1378,28 @@ class rob_env;
     duplicate_at_retire(8 * 3 + 0, 0, 1);
     duplicate_at_retire(8 * 17 + 5, 1, 0);
     duplicate_at_retire(8 * 30 + 7, 0, 0);
+    check_counters(1);
+
+    // the same on every slice and on both ports, slices four cycles apart
+    for (int round = 0; round < 2; round++) begin
+      issue_req_t records[8];
+      longint t;
+      for (int s = 0; s < 8; s++) begin
+        records[s] = make_req(8 * ((s * 11 + round * 3 + 1) % 32) + s, 0, 1, -1);
+        wait_conn_idle(records[s].conn);
+        issue_q.push_back(records[s]);
+      end
+      issue_drain_queue();
+      wait_until_cycle(issue_cycle_of[records[7].id] + DONE_SETTLE);
+      t = cycle + 1;
+      foreach (records[s]) begin
+        bit [15:0] entry = issue_seq_of[records[s].id];
+        schedule_done(records[s].conn, entry, t + 4 * s, round);
+        schedule_done(records[s].conn, entry, t + 4 * s + 2, 1 - round, 1);
+      end
+      foreach (records[s])
+        wait_conn_idle(records[s].conn);
+    end
     check_counters(1);
 
     // stale and early events on both ports in one cycle
@@ -1410,6 +1529,24 @@ class rob_env;
     check_counters(1);
   endtask
 
+  // entries of a slice that are finished from the head on, counted only for
+  // heads finished at least 20 cycles ago
+  function int slice_backlog(int slice);
+    int total = 0;
+    for (int k = 0; k < 32; k++) begin
+      int conn = 8 * k + slice;
+      bit [15:0] s = model.head[conn];
+      if (model.outstanding(conn) == 0 || !model.entry_finished(conn, s)
+          || cycle - model.finished_at[conn][s[5:0]] < 20)
+        continue;
+      while (s != model.tail[conn] && model.possibly_finished(conn, s)) begin
+        total++;
+        s++;
+      end
+    end
+    return total;
+  endfunction
+
   task test_gaps();
     int slice_conn[8];
     bit [15:0] heads[32];
@@ -1436,18 +1573,49 @@ class rob_env;
     end
     check_counters(1);
 
-    // every connection of one slice with 31 finished entries behind a late head
+    // every connection with 31 finished entries behind a late head, all heads
+    // finished within 128 cycles, so every slice makes slots far faster than
+    // the retire port takes them
     begin
-      int slice = 3;
-      for (int k = 0; k < 32; k++)
-        heads[k] = model.tail[8 * k + slice];
-      for (int j = 0; j < 32; j++)
-        for (int k = 0; k < 32; k++)
-          issue_q.push_back(make_req(8 * k + slice, 0, j == 0 && k % 2 == 0, j == 0 ? -1 : DONE_SETTLE));
+      bit [15:0] heads[CONNS_TOTAL];
+      int since[8][8];
+      longint stop;
+      for (int c = 0; c < CONNS_TOTAL; c++)
+        heads[c] = model.tail[c];
+      for (int j = 0; j < WINDOW; j++)
+        for (int c = 0; c < CONNS_TOTAL; c++)
+          issue_q.push_back(make_req(c, 0, j == 0 && c % 2 == 0, j == 0 ? -1 : DONE_SETTLE));
       issue_drain_queue();
       wait_quiet(40);
-      for (int k = 0; k < 32; k++)
-        schedule_done(8 * k + slice, heads[k], cycle + 1 + k, k % 2);
+      notice_log.delete();
+      log_notices = 1;
+      for (int c = 0; c < CONNS_TOTAL; c++)
+        schedule_done(c, heads[c], cycle + 1 + c / 2, c % 2);
+
+      // round robin at the retire port: no slice takes three notices while
+      // another slice with retirable entries takes none
+      foreach (since[a, b])
+        since[a][b] = 0;
+      stop = cycle + 6000;
+      while (!model.all_idle()) begin
+        while (notice_log.size() > 0) begin
+          int slice = notice_log.pop_front();
+          for (int other = 0; other < 8; other++)
+            if (other != slice && slice_backlog(other) >= 16) begin
+              since[slice][other]++;
+              if (since[slice][other] > 2)
+                fail($sformatf("slice %0d took %0d notices while slice %0d with %0d retirable entries took none",
+                               slice, since[slice][other], other, slice_backlog(other)));
+            end
+          for (int other = 0; other < 8; other++)
+            since[other][slice] = 0;
+          checks_fairness++;
+        end
+        if (cycle > stop)
+          fail("late heads do not drain");
+        @(stepped);
+      end
+      log_notices = 0;
       drain();
     end
     check_counters(1);
@@ -1541,6 +1709,8 @@ class rob_env;
     wake_done.seq = 0;
     wake_done.port = -1;
     wake_done.counted = 0;
+    wake_done.early = 0;
+    wake_done.backup = 0;
     wake_done_valid = 1;
     wait_core_running();
     wait_cycles(2);
@@ -1571,6 +1741,39 @@ class rob_env;
     wait_cycles(600);
     drain();
     check_counters(1);
+
+    // A core register read held in flight by a stopped core clock, then
+    // abandoned by a core reset. The node must answer it with status 1.
+    for (int k = 0; k < 2; k++) begin
+      frame_t f;
+      bit answered;
+      bit [7:0] address = k == 0 ? REG_DONE_DROPS : REG_CLOCK_FORCE;
+      if (k == 1)
+        reg_write_check(REG_CLOCK_FORCE, 1);
+      wait_cycles(4);
+      bus.clk_stop = 1;
+      ring_cycles(2);
+      ring_expect_none();
+      ring_send(request_header(k, address), 16'h00A5);
+      ring_cycles(CORE_LATENCY + 4);
+      if (rx_q.size() > 0)
+        fail($sformatf("response %h to a request for register %h with the core clock stopped", rx_q[0].header,
+                       address));
+      core_reset_fall();
+      ring_response(f, answered, CORE_LATENCY);
+      if (!answered)
+        fail($sformatf("no response to the request for register %h abandoned by the core reset", address));
+      if (f.header != {1'b1, k[0], 2'(STATUS_IN_RESET), 4'h0, address} || f.data != 0)
+        fail($sformatf("abandoned request for register %h answered %h %h", address, f.header, f.data));
+      checks_register++;
+      bus.clk_stop = 0;
+      #(reset_min_ns);
+      wait_cycles(RESET_ACT);
+      core_reset_rise();
+      wait_core_running();
+      ring_cycles(4);
+      check_all_registers();
+    end
 
     // minimum length reset in mid-traffic
     traffic_pause = 0;
@@ -1772,6 +1975,177 @@ class rob_env;
     check_all_registers();
   endtask
 
+  // one record a cycle on one connection, each finished early, until its tail reaches stop_at
+  task wrap_advance(int conn, bit [15:0] stop_at);
+    longint stall = cycle;
+    while (model.tail[conn] != stop_at) begin
+      int pending = offer_valid && offer.conn == conn;
+      if (issue_q.size() == 0 && 16'(model.tail[conn] + 16'(pending)) != stop_at
+          && model.outstanding(conn) + pending < WINDOW) begin
+        issue_req_t r = make_req(conn, 0, chance(300), -1);
+        if (!model.fence_pending[conn] && !(offer_valid && offer.fence) && chance(15))
+          r.fence = 1;
+        r.behind_fence = 1;
+        r.early_delay = urange(2, 14);
+        issue_q.push_back(r);
+        stall = cycle;
+      end
+      if (cycle - stall > 400)
+        fail($sformatf("conn %0d makes no progress towards seq %h (tail %h)", conn, stop_at, model.tail[conn]));
+      @(stepped);
+    end
+  endtask
+
+  task test_wrap();
+    int result;
+    bit [15:0] seq;
+    longint at;
+    longint t0;
+    issue_req_t r;
+    int conn = 8 * 13;
+    bit [15:0] far_seq[3] = '{16'h0010, 16'hFFF0, 16'h0011};
+    bit [15:0] stray_seq[7] = '{16'h0010, 16'h0025, 16'h0045, 16'hFFB8, 16'h7FF3, 16'hFFEF, 16'hFFC0};
+
+    ready_mode = READY_HIGH;
+    wrap_advance(conn, 16'hFFF0);
+    wait_conn_idle(conn);
+    check_counters();
+
+    // a full window from FFF0 to 000F with the fence at FFFF
+    for (int k = 0; k < 32; k++) begin
+      r = make_req(conn, k == 15, k % 3 == 0 || k == 15, -1);
+      r.behind_fence = 1;
+      r.expect_result = 1;
+      issue_q.push_back(r);
+    end
+    issue_drain_queue();
+    wait_until_cycle(model.entry_issued_at(conn, 16'h000F) + DONE_SETTLE);
+
+    // records past the window, behind the head and behind the tail
+    foreach (far_seq[i]) begin
+      r = make_req(conn, i == 2, 1, -1);
+      r.force_send = 1;
+      r.seq_given = 1;
+      r.seq = far_seq[i];
+      r.expect_result = 0;
+      issue_wait(r, result, seq, at);
+    end
+
+    // early, aliased and stale events around the wrap
+    foreach (stray_seq[i])
+      schedule_done(conn, stray_seq[i], cycle + 1 + i / 2, i % 2);
+    wait_cycles(10);
+
+    // entries behind the fence first, then ahead of it, the head last
+    for (int k = 0; k < 16; k++)
+      schedule_done(conn, 16'h000F - 16'(k), cycle + 1 + k / 2, k % 2);
+    for (int k = 1; k < 15; k++)
+      schedule_done(conn, 16'hFFF0 + 16'(k), cycle + 10 + k / 2, k % 2);
+    wait_cycles(40);
+    if (model.head[conn] != 16'hFFF0 || !model.fence_pending[conn])
+      fail("entries retired or fence released before the head finished");
+    t0 = cycle + 1;
+    schedule_done(conn, 16'hFFF0, t0, 0);
+    expect_release(conn, t0, "fence at FFFF");
+    wait_quiet(30);
+    if (model.head[conn] != 16'hFFFF)
+      fail($sformatf("head at %h after the release, expected FFFF", model.head[conn]));
+
+    // the fence entry retires with the entries behind it across the wrap
+    schedule_done(conn, 16'hFFF5, cycle + 1, 1);
+    t0 = cycle + 2;
+    schedule_done(conn, 16'hFFFF, t0, 0);
+    expect_completion(conn, 16'hFFFF, t0, "fence entry at FFFF");
+    wait_conn_idle(conn);
+    check_counters(1);
+
+    // the slice with errors and early events after the wrap
+    tr_conns.delete();
+    for (int k = 0; k < 32; k++)
+      tr_conns.push_back(8 * k);
+    tr_conns.push_back(conn);
+    tr_p_issue = 900;
+    tr_p_fence = 30;
+    tr_p_signaled = 600;
+    tr_p_behind_fence = 300;
+    tr_delay_min = DONE_SETTLE;
+    tr_delay_spread = 60;
+    tr_p_badseq = 10;
+    tr_p_dup = 30;
+    tr_p_dup_same = 30;
+    tr_p_stale = 15;
+    tr_p_early = 15;
+    tr_p_early_done = 300;
+    traffic_mode = TRAFFIC_RANDOM;
+    gen_next_mode = TRAFFIC_RANDOM;
+    traffic_pause = 0;
+    wait_cycles(1500);
+    drain();
+    check_counters();
+  endtask
+
+  // A counter write in the middle of a drop in every cycle. The drops that
+  // reach the counter after the write edge add to the written value, and the
+  // ones before it are lost. A drop counts within 16 cycles, so only the drops
+  // from 16 cycles before the request to its response can fall either way.
+  task write_during_drops(bit [7:0] address, bit [15:0] value);
+    int length = 160;
+    longint first = cycle + 2;
+    longint drop_cycle[$];
+    longint requested;
+    longint answered;
+    int certain;
+    int either;
+    int status;
+    bit [15:0] rdata;
+
+    if (address == REG_DONE_DROPS) begin
+      for (int k = 0; k < length; k++)
+        for (int p = 0; p < 2; p++) begin
+          int conn = 8 * urange(0, 31) + urange(0, 7);
+          schedule_done(conn, model.head[conn] - 16'(urange(1, 200)), first + k, p);
+          drop_cycle.push_back(first + k);
+        end
+    end else begin
+      for (int k = 0; k < length; k++) begin
+        issue_req_t r = make_req(8 * urange(0, 31) + k % 8, 0, 1, -1);
+        r.seq_given = 1;
+        r.seq = model.tail[r.conn] + 16'(urange(1, 100));
+        r.force_send = 1;
+        r.expect_result = 0;
+        issue_q.push_back(r);
+      end
+    end
+    wait_cycles(50);
+    requested = cycle;
+    reg_access(1, address, value, status, rdata);
+    answered = cycle;
+    issue_drain_queue();
+    wait_quiet();
+    if (address == REG_ISSUE_DROPS)
+      foreach (issue_cycle_of[id])
+        if (issue_result[id] == ISSUE_DROPPED && issue_cycle_of[id] >= first)
+          drop_cycle.push_back(issue_cycle_of[id]);
+
+    certain = 0;
+    either = 0;
+    foreach (drop_cycle[i])
+      if (drop_cycle[i] > answered)
+        certain++;
+      else if (drop_cycle[i] >= requested - DROP_LATENCY)
+        either++;
+    if (certain == 0 || either == 0 || certain + either == drop_cycle.size())
+      fail($sformatf("bench: register %h written outside its drop stream", address));
+
+    reg_access(0, address, 0, status, rdata, 0);
+    if (rdata < value + 16'(certain) || rdata > value + 16'(certain + either))
+      fail($sformatf("register %h reads %h after a write of %h met %0d drops (expected %h..%h)", address, rdata, value,
+                     drop_cycle.size(), value + 16'(certain), value + 16'(certain + either)));
+    $display("write met drops: register %h wrote %h read %h, %0d drops after the response, %0d around the write",
+             address, value, rdata, certain, either);
+    model.write_done(address, rdata);
+  endtask
+
   task test_registers();
     bit [15:0] value;
     int status;
@@ -1823,6 +2197,11 @@ class rob_env;
     reg_write_check(REG_ISSUE_DROPS, 0);
     check_all_registers();
 
+    // a counter write meeting increments
+    write_during_drops(REG_DONE_DROPS, 16'h5A00);
+    write_during_drops(REG_ISSUE_DROPS, 16'h0C30);
+    check_counters(1);
+
     // unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
       bit [7:0] a = unmapped[i];
@@ -1862,16 +2241,17 @@ class rob_env;
     ring_expect_none();
     $display("checked: issue transfers %0d (accepted %0d, dropped %0d), done events %0d", issue_transfers,
              model.issues_accepted, model.issues_dropped, dones_sent);
-    $display("checked: done finished %0d, no effect %0d, dropped %0d, maybe dropped %0d, ignored in reset %0d",
+    $display("checked: done finished %0d, no effect %0d, dropped %0d, maybe dropped %0d, ignored in reset %0d, early %0d",
              model.dones_finished, model.dones_no_effect, model.dones_dropped, model.dones_maybe_dropped,
-             model.dones_ignored);
+             model.dones_ignored, model.dones_early);
     $display("checked: completions %0d, notices %0d, slots %0d, credits %0d, releases %0d, fences accepted %0d",
              model.completions_checked, notices_seen, model.slots_checked, model.credits_checked,
              model.releases_checked, model.fences_accepted);
     $display("checked: held completions %0d, held issue offers %0d, reset cycles %0d", checks_stable,
              offers_held, checks_reset);
     $display("checked: register responses %0d, forwarded frames %0d", checks_register, checks_forward);
-    $display("checked: latency cases %0d, rate windows %0d", checks_latency, checks_rate);
+    $display("checked: latency cases %0d, rate windows %0d, round-robin notices %0d", checks_latency, checks_rate,
+             checks_fairness);
     $display("ring response latency max: ring registers %0d, core registers %0d", ring_latency_max[0],
              ring_latency_max[1]);
     if (sweep_outcome.sum() > 0)
@@ -1922,12 +2302,15 @@ class rob_env;
     checks_forward = 0;
     checks_latency = 0;
     checks_rate = 0;
+    checks_fairness = 0;
     issue_transfers = 0;
     cmpl_transfers = 0;
     notices_seen = 0;
     dones_sent = 0;
     offers_held = 0;
     ring_tx_in_reset = 0;
+    bus.clk_stop = 0;
+    log_notices = 0;
     ring_latency_max[0] = 0;
     ring_latency_max[1] = 0;
     foreach (sweep_outcome[i])
@@ -1975,6 +2358,8 @@ class rob_env;
     case (test_name)
       "workload": limit_ns = 40000;
       "random": limit_ns = 30000;
+      "wrap": limit_ns = 90000;
+      "gaps": limit_ns = 40000;
       default: limit_ns = 25000;
     endcase
     fork
@@ -2034,6 +2419,10 @@ class rob_env;
         "reset_ring": begin
           test_reset_ring();
           finish_run(200);
+        end
+        "wrap": begin
+          test_wrap();
+          finish_run(1000);
         end
         "registers": begin
           test_registers();

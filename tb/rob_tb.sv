@@ -31,7 +31,7 @@ module rob_tb;
     .scan_out        (bus.scan_out)
   );
 
-  // clk from +period_ns, ring_clk at 5 ns with an unrelated phase
+  // clk from +period_ns, held low while clk_stop is set, ring_clk at 5 ns with an unrelated phase
   initial begin
     real period;
     real low;
@@ -41,6 +41,8 @@ module rob_tb;
     bus.clk = 0;
     #(low);
     forever begin
+      if (bus.clk_stop)
+        wait (!bus.clk_stop);
       bus.clk = 1;
       #(period - low);
       bus.clk = 0;
