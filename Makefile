@@ -1,7 +1,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 CELLLIST := $(BUILD)/celllist
-CONNS ?= 32
+CONNS ?= 28
 
 export TMPDIR := /tmp
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
@@ -112,12 +112,19 @@ $(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_2_pdn.sha
 place-%: $(BUILD)/%/reports/3_place_cells.rpt $(BUILD)/%/3_place.png
 	@cat $(BUILD)/$*/reports/3_place_summary.rpt
 
-$(BUILD)/%/3_place.sha: FORCE $(BUILD)/%/2_2_pdn.odb
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/place.tcl flow/scan.tcl \
+$(BUILD)/%/3_1_global.sha: FORCE $(BUILD)/%/2_2_pdn.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/global_place.tcl \
 	    $(OPENROAD_COMMON) $(CELLLIST)/banned.txt constraints/$*_func.sdc $(BUILD)/$*/2_2_pdn.odb
 
+$(BUILD)/%/3_1_global.odb: $(BUILD)/%/3_1_global.sha
+	$(call run_stage,3_1_global,$(STAGE_ENV) PDN_ODB=$(BUILD)/$*/2_2_pdn.odb $(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/%/3_place.sha: FORCE $(BUILD)/%/3_1_global.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/place.tcl flow/scan.tcl \
+	    $(OPENROAD_COMMON) $(CELLLIST)/banned.txt constraints/$*_func.sdc $(BUILD)/$*/3_1_global.odb
+
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sha
-	$(call run_stage,3_place,$(STAGE_ENV) PDN_ODB=$(BUILD)/$*/2_2_pdn.odb $(OPENROAD) flow/place.tcl)
+	$(call run_stage,3_place,$(STAGE_ENV) GLOBAL_ODB=$(BUILD)/$*/3_1_global.odb $(OPENROAD) flow/place.tcl)
 
 $(BUILD)/%/reports/3_place_cells.rpt: $(BUILD)/%/3_place.odb $(CELLLIST)/banned.txt
 	$(CELL_REPORT) $(BUILD)/$*/3_place.v > $@ || { cat $@; exit 1; }

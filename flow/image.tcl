@@ -9,5 +9,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -resolution 0.08 $::env(IMAGE)
+# about 900 pixels across, whatever the level
+set resolution [expr {[$die xMax] / double($dbu) / 900.0}]
+save_image -area $area -resolution $resolution $::env(IMAGE)
 exit

@@ -14,6 +14,8 @@ proc read_physical {} {
 # the kit's Liberty comes first, so that commands and reports are in ps and fF
 proc read_libraries {} {
     source $::platform_dir/liberty_suppressions.tcl
+    # the kit's FF and SS views of a few SIMPLE cells differ in their timing groups
+    suppress_message STA 1111
     define_corners ss ff
     foreach corner {ss ff} {
         foreach lib [kit_libs $corner $::place_flavors] { read_liberty -corner $corner $lib }
@@ -37,8 +39,26 @@ proc open_stage {odb} {
     avoid_cells
 }
 
+# a constraint that matches nothing stops the flow
 proc read_mode {mode} {
-    read_sdc $::env(SDC_[string toupper $mode])
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $::env(SDC_[string toupper $mode])} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {$failed} { error $message }
+    set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].* not found\.$} $log]
+    if {[llength $unmatched]} { error "constraints of $mode match nothing: [join $unmatched {; }]" }
+}
+
+# so does an endpoint without a constraint
+proc check_constrained {} {
+    utl::redirectStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {[regexp -line {There are (\d+) unconstrained endpoints} $log -> count]} {
+        error "$count unconstrained endpoints"
+    }
 }
 
 proc write_stage {name} {

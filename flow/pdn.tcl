@@ -27,6 +27,17 @@ if {[file exists flow/$design/grid.tcl]} {
 }
 
 pdngen
+
+# Rails that end on the die edge also become pin shapes there. Only the straps on the supply pin
+# layer are kept as pins, so that the abstract offers the grid that the level above joins.
+foreach net {VDD VSS} {
+    foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $supply_pin_layer} { odb::dbBox_destroy $box }
+        }
+        if {![llength [$pin getBoxes]]} { odb::dbBPin_destroy $pin }
+    }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_stage 2_2_pdn

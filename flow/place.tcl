@@ -1,13 +1,12 @@
 source flow/openroad.tcl
 source flow/scan.tcl
-open_stage $::env(PDN_ODB)
+# Stitching and repair run in a session of their own, since repair_design crashed
+# (signal 11 in dbNetwork::net) when they followed global placement in one session.
+open_stage $::env(GLOBAL_ODB)
 read_mode func
 set_parasitics
 set reports $build/reports
 file mkdir $reports
-
-global_placement -timing_driven -routability_driven -density $place_density
-write_stage 3_1_global
 
 # a level with chains of its own stitches them in flow/DESIGN/scan.tcl
 if {[file exists flow/$design/scan.tcl]} {
@@ -25,11 +24,10 @@ write_stage 3_2_repair
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-write_stage 3_place
-write_verilog $build/3_place.v
 
 # timing at the slow corner with derates and uncertainty
 estimate_parasitics -placement
+check_constrained
 report_checks -path_delay max -group_path_count 10 -scenes ss -format full_clock_expanded \
     -fields {slew capacitance input_pin fanout} -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 10 -scenes ss -format end > $reports/3_place_ends.rpt
@@ -40,6 +38,12 @@ puts $handle [format "tns_ss_ps %.1f" [expr {[sta::total_negative_slack_scene_cm
 close $handle
 report_design_area > $reports/3_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+# Cells added since the power grid stage get their supplies only after the last timing command,
+# because connecting them in a live timing session crashed repair_design.
+global_connect
+write_stage 3_place
+write_verilog $build/3_place.v
 
 # congestion estimate; the routed guides are not kept
 global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt

@@ -3,14 +3,18 @@
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-checks check-floorplan-% check-floorplan-fails
+.PHONY: ci ci-signoff ci-signoff-% ci-flow ci-early ci-checks check-floorplan-% check-floorplan-fails
 
 ci: ci-signoff ci-flow ci-early ci-checks
 	@echo "ci: pass"
 
-ci-signoff:
-	signoff run signoff/rob_slice.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/signoff_rob_slice
-	signoff run signoff/rob_top.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/signoff_rob_top
+ci-signoff: ci-signoff-rob_slice ci-signoff-rob_top
+
+ci-signoff-%:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/signoff_$* > $(CI_OUT)/signoff_$*.log 2>&1 \
+	    || { tail -n 40 $(CI_OUT)/signoff_$*.log; exit 1; }
+	@grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)' $(CI_OUT)/signoff_$*.log
 
 # the main partition through placement, and the top's netlist
 ci-flow: place-rob_slice synth-rob_top check-floorplan-rob_slice

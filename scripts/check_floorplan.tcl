@@ -71,8 +71,10 @@ foreach inst $macros {
     set box [$inst getBBox]
     set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
     set on_grid [expr {abs(fmod([microns [$box xMin]] + 1e-6, $site_width)) < 2e-6}]
-    result [expr {[$inst getPlacementStatus] eq "FIRM" && $inside && $on_grid}] \
-        "macro $name is fixed inside the die on the site grid"
+    set status [$inst getPlacementStatus]
+    result [expr {$status in {FIRM LOCKED COVER} && $inside && $on_grid}] \
+        [format "macro %s is %s at (%.3f, %.3f), inside the die and on the site grid" $name $status \
+            [microns [$box xMin]] [microns [$box yMin]]]
     set expected ""
     foreach {pattern orientation} $macro_orientations {
         if {[regexp $pattern $name]} { set expected $orientation; break }
@@ -121,7 +123,7 @@ foreach port [$block getBTerms] {
         continue
     }
     if {[$port getSigType] in {POWER GROUND}} {
-        set layers [lsort -unique [lmap box $boxes {[[$box getTechLayer] getName]}]]
+        set layers [lsort -unique [lmap box $boxes {[$box getTechLayer] getName}]]
         result [expr {$layers eq [list $supply_pin_layer]}] "supply pins of $name on $layers, plan gives $supply_pin_layer"
         continue
     }

@@ -3,7 +3,10 @@ set block [ord::get_db_block]
 
 # macro turned
 set bank [lindex [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] 0]
-[$block findInst $bank] setOrient R0
+set turned [$block findInst $bank]
+$turned setPlacementStatus PLACED
+$turned setOrient R0
+$turned setPlacementStatus LOCKED
 
 # pin moved off its edge
 set pin [lindex [[$block findBTerm {done0_valid}] getBPins] 0]
@@ -34,6 +37,7 @@ foreach inst [$block getInsts] {
 set box [[$block findInst $bank] getBBox]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {[$box xMax] + 100}] [$box yMin]
         break
     }
