@@ -126,10 +126,10 @@ Connections
 
 A connection number (``conn``) has 8 bits. Bits 2:0 select one of the eight
 slices and bits 7:3 select a connection inside the slice (the local
-connection). Each slice holds ``CONNS`` connections (32 in this build), so the
-block serves ``8 * CONNS`` connections. A record or event whose ``conn`` is
-``8 * CONNS`` or more is dropped and counted. With ``CONNS`` equal to 32 no
-such number exists.
+connection). Each slice holds ``CONNS`` connections (28 in this build), so the
+block serves ``8 * CONNS`` connections (224, numbers 0 to 223). A record or
+event whose ``conn`` is ``8 * CONNS`` or more (local connection 28 to 31) is
+dropped and counted.
 
 Each connection keeps a 16-bit head and tail. After a core reset both are 0
 for every connection, so the first entry issued on a connection after reset has
@@ -496,7 +496,7 @@ cycles.
      - ``CONFIG``
      - ring
      - read
-     - Connections served (``8 * CONNS``, 256)
+     - Connections served (``8 * CONNS``, 224)
    * - 0x10
      - ``CLOCK_FORCE``
      - core

@@ -5,7 +5,7 @@ The reorder engine makes the completions and fences of sprayed RDMA writes
 visible in issue order. The send engine sprays every write's packets over all
 fabric paths and the host memory places them as they arrive, so the placement
 engine reports finished packets (done events) in any order. The block keeps,
-for each of 256 connections, a window of up to 32 outstanding entries and
+for each of its 224 connections, a window of up to 32 outstanding entries and
 retires them in order as they finish. It is built for ASAP7 at 900 MHz on the
 restricted cell list described in `Cell list`_.
 
@@ -25,8 +25,8 @@ Parameters and names
    * - Item
      - Value
    * - ``CONNS``
-     - Connections per slice, 32 (allowed range 24 to 32). The ring macros
-       stay sized for 32.
+     - Connections per slice, 28 (allowed range 24 to 32), so the block
+       serves 224 connections. The ring macros stay sized for 32.
    * - Clocks
      - ``clk``, 1.111 ns in ``func``; ``ring_clk``, 5.0 ns in ``func``; both
        10.0 ns in ``shift``
@@ -117,11 +117,12 @@ The scanner is a two-stage pipeline.
 *Pick stage.* A connection is eligible when its head entry is finished
 (``done[head[4:0]]``) or its release-check flag is set. The flag is set when a
 fence is written and cleared when the connection is picked. A round-robin
-arbiter picks one eligible connection, and the pick register captures it at
-edge 5 together with its head, pending fence and the tail. When the connection
-being advanced in the same cycle is picked again, the new head and fence state
-are forwarded into the pick register, so one connection can retire back to
-back. The eligibility of that connection is taken from its old head, so a
+arbiter picks one eligible connection, and the pick register captures its
+one-hot number at edge 5. The pick register holds nothing else: the advance
+stage reads the connection's head, fence and done word from the context and
+the done map in the following cycle, after any advance written at edge 5, so
+one connection can retire back to back without a forwarding path. The
+eligibility of a connection being advanced is taken from its old head, so a
 pick can find nothing to retire. Such a scan writes nothing and sends no
 notice.
 
@@ -248,9 +249,16 @@ every cycle.
      - The slice needs its clock
 
 ``busy`` is high while any queue, FIFO or output register holds an entry, a
-connection is eligible, a pick or scan is in flight, a write queue is not
-empty, or a credit or drop pulse is on an output. Every output is driven by a
-register except ``busy``, ``cmpl_more`` and ``notice_more``.
+pick or scan is in flight, a release check is pending, a write queue is not
+empty, a done flop was set at the last edge, or a credit or drop pulse is on
+an output. It is not taken from the eligibility itself, whose 32-way select
+by the head is too slow for the root gate's enable. A connection turns
+eligible only after a done flop is set, a head advance or a fence write, and
+each of these keeps ``busy`` high for the cycle that follows. While it stays
+eligible, either a pick is made in every cycle or a full queue holds the
+pick, and both report work. A simulation assertion in the slice checks that
+``busy`` is high whenever a connection is eligible. Every output is driven by
+a register except ``busy``, ``cmpl_more`` and ``notice_more``.
 
 Top
 ---
@@ -413,6 +421,89 @@ are banned, so there are no lockup latches, and no chain mixes the two
 domains. Each slice has four chains, and the top has two in the ``clk`` domain
 and one in the ``ring_clk`` domain. No chain ends on a synchronizer's first
 stage.
+
+Sizes and margins
+-----------------
+
+*Slice outline.* The slice is 2,075 sites by 260 rows (112.05 x 70.2 um,
+1.6 to 1). The four macros (8.36 x 42.0 um each) take 1,404.5 um2, which
+leaves 6,461 um2. At the floorplan stage, with every flop swapped for its scan
+twin and the tap cells in, the cells of the slice at CONNS = 28 cover
+3,302 um2, or 51.1% of that area, against a starting utilization of 54%. The
+outline is derived again from the frozen netlist at RTL freeze: 3,302 um2 at
+54% plus the macros needs 7,519 um2, which at 1.6 to 1 is about 254 rows by
+2,031 sites, a little smaller than today's outline.
+
+*Top outline.* The die is 8,891 sites by 558 rows (480.114 x 150.66 um): 72
+sites at each end, four slices of 2,075 sites and three channels of 149 sites
+(8.05 um, below the 12 um limit) in each row, and 260 + 38 + 260 rows from the
+south. The spine of 38 rows (10.26 um) is set by its wires, not by its cells.
+It carries about 225 bus bits along its length on M4 and M6, which have
+213 and 160 horizontal tracks in 10.26 um, so the buses take 60% of them. The
+top's synthesized cells (637 um2) would fill 58% of a spine only 2.3 um high
+(nine rows), which could not carry the buses. The top logic is therefore kept
+to fences in front of each slice and to the spine's ends, at the utilization
+given in the run records.
+
+*Issue FIFO.* The credit loop between the top and a slice is four cycles
+(send, FIFO write, pop, credit pulse into the counter). Six credits and six
+FIFO entries let one slice take a record in every cycle with two entries
+spare for a record held by a full write queue.
+
+*Write queues.* A queue takes at most one record per cycle. A pick is not made
+while any queue holds three or more, and the read of a pick comes one edge
+after the pick register, so a queue at two entries can receive two more
+records before its bank writes again. Four entries never overflow.
+
+*Retired-entry queue.* A pick needs four free places for itself and for every
+scan in flight (pick, scan and ring-word registers). With 12 entries the last
+pick is still allowed, and the three scans in flight add at most four each,
+so the queue holds 16.
+
+*Notice queue.* A pick needs one free slot for itself and for each scan in
+flight, so a queue of four slots never overflows.
+
+*Static IR drop.* The budget of 2.5% of the supply is split into 2.0% for the
+top's grid (M7 to M9) and 0.5% inside a slice (M1 to M6), since the drops
+add. At 0.7 V (TT) these are 14 mV and 3.5 mV.
+
+*Idle power.* With no traffic, only the input port registers, the
+synchronizers, the register ring node and the clock trunk up to the root
+gates run. These are about 200 of the 36,800 flops and clock gates of the
+block, so the idle power stays well under the 15% limit if every gate closes.
+The project's idle-power script measures the ratio from the workload run's
+busy and idle windows at TT.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is timed alone with budgets at its ports, against the mean clock
+arrival at its registers. Inputs come from registers in the top's fences in
+front of the slice, and outputs go to the top's select chain and root gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Budget outside the slice (ns)
+     - Reason
+   * - every input
+     - 0.25
+     - a steering register in the fence in front of the pin
+   * - ``cmpl_data``, ``notice_data``
+     - 0.8
+     - the select chain's stage in the slice's column, then the east port
+       register, within the granted cycle
+   * - ``busy``
+     - 0.5
+     - the root gate's enable logic and the clock gate's setup
+   * - ``cmpl_valid``, ``cmpl_more``, ``notice_valid``, ``notice_more``
+     - 0.45
+     - the arbiter's request logic and the grant register
+   * - other outputs
+     - 0.3
+     - a register in the fence in front of the pin
 
 Floorplan
 ---------

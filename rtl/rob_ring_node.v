@@ -15,7 +15,7 @@ module rob_ring_node (
     input  wire [15:0] read_data
 );
 
-    localparam CONNS = 32;
+    localparam CONNS = 28;
     localparam [3:0] NODE = 4'd0;
     localparam [15:0] ID_VALUE = 16'h0b50;
     localparam [15:0] CONFIG_VALUE = 8 * CONNS;

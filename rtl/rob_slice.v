@@ -1,5 +1,5 @@
 module rob_slice #(
-    parameter CONNS = 32
+    parameter CONNS = 28
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the SS corner with 5% derates
+and the stated uncertainty, from the stage's own report. Instances count
+every placed instance (logic, taps and macros). A record of the runs that
+decided something is in this folder, named by date and subject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level, CONNS
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Record
+   * - ``slice-synth-32``
+     - 4f93ece
+     - slice, 32
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 24,216 cells
+     - 3,428.9
+     - first-synthesis
+   * - ``top-synth``
+     - 4f93ece
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,283 cells
+     - 637.3
+     - first-synthesis
+   * - ``slice-place-32a``
+     - before 4f93ece
+     - slice, 32
+     - repair, stopped
+     - -345.1
+     - -177,913
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - slice-busy-path
+   * - ``slice-place-32b``
+     - 4f93ece
+     - slice, 32
+     - detailed placement
+     - -5.2
+     - -268.7
+     - not run
+     - not run
+     - not run
+     - 26,905
+     - 3,915
+     - slice-busy-path
+   * - ``slice-synth-24``
+     - 883963f with CONNS = 24
+     - slice, 24
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 20,858 cells
+     - 2,928.1
+     - first-synthesis
+   * - ``slice-place-28a``
+     - 883963f with CONNS = 28
+     - slice, 28
+     - repair, crashed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice-place-crash

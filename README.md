@@ -1,0 +1,78 @@
+# Ferrierite-ROB reorder engine
+
+The reorder engine of a scale-out NIC makes the completions and fences of
+sprayed RDMA writes visible in issue order. Done events from the placement
+engine arrive in any order; the block keeps a window of 32 entries for each of
+224 connections, retires them in order and sends completion records and retire
+notices (window credits and fence releases). It is built for ASAP7 at 900 MHz
+on a restricted cell list, as one top level, `rob_top`, holding eight copies
+of the hardened partition `rob_slice` with four SRAM macros each.
+
+![rob_slice after placement](runs/rob_slice_place.png)
+
+The slice after placement (run `slice-place-28b`): the four ring banks stand
+against the north edge, and every pin is on the south edge, which faces the
+top's spine.
+
+## Status
+
+The design is not signed off. Both levels are synthesized at full size on the
+restricted cell list and the slice is placed; clock trees, routing and GDS are
+the next work. Open items, each with its figure, are in `signoff/pending` and
+`tb/pending`.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Setup at SS after placement, slice | about -55 ps | see runs/runs.rst | `slice-place-28b` | |
+| Setup at SS, hold at SS and FF, every mode and level | met | not run | | open |
+| Fence release latency | 9 cycles | 9 | bench, see runs/runs.rst | met |
+| Completion latency | 11 cycles | 11 | bench | met |
+| Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
+| Banned cells, each level | 0 | 0 after placement (slice), 0 after synthesis (top) | `slice-place-28b`, `top-synth` | met so far |
+| SLVT share, each level | 28% | see runs/runs.rst | `slice-place-28b` | met so far |
+| Idle power against workload | 15% | not measured | | open |
+| Core skew through the hierarchy | 100 ps | not measured | | open |
+| Static IR drop | 2.5% | not measured | | open |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/`, `model/` | Testbench and reference model |
+| `protocol/` | Murphi models of the messages and of the slice pipeline |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
+| `scripts/` | Cell list and its report, floorplan check, stage stamps |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, interface, design review, verification plan |
+| `runs/` | Table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
+Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, and the `signoff` command, which is the project's sign-off:
+only its SIGNOFF PASS counts as signed off. `make model` also needs rumur
+(Debian package `rumur`).
+
+## Commands
+
+The test command, which `.ci/run` calls on a fresh clone:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` for both levels, the
+slice's flow through placement with the floorplan check, `signoff run
+--early` on the placed slice and on the top's netlist, and the checks of the
+cell-list report and the floorplan check on bad inputs.
+
+| Command | Result |
+|---|---|
+| `make synth-rob_slice`, `make place-rob_slice` | netlist and placed database in `build/rob_slice/` |
+| `make place-rob_top` | the top on the slice's abstract |
+| `make check-floorplan-rob_slice` | floorplan and scan targets on the placed slice |
+| `make model` | the Murphi models (outside CI) |
+
+`build/` is created by the flow; a stage reruns when the content of its
+inputs changes.
