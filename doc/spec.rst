@@ -422,6 +422,35 @@ domains. Each slice has four chains, and the top has two in the ``clk`` domain
 and one in the ``ring_clk`` domain. No chain ends on a synchronizer's first
 stage.
 
+Protocol rules settled by the models
+------------------------------------
+
+The two Murphi models (see the protocol models document) needed answers that
+the plan did not give. The design follows them.
+
+* The send engine may issue ordinary records behind a pending fence, up to
+  its credits. They finish as usual and retire only after the release. The
+  fence entry's own done event may come before or after the release.
+* A fence written at the edge at which the scanner advances its connection
+  leaves the release-check flag set, so the fence is tested in a later scan.
+  If the clear won, a fence written while its connection is picked again from
+  the old head would wait for its own done event.
+* The advance stage sees the head and fence written at the edge before it.
+  The RTL reads them from the context in that stage, and the pipeline model
+  forwards them into its pick register, which gives the same values.
+* A read that finds two queued writes to its bank address takes the newest.
+  Neither model reaches that case.
+* A pick reserves four retired-entry places for itself and for each scan in
+  the pick, advance and ring-word stages, and one notice slot for itself and
+  for each scan in the pick and advance stages.
+* The completion and notice output registers are loaded at an edge at which
+  they are empty or granted, oldest entries first, so a new notice slot can
+  share the output register with a queued one.
+* The issue check compares against the head held before the edge, so an
+  advance at that edge is seen one cycle later. This never drops a record
+  that respects the credits already received.
+* The round-robin pointer moves only when a pick is made.
+
 Sizes and margins
 -----------------
 
