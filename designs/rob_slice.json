@@ -60,7 +60,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers",
+      "+test=wrap"
     ],
     "timescale": "1ns/1ps"
   },

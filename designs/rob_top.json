@@ -71,14 +71,16 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers",
+      "+test=wrap"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rob_ref.sv",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rob_slice"
   ],
   "platform": "asap7",
   "flow": {

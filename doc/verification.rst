@@ -15,6 +15,31 @@ under test standing as ``dut.u_slice_0``.
 The runs are listed under ``bench.plusargs`` in ``designs/rob_top.json`` and
 ``designs/rob_slice.json``. Twelve runs are allowed, and all twelve are used.
 
+Connection count
+----------------
+
+The bench holds no connection count of its own. Right after the first reset
+of every run it reads ``CONFIG`` over the register ring and takes the number
+of connections served from it. The value must be a multiple of 8 between 192
+and 256, which is ``8 * CONNS`` over the allowed range of ``CONNS`` in the
+design specification (Parameters and names), or the run fails. Every later
+read of ``CONFIG`` must return the same value. A connection number is built
+as eight times the local connection plus the slice, so a run that drives all
+connections, one slice or the last connection of a slice follows ``CONNS``
+without an edit. The ``errors`` run ties the value to the function of the
+block: on every slice the last served connection is accepted and every number
+above it is dropped and counted. The bench has been run unchanged on copies of
+the RTL with ``CONNS`` at 24 and 32.
+
+The model's arrays span all 256 numbers of the 8-bit ``conn`` field. Verilator
+5.046 copies an element of an array of queues whose size is not a power of
+two, so with arrays of 224 entries every ``push_back`` on a connection's list
+of owed records was lost. This caused the model mismatches seen after
+``CONNS`` changed, such as ``completion for conn 24 seq 7, expected seq 32``.
+The other failures of that state (``record conn 235 seq 0 expected
+accepted``, ``no completion for conn 253 seq 0``) came from local connection
+numbers up to 31 in the stimulus.
+
 Checking rules
 --------------
 
@@ -28,6 +53,7 @@ the following:
 * a notice slot is valid exactly when it carries credit or a release, credits
   only finished entries in ``seq`` order, never passes a pending fence, and
   releases a fence only when every entry ahead of it has finished,
+* completions and notice slots name served connections only,
 * a record is accepted or dropped as the issue rules of the interface
   document say,
 * both counters match the drops the model has counted, whenever they are
@@ -64,18 +90,18 @@ of the design review document.
      - Checks
      - Covers
    * - ``workload``
-     - One record and one done event per cycle, spread over all 256
-       connections, then lock-step on slice 5, then groups of eight with
-       one signaled entry and a late first done on slice 2, and an idle
-       stretch of 2,050 cycles at the end
+     - One record and one done event per cycle, spread over all connections,
+       then lock step on slice 5, then groups of eight with one signaled
+       entry and a late first done on slice 2, and an idle stretch of 2,050
+       cycles at the end
      - 1,000 issue transfers and 1,000 completions in every window of 1,000
        cycles, no drop and no port activity while idle. Prints the rate and
        idle-window figures.
      - R8, R11, C1, C3
    * - ``latency``
      - Isolated records and fences on every slice, a fence on a drained
-       connection for all 32 local connections, unsignaled entries ahead of
-       a signaled one, fences behind 31 finished entries, a fence 31 entries
+       connection for every local connection, unsignaled entries ahead of a
+       signaled one, fences behind 31 finished entries, a fence 31 entries
        ahead of a late head on every slice with head bit 1 set, and fences
        while ``cmpl_ready`` is low
      - Release within 9 cycles and completion within 11. Prints both
@@ -83,23 +109,33 @@ of the design review document.
      - R3, R6, R9
    * - ``errors``
      - Duplicates that meet their entry's retirement on every slice and both
-       ports, stale and early events, two events for one entry in one cycle,
-       a 33rd record, a second fence, and records whose ``seq`` is not the
-       tail
+       ports (one on the last connection of slice 7), stale and early
+       events, two events for one entry in one cycle, a 33rd record, a
+       second fence, records whose ``seq`` is not the tail. Then every
+       number from ``8 * CONNS`` to 255 on the issue port and on both done
+       ports, and random traffic on all connections with such numbers mixed
+       in (see Special cases).
      - Exact ``DONE_DROPS`` and ``ISSUE_DROPS``. Entry ``seq + 32`` starts
-       unfinished, and a dropped record changes no state.
-     - R4, R13
+       unfinished, and a dropped record changes no state. Numbers out of
+       range are dropped, counted and change no connection.
+     - R4, R13, Connections
    * - ``ready``
-     - Random traffic with ``cmpl_ready`` toggling, random, low in bursts
+     - Random traffic with ``cmpl_ready`` toggling, random, low in bursts.
+       Then lock step on each slice in turn with the tails skewed so that
+       every round of records falls into one ring bank.
      - An offered record stays unchanged until taken, and nothing is lost
-       or repeated
+       or repeated. The bank rounds hold the issue FIFO and let
+       ``issue_ready`` fall.
      - R2
    * - ``gaps``
      - Isolated records with gaps of 1 to 90 cycles and short bursts, then
-       31 finished entries behind a late head on all 256 connections, with
-       all heads finished within 128 cycles
+       31 finished entries behind a late head on all connections, then four
+       signaled entries behind a late head on all connections, with all heads
+       finished within 112 cycles
      - Nothing is lost after a gap. No slice takes three notices while
-       another slice with 16 or more retirable entries takes none.
+       another slice with 16 or more retirable entries takes none, and no
+       slice takes three completions while another slice with four or more
+       credited records waiting takes none.
      - R7, C1
    * - ``random`` (seeds 1, 2)
      - Random traffic with fences, wrong ``seq``, stale, early, duplicate
@@ -152,6 +188,36 @@ of the design review document.
 Special cases
 -------------
 
+*Connection numbers at or above 8 x CONNS.* The interface document
+(Connections) drops and counts a record or done event whose ``conn`` is not
+served. The ``errors`` run first sends every such number once on the issue
+port. Each record is followed by a record for its image, the served connection
+of the same slice whose local number equals the stray one modulo ``CONNS``,
+and by one for the last connection of the slice. Half of the stray records
+carry ``seq`` 0 and half the tail of the image, so a stray record that
+reached any connection state would be accepted and shift the tails seen
+afterwards. Right after each group, the same number is sent on both done
+ports in one cycle, with ``seq`` 0 on one port and the image's new, still
+unfinished entry on the other, which would retire that entry early if the
+event reached it. Then, on each slice, a stray event and an early event of
+the last served connection meet in one cycle. Finally 1,500 cycles of random
+traffic on all connections carry stray records and stray events (6% of the
+records and of the free done-port slots) whose ``seq`` is 0 or near the head
+or tail of a connection of the same slice. Both counters are read exactly
+after each part. Seed 1 sends 123 stray records and 156 stray events. The
+run fails if fewer than 60 records or 100 events were sent. At ``CONNS`` 32
+no number is out of range, and this part prints so and is skipped.
+
+*Bank rounds.* A slice places entry ``seq`` of local connection ``c`` in bank
+``(seq + c) mod 4``. The ``ready`` run first issues unsignaled entries until
+every connection of the slice has ``(tail + c) mod 4`` equal to 0, then runs
+lock step on that slice for 400 cycles with ``cmpl_ready`` high. Every round
+of ``CONNS`` records then goes to one bank while scans read all banks, so the
+bank's write queue fills, the issue FIFO holds its oldest record and fills to
+four entries, the credits run out, the skid entry of the issue port is used
+and ``issue_ready`` falls. This is done on every slice in turn. Plain lock
+step spreads the records over all four banks and never holds the FIFO.
+
 *Counter write meeting an increment.* The interface document states that the
 written value is loaded and the increment of that edge is lost. The edge of
 the write cannot be seen at the ports, because the request crosses a
@@ -169,37 +235,55 @@ then asserted with the clock still stopped. The node must answer with
 status 1 and data 0 within 16 ring cycles. The clock is restarted while the
 reset is low, and the reset is held for its minimum length in both domains.
 
-*Connection numbers at or above 8 x CONNS.* No such number exists in this
-build. ``rob_top`` has no ``CONNS`` parameter and a bench may not override
-parameters, so this rule is not exercised at either level.
-
 Results
 -------
 
-.. list-table:: Bench
+.. list-table:: Bench and coverage
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 28 28
 
    * - Figure
-     - Value
+     - ``rob_top``
+     - ``rob_slice``
    * - Runs passing
-     - 11 of 12 (``gaps`` fails, see Misses)
+     - 12 of 12
+     - 12 of 12
    * - ``rtl_simulation_s``
-     - 19.0 s on a loaded machine
-   * - Sum of run times, local build
-     - 13.0 s, of which ``wrap`` 4.8 s and ``gaps`` 1.4 s
-   * - Cycles, longest run
-     - 67,767 (``wrap``)
+     - 23.5 s
+     - 26.5 s
+   * - Bench check, wall time
+     - 81 s
+     - 86 s
+   * - Line coverage
+     - 100 % (483 of 483)
+     - 100 % (191 of 191)
+   * - Branch coverage
+     - 98.98 % (194 of 196)
+     - 100 % (83 of 83)
 
-Both bench figures come from
-``signoff run signoff/rob_top.toml --only lock,design,bench --out
-build/signoff_bench_b``, which took 84 s for the bench check. The design
-check of that run fails on its ``macros`` item because ``rob_slice`` is now a
-``[[macro]]`` of the top configuration.
+The bench figures come from ``signoff run signoff/rob_top.toml --only
+lock,design,bench --out build/signoff_tb2_last_top`` and the same with
+``signoff/rob_slice.toml`` and ``--out build/signoff_tb2_last_slice``, run
+side by side on a loaded machine. The coverage figures come from the same
+commands with ``--only lock,design,bench,coverage`` and ``--out
+build/signoff_tb2_final_top`` and ``build/signoff_tb2_final_slice``, on the
+bench before two changes that touch only a printed count and the layout of
+the ``errors`` code.
+The longest run is ``wrap`` with 67,789 cycles and the shortest ``latency``
+with 3,388. The design check of the top fails on its ``macros`` item, because
+``rob_slice`` is a ``[[macro]]`` of the top configuration but not listed
+under ``macros`` in ``designs/rob_top.json``.
 
-.. list-table:: Mutants, bench before the additions above
+The two branches not reached at the top are both in ``rob_ring_node``. The
+decode state never waits for the acknowledge of the previous access to fall,
+because the bench sends its next request only after the response, by which
+time the acknowledge has fallen. The response state never waits for a
+forwarded frame, because the ring master sends nothing while a request for
+node 0 is open.
+
+.. list-table:: Mutants
    :header-rows: 1
-   :widths: 14 14 18 18 36
+   :widths: 14 12 20 20 34
 
    * - Level
      - Time
@@ -207,97 +291,98 @@ check of that run fails on its ``macros`` item because ``rob_slice`` is now a
      - Control (bar 14 of 20)
      - Command
    * - top
-     - 853 s
-     - 21 of 30
-     - 17 of 20
+     - 1,178 s
+     - 26 of 30 (one set aside)
+     - 18 of 20
      - ``signoff run signoff/rob_top.toml --only mutants --out
-       build/signoff_mut_top``
+       build/signoff_tb2_mut2_top``
    * - slice
-     - 332 s
-     - 22 of 30
-     - 15 of 20
+     - 414 s
+     - 25 of 30
+     - 17 of 20
      - ``signoff run signoff/rob_slice.toml --only mutants --out
-       build/signoff_mut_slice``
+       build/signoff_tb2_mut2_slice``
 
-The mutant and coverage checks need every run to pass without a mutant, so
-neither can be run again until the ``gaps`` failure is fixed. The coverage
-commands are ``signoff run signoff/rob_top.toml --only coverage --out
-build/signoff_cov_top`` and the same for ``signoff/rob_slice.toml`` with
-``--out build/signoff_cov_slice``. Both stop on the ``gaps`` run after about
-100 s, and no coverage figure is available yet.
+Both were run side by side. With the bench before the completion check and
+the bank rounds (``--out build/signoff_tb2_mut_top`` and
+``build/signoff_tb2_mut_slice``) the top caught 26 of 30 and 17 of 20 in
+1,208 s, and the slice 25 of 30 and 17 of 20 in 455 s. The slice's
+``conn_ok`` mutant, which survived every earlier bench, is now caught by the
+``errors`` run.
 
-Each survivor of the first mutant run was answered as follows.
+Each survivor of the earlier draws is answered below. A survivor that legal
+traffic could reach got a new test, and the others are explained. Top
+mutant 0, the write-queue bypass from stage 3 of bank 2, is set aside by the
+check as a change of unused reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 12 44 44
 
    * - Mutant
      - Change
      - Answer
-   * - top 5
-     - Row 6 of the head predecode of connection 29 in slice 1 lost
-     - ``gaps`` now takes every connection through all 32 entries
-   * - top 7
-     - Coincidence offset of port 1 in slice 3 off by one
-     - ``errors`` meets a retirement on every slice and both ports
-   * - top 9
-     - Notice queue entry 2 of slice 3 written on every push
-     - ``gaps`` fills the notice queue of every slice
-   * - top 11
-     - Round-robin priority of the notice merge broken
-     - Round-robin check in ``gaps``
-   * - top 27
-     - Fence wrap test of slice 5 with head bit 1 lost
-     - ``latency`` puts a fence 31 entries ahead of a head with bit 1 set
-       on every slice
-   * - slice 4, 17
-     - Release-check flag of local connections 15 and 0 ignored
-     - ``latency`` releases a fence on every local connection
-   * - top 0, slice 23
-     - Write-queue bypass from stage 3 of bank 2, stage 2 of bank 0
-     - Not reachable. Stage 3 is never valid in a read cycle, because no
-       pick is made while a queue holds three entries. Stage 2 holds only an
-       entry written at the edge before the read, whose done flop is still
-       clear.
-   * - top 21, slice 8, top 95 (control)
-     - Issue FIFO stages 2 and 4
-     - Not reached. A temporary instrumented copy of the RTL held at most
-       one record in the FIFO in the ``workload``, ``gaps``, ``ready`` and
-       ``random`` runs, and two in ``wrap``.
-   * - top 15, 19, slice 10, 26, 93 (control)
-     - Slice ``busy``, steering hold and a rotation register's gate enable
+   * - top 95 (control)
+     - Stage 2 of the issue FIFO of slice 1 also written when the FIFO holds
+       another count
+     - Bank rounds in ``ready`` fill the FIFO of every slice to four
+       entries. Caught by ``ready`` in the last run.
+   * - top 21, 30, slice 8, 100, 111 (control)
+     - Gate enable, data bit and write selects of issue FIFO stages 4
+       and 5
+     - Not reachable. A stage 4 or 5 record needs five or six records in
+       the FIFO. A bank queue is full for at most one cycle at a time,
+       because no pick is made while a queue holds three entries, and the
+       six credits cover the four-cycle credit loop, so the FIFO holds at
+       most four. An instrumented copy of the RTL reached four in the bank
+       rounds and never five.
+   * - top 15, 19, 98, 106 (control), slice 10, 27, 93 (control)
+     - Slice ``busy``, steering hold, the tail gate enable of one
+       connection and the ring rotation register's gate enable
      - Change only clock enables, so the function at the top ports is the
-       same
+       same. For top 98 the tail is written with its own value when no
+       record is taken.
    * - slice 11
      - Entry 6 of the retired-entry queue written while the queue is empty
      - Writes only an entry that is not valid
-   * - slice 27
-     - Mask of the picked connection's release-check flag removed
-     - Adds an empty scan, which delays another pick only when the queues
-       are nearly full
-   * - top 104, 107, slice 96, 99, 103, 109 (control)
-     - Tail clock enable, notice busy, ``conn_ok``, FIFO stages 4 and 5
-     - Same reasons as above. The control bar was met.
-
-The six slice survivors in the ``all`` draw that cannot be reached (8, 10,
-11, 23, 26 and 27) leave at most 24 of 30 for the slice, below the bar of 26.
+   * - slice 25
+     - Write-queue bypass from stage 2 of bank 0
+     - Not reachable. In a read cycle stage 2 holds only the entry written
+       at the edge before the read, whose done flop is still clear, so its
+       word is never used.
 
 Demonstrations
 --------------
 
 Each new check was shown to fail on a broken design. A copy of the RTL was
 changed, the bench was built on the copy with the Verilator options of the
-sign-off bench build, and all twelve runs were run. The repository RTL was not
+sign-off bench build, and the run named was run. The repository RTL was not
 touched.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 40
 
    * - Change in the copy
-     - Failing runs
+     - Failing run
      - Message
+   * - ``conn_ok`` in ``rob_slice_in`` tied to 1
+     - ``errors``
+     - ``register 12 read 000a, expected 0028..0028``
+   * - ``priority_mask`` in ``rob_cmpl_merge`` set back to
+       ``~(last_lower | last_grant)``
+     - ``gaps``
+     - ``slice 0 took 3 completions while slice 1 with 4 records waiting
+       took none``
+   * - Stage 2 target of the issue FIFO in ``rob_slice_in`` taken on
+       ``fifo_count != 2`` when no record is popped, in every slice (top
+       mutant 95)
+     - ``ready``
+     - ``traffic does not drain: conn 56 has 10 entries without credit``
+   * - ``CONNS`` set to 24, and to 32, in ``rob_slice`` and
+       ``rob_ring_node``
+     - none
+     - All twelve runs pass with the bench unchanged
    * - ``high_ok`` in ``rob_slice_in`` ignores the borrow of the upper
        ``seq`` bits
      - ``wrap``, ``random`` seed 1
@@ -310,38 +395,34 @@ touched.
        write
      - ``registers``
      - ``register 11 reads 0140 after a write of 5a00 met 320 drops``
-   * - ``priority_mask`` set to ``last_lower`` in both merges (the fix
-       below)
-     - none
-     - ``gaps`` passes with 1,023 notices checked
+
+The last three rows were shown on the bench at ``CONNS`` 32 and have not been
+repeated.
 
 Misses
 ------
 
-``gaps`` fails on the current RTL::
-
-   BENCH FAIL slice 0 took 3 notices while slice 2 with 64 retirable
-   entries took none (cycle 14464, 16069504)
-
-In ``rob_notice_merge`` and ``rob_cmpl_merge``, ``priority_mask`` is
-``~(last_lower | last_grant)``, which selects the slices below the last grant.
-The lowest of them wins, so slices 0 and 1 alternate while they hold notices
-and slices 2 to 7 wait. ``priority_mask = last_lower`` gives the round robin
-that the design specification describes. The stimulus is the last part of
-``gaps``: 32 entries on each of the 256 connections, the first one finished
-last, and the 256 head events sent two per cycle.
+The slice's mutant check fails its ``all`` draw with 25 of 30 against a
+bar of 26, and stays listed in ``tb/pending``. All five survivors of that
+draw change only clock enables or logic that no legal input reaches (see
+Results), so no test at the top ports can catch them.
 
 Weaknesses
 ----------
 
-* The fairness check covers the retire port only. The completion merge has
-  the same fault, and no run checks its order.
+* ``CONFIG`` is checked only for a plausible value and against the drop
+  boundary. A block that served a different number than the build intends,
+  and reported it consistently, would pass.
 * Early done events relax the credit and completion checks for the entries
   they touch until a settled copy or a credit decides them.
 * The counter write check has a window of about 50 cycles in which a drop
   may fall either way, as explained above.
-* The ``wrap`` run takes about a third of the bench time and 67,767 cycles,
-  which weighs on gate-level simulation.
-* Issue FIFO stages 2 to 5 and the last write-queue bypass stages are never
+* The completion fairness check counts a record as waiting from its credit
+  on, and needs four of them, because the port stage can hold three records
+  of any slice.
+* The ``wrap`` run takes about a third of the bench time and 67,789 cycles,
+  which weighs on gate-level simulation. The bank rounds add about 7,500
+  cycles to ``ready``.
+* Issue FIFO stages 4 and 5 and the last write-queue bypass stages are never
   reached by any traffic that the interface allows, so their faults survive
   every bench.

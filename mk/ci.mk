@@ -1,7 +1,7 @@
 # continuous integration
 # Each signoff run empties its --out folder, so every run has one of its own.
 CI_OUT := $(BUILD)/ci
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-signoff-% ci-flow ci-early ci-checks check-floorplan-% check-floorplan-fails
 

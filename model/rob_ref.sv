@@ -1,6 +1,12 @@
 package rob_ref_pkg;
 
-  localparam int CONNS_TOTAL = 224;
+  localparam int SLICES = 8;
+  localparam int SLICE_CONNS_MIN = 24;
+  localparam int SLICE_CONNS_MAX = 32;
+  // Arrays span the whole 8-bit conn field. Verilator 5.046 copies an element of
+  // an array of queues whose size is not a power of two, so a push_back on
+  // owed[conn] would be lost with 224 entries.
+  localparam int CONN_SPACE = 256;
   localparam int WINDOW = 32;
   localparam int DONE_SETTLE = 64;
   localparam int COUNT_MAX = 'hFFFF;
@@ -42,20 +48,20 @@ package rob_ref_pkg;
   class rob_ref;
 
     // connection state seen at the ports, with the head moved by the credits received
-    bit [15:0] tail [CONNS_TOTAL];
-    bit [15:0] head [CONNS_TOTAL];
-    bit        fence_pending [CONNS_TOTAL];
-    bit [15:0] fence_seq [CONNS_TOTAL];
+    bit [15:0] tail [CONN_SPACE];
+    bit [15:0] head [CONN_SPACE];
+    bit        fence_pending [CONN_SPACE];
+    bit [15:0] fence_seq [CONN_SPACE];
 
     // outstanding entries, indexed by seq[5:0]
-    bit        finished [CONNS_TOTAL][64];
+    bit        finished [CONN_SPACE][64];
     // finished by an event that came early and may have been dropped
-    bit        maybe [CONNS_TOTAL][64];
-    longint    issued_at [CONNS_TOTAL][64];
-    longint    finished_at [CONNS_TOTAL][64];
+    bit        maybe [CONN_SPACE][64];
+    longint    issued_at [CONN_SPACE][64];
+    longint    finished_at [CONN_SPACE][64];
 
     // signaled entries whose completion record has not been seen
-    owed_t owed [CONNS_TOTAL][$];
+    owed_t owed [CONN_SPACE][$];
 
     // registers, with the done counter as a range because a duplicate can meet its retirement
     int done_drops_lo;
@@ -79,9 +85,14 @@ package rob_ref_pkg;
     int releases_checked;
     int completions_checked;
 
+    // connections served, 8 * CONNS, taken from the CONFIG register at the
+    // start of a run, and 0 until then
+    int conns_total;
+
     string error;
 
     function new();
+      conns_total = 0;
       clear_state();
       issues_accepted = 0;
       issues_dropped = 0;
@@ -100,7 +111,7 @@ package rob_ref_pkg;
     endfunction
 
     function void clear_state();
-      for (int c = 0; c < CONNS_TOTAL; c++) begin
+      for (int c = 0; c < CONN_SPACE; c++) begin
         tail[c] = 0;
         head[c] = 0;
         fence_pending[c] = 0;
@@ -117,6 +128,16 @@ package rob_ref_pkg;
       done_drops_hi = 0;
       issue_drops = 0;
       clock_force = 0;
+    endfunction
+
+    // CONFIG as read at the start of a run
+    function bit set_connections(bit [15:0] value);
+      if (value % SLICES != 0 || value < SLICES * SLICE_CONNS_MIN || value > SLICES * SLICE_CONNS_MAX) begin
+        error = $sformatf("CONFIG reads %0d connections, not 8 times 24 to 32", value);
+        return 0;
+      end
+      conns_total = value;
+      return 1;
     endfunction
 
     // core reset, applied once the reset has taken effect
@@ -176,7 +197,7 @@ package rob_ref_pkg;
     endfunction
 
     function bit all_idle();
-      for (int c = 0; c < CONNS_TOTAL; c++)
+      for (int c = 0; c < CONN_SPACE; c++)
         if (!connection_idle(c))
           return 0;
       return 1;
@@ -207,8 +228,12 @@ package rob_ref_pkg;
         error = $sformatf("issue record taken during core reset (conn %0d seq %0d)", conn, seq);
         return ISSUE_UNDECIDED;
       end
+      if (conns_total == 0) begin
+        error = "issue record before the connection count is known";
+        return ISSUE_UNDECIDED;
+      end
 
-      if (conn >= CONNS_TOTAL || seq != tail[conn]) begin
+      if (conn >= conns_total || seq != tail[conn]) begin
         count_issue_drop();
         issues_dropped++;
         return ISSUE_DROPPED;
@@ -264,9 +289,13 @@ package rob_ref_pkg;
         dones_ignored++;
         return DONE_IGNORED;
       end
+      if (conns_total == 0) begin
+        error = "done event before the connection count is known";
+        return DONE_UNDECIDED;
+      end
 
       // stale, early or out of range
-      if (conn >= CONNS_TOTAL || !in_window(conn, seq)) begin
+      if (conn >= conns_total || !in_window(conn, seq)) begin
         count_done_drop(1);
         dones_dropped++;
         return DONE_DROPPED;
@@ -317,7 +346,7 @@ package rob_ref_pkg;
     // one valid slot of a retire notice
     function bit notice_slot(int conn, int credit, bit freed);
       slots_checked++;
-      if (conn >= CONNS_TOTAL) begin
+      if (conn >= conns_total) begin
         error = $sformatf("notice for conn %0d", conn);
         return 0;
       end
@@ -403,6 +432,10 @@ package rob_ref_pkg;
       bit [31:0] word = data[55:24];
       owed_t expected;
       completions_checked++;
+      if (conn >= conns_total) begin
+        error = $sformatf("completion for conn %0d seq %0d", conn, seq);
+        return 0;
+      end
       if (data[63:56] != 0) begin
         error = $sformatf("completion %h with status %0d", data, data[63:56]);
         return 0;
@@ -431,7 +464,7 @@ package rob_ref_pkg;
 
     // end of traffic, when every entry has retired, every record has left and every fence is released
     function bit check_drained();
-      for (int c = 0; c < CONNS_TOTAL; c++) begin
+      for (int c = 0; c < CONN_SPACE; c++) begin
         if (tail[c] != head[c]) begin
           error = $sformatf("conn %0d has %0d entries without credit (head %0d tail %0d)", c,
                             outstanding(c), head[c], tail[c]);
@@ -469,8 +502,8 @@ package rob_ref_pkg;
           high = ID_VALUE;
         end
         REG_CONFIG: begin
-          low = 16'(CONNS_TOTAL);
-          high = 16'(CONNS_TOTAL);
+          low = 16'(conns_total == 0 ? SLICES * SLICE_CONNS_MIN : conns_total);
+          high = 16'(conns_total == 0 ? SLICES * SLICE_CONNS_MAX : conns_total);
         end
         REG_CLOCK_FORCE: begin
           low = {15'd0, clock_force};

@@ -72,14 +72,43 @@ per connection.
      - 3,428.9
      - 26,905
 
-The cells without buffers fall by about 400 for each connection, and
-placement adds buffers and taps in proportion, so about 466 placed instances
-go with each connection. CONNS = 28 comes nearest 25,000 (about 25,040
-expected), against 25,506 at 30 and 24,110 at 26. CONNS is 28 from commit
-that follows this record, so the block serves 224 connections. The ring macros
-stay sized for 32.
+The cells without buffers fall by about 400 for each connection. CONNS was
+set to 28 (commit c4f3415), so the block serves 224 connections, and the ring
+macros stay sized for 32. The slice at 28 then placed with 23,603 instances
+(22,078 logic cells, 1,521 taps and four macros; run ``slice-place-28b``).
+
+.. list-table:: Placed slice against CONNS
+   :header-rows: 1
+
+   * - CONNS
+     - Logic cells
+     - Taps
+     - Macros
+     - Instances
+   * - 28
+     - 22,078
+     - 1,521
+     - 4
+     - 23,603
+   * - 32
+     - 25,380
+     - 1,521
+     - 4
+     - 26,905
+
+Between these two runs a connection costs about 825 placed instances, more
+than its 400 synthesized cells, because repair buffers follow the fanout of
+the per-connection selects. At placement, 30 would land nearest 25,000 (about
+25,250, from the line between the two runs). The clock tree and hold repair
+still add instances: the macros' inputs need hold buffers at every corner, and
+the scan chains, which join flops by placement, need hold repair in shift, so
+a few hundred to about 1,500 more instances are expected after the tree. CONNS
+= 28 is therefore expected to come nearest 25,000 placed instances in the
+routed slice. This is an estimate until the slice is routed, and the routed
+count is recorded in the run table. A placement at 30 was started and stopped
+to free the machine, so its figure was not measured.
 
 At CONNS = 28 the slice's cells, scan flops and taps fill 51.1% of the
-112.05 x 70.2 um outline outside the macros, against the planned starting
-utilization of 54%. The outline is kept until RTL freeze, where it is derived
-again from the frozen netlist.
+112.05 x 70.2 um outline outside the macros at the floorplan, against the
+planned starting utilization of 54%. The outline is kept until RTL freeze,
+where it is derived again from the frozen netlist.

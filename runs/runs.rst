@@ -93,3 +93,27 @@ decided something is in this folder, named by date and subject.
      -
      -
      - slice-place-crash
+   * - ``slice-synth-28``
+     - c4f3415
+     - slice, 28
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,248 cells
+     - 3,161.6
+     - first-synthesis
+   * - ``slice-place-28b``
+     - c4f3415
+     - slice, 28
+     - detailed placement
+     - -3.8
+     - -37.7
+     - not run
+     - not run
+     - not run
+     - 23,603
+     - 3,502
+     - first-synthesis

@@ -26,6 +26,10 @@ class rob_env;
   localparam int READY_RANDOM = 3;
   localparam int READY_BURSTS = 4;
 
+  localparam int PORT_NONE = 0;
+  localparam int PORT_RETIRE = 1;
+  localparam int PORT_CMPL = 2;
+
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_SPREAD = 1;
   localparam int TRAFFIC_LOCKSTEP = 2;
@@ -84,9 +88,11 @@ class rob_env;
   int issue_transfers;
   int cmpl_transfers;
   int notices_seen;
-  bit log_notices;
-  int notice_log[$];
+  int log_port;
+  int turn_log[$];
   int dones_sent;
+  int range_records;
+  int range_dones;
   int offers_held;
 
   function void fail(string message);
@@ -108,6 +114,27 @@ class rob_env;
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.111;
     return period;
+  endfunction
+
+  // connections served, from CONFIG
+  int conns_total;
+  int conns;
+
+  function int conn_of(int slice, int local_conn);
+    return SLICES * local_conn + slice;
+  endfunction
+
+  function int any_local();
+    return urange(0, conns - 1);
+  endfunction
+
+  function int any_conn();
+    return urange(0, conns_total - 1);
+  endfunction
+
+  // a connection number of the slice at or above conns_total
+  function int out_of_range(int slice);
+    return conn_of(slice, urange(conns, SLICE_CONNS_MAX - 1));
   endfunction
 
   // issue side
@@ -167,16 +194,16 @@ class rob_env;
   bit ready_level;
   bit cmpl_held;
   bit [63:0] cmpl_held_data;
-  longint cmpl_seen_cycle[256];
-  bit [15:0] cmpl_seen_seq[256];
-  longint release_seen_cycle[256];
+  longint cmpl_seen_cycle[CONN_SPACE];
+  bit [15:0] cmpl_seen_seq[CONN_SPACE];
+  longint release_seen_cycle[CONN_SPACE];
 
   // traffic generator settings
   int gen_rr;
   int gen_slice;
   int gen_next_slice;
   int gen_next_mode;
-  bit group_open[256];
+  bit group_open[CONN_SPACE];
   int tr_conns[$];
   int tr_p_issue;
   int tr_p_fence;
@@ -190,6 +217,7 @@ class rob_env;
   int tr_p_stale;
   int tr_p_early;
   int tr_p_early_done;
+  int tr_p_range;
 
   function issue_req_t make_req(int conn, bit fence = 0, bit signaled = 1, int done_delay = -1);
     issue_req_t r;
@@ -283,7 +311,7 @@ class rob_env;
     if (gen_switch())
       return 0;
     r = make_req(gen_rr, 0, 1, DONE_SETTLE);
-    gen_rr = (gen_rr + 1) % CONNS_TOTAL;
+    gen_rr = (gen_rr + 1) % conns_total;
     return 1;
   endfunction
 
@@ -292,7 +320,7 @@ class rob_env;
     bit [15:0] seq;
     if (gen_switch())
       return 0;
-    conn = gen_rr * 8 + gen_slice;
+    conn = conn_of(gen_slice, gen_rr);
     seq = model.tail[conn];
     if (!grouped) begin
       r = make_req(conn, 0, 1, DONE_SETTLE);
@@ -303,7 +331,7 @@ class rob_env;
       if (seq[2:0] == 3'd0)
         group_open[conn] = 1;
     end
-    gen_rr = (gen_rr + 1) % 32;
+    gen_rr = (gen_rr + 1) % conns;
     return 1;
   endfunction
 
@@ -313,6 +341,16 @@ class rob_env;
     if (tr_conns.size() == 0 || !chance(tr_p_issue))
       return 0;
     conn = tr_conns[urange(0, tr_conns.size() - 1)];
+    // a number above the slice's last connection, with seq 0 or the tail of a
+    // connection of the same slice
+    if (tr_p_range > 0 && chance(tr_p_range)) begin
+      r = make_req(out_of_range(conn % SLICES), chance(300), chance(500), -1);
+      r.seq_given = 1;
+      r.seq = chance(500) ? 16'd0 : model.tail[conn];
+      r.force_send = 1;
+      r.expect_result = 0;
+      return 1;
+    end
     if (chance(tr_p_badseq)) begin
       r = make_req(conn, chance(100), chance(500), -1);
       r.seq_given = 1;
@@ -359,6 +397,11 @@ class rob_env;
     e.counted = 0;
     e.early = 0;
     e.backup = 0;
+    if (tr_p_range > 0 && chance(tr_p_range)) begin
+      e.conn = out_of_range(conn % SLICES);
+      e.seq = chance(300) ? 16'(urange(0, 3)) : model.head[conn] + 16'(urange(0, 3));
+      return 1;
+    end
     if (chance(tr_p_stale)) begin
       e.seq = model.head[conn] - 16'(urange(1, 60));
       return 1;
@@ -460,8 +503,8 @@ class rob_env;
       // retire port
       if (rv) begin
         notices_seen++;
-        if (log_notices)
-          notice_log.push_back(int'(rd[3:1]));
+        if (log_port == PORT_RETIRE)
+          turn_log.push_back(int'(rd[3:1]));
         if (!model.notice(rd))
           model_fail();
         for (int i = 0; i < 2; i++)
@@ -485,6 +528,8 @@ class rob_env;
     bus.cmpl_ready = ready_now;
     if (judge && cv && ready_now) begin
       cmpl_transfers++;
+      if (log_port == PORT_CMPL)
+        turn_log.push_back(int'(cd[2:0]));
       if (!model.completion(cd))
         model_fail();
     end
@@ -555,12 +600,9 @@ class rob_env;
         end
     end
     if (port_used != 2'b11 && gen_extra_done(e)) begin
-      for (int p = 0; p < 2; p++)
-        if (!port_used[p]) begin
-          port_used[p] = 1;
-          port_event[p] = e;
-          break;
-        end
+      int p = port_used == 2'b00 ? urange(0, 1) : int'(port_used[0]);
+      port_used[p] = 1;
+      port_event[p] = e;
     end
     while (port_used != 2'b11 && due_q.size() > 0) begin
       int p;
@@ -584,6 +626,8 @@ class rob_env;
     for (int p = 0; p < 2; p++)
       if (port_used[p]) begin
         dones_sent++;
+        if (port_event[p].conn >= conns_total)
+          range_dones++;
         last_input_cycle = cycle;
         if (model.done({port_event[p].seq, 8'(port_event[p].conn)}, cycle, port_event[p].counted,
                        port_event[p].early) == DONE_UNDECIDED)
@@ -614,6 +658,8 @@ class rob_env;
         group_open[offer.conn] = 0;
       end
       issue_transfers++;
+      if (offer.conn >= conns_total)
+        range_records++;
       last_input_cycle = cycle;
       offer_valid = 0;
     end
@@ -683,7 +729,7 @@ class rob_env;
         fail("done events do not drain");
       @(stepped);
     end
-    for (int c = 0; c < CONNS_TOTAL; c++)
+    for (int c = 0; c < conns_total; c++)
       for (bit [15:0] s = model.head[c]; s != model.tail[c]; s++)
         if (!model.entry_finished(c, s))
           done_settled(c, s);
@@ -926,6 +972,17 @@ class rob_env;
     $display("counters: DONE_DROPS %0d ISSUE_DROPS %0d", model.done_drops_lo, model.issue_drops);
   endtask
 
+  // connections served, as CONFIG reports them
+  task learn_connections();
+    bit [15:0] value;
+    reg_read_check(REG_CONFIG, value);
+    if (!model.set_connections(value))
+      model_fail();
+    conns_total = model.conns_total;
+    conns = conns_total / SLICES;
+    $display("connections: %0d, %0d per slice", conns_total, conns);
+  endtask
+
   task check_all_registers();
     bit [15:0] value;
     reg_read_check(REG_ID, value);
@@ -1050,15 +1107,15 @@ class rob_env;
   task random_traffic_setup(int conn_count, bit with_errors, bit one_slice = 0);
     tr_conns.delete();
     if (one_slice) begin
-      int slice = urange(0, 7);
-      for (int k = 0; k < 32; k++)
-        tr_conns.push_back(8 * k + slice);
-    end else if (conn_count >= CONNS_TOTAL) begin
-      for (int c = 0; c < CONNS_TOTAL; c++)
+      int slice = urange(0, SLICES - 1);
+      for (int k = 0; k < conns; k++)
+        tr_conns.push_back(conn_of(slice, k));
+    end else if (conn_count >= conns_total) begin
+      for (int c = 0; c < conns_total; c++)
         tr_conns.push_back(c);
     end else begin
       for (int k = 0; k < conn_count; k++)
-        tr_conns.push_back(urange(0, CONNS_TOTAL - 1));
+        tr_conns.push_back(any_conn());
     end
     tr_p_issue = urange(300, 1000);
     tr_p_fence = urange(5, 60);
@@ -1072,6 +1129,7 @@ class rob_env;
     tr_p_stale = with_errors ? urange(0, 20) : 0;
     tr_p_early = with_errors ? urange(0, 20) : 0;
     tr_p_early_done = with_errors ? urange(50, 300) : 0;
+    tr_p_range = 0;
   endtask
 
   // tests
@@ -1159,8 +1217,8 @@ class rob_env;
     cmpl_latency_max = 0;
 
     // isolated signaled record and fence on a drained connection, every slice
-    for (int slice = 0; slice < 8; slice++) begin
-      int conn = 8 * urange(0, 31) + slice;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int conn = conn_of(slice, any_local());
       r = make_req(conn, 0, 1, -1);
       issue_wait(r, result, seq, at);
       wait_until_cycle(at + DONE_SETTLE + urange(0, 5));
@@ -1179,11 +1237,11 @@ class rob_env;
       wait_cycles(20);
     end
 
-    // a fence on a drained connection for every local connection, four to a slice
+    // a fence on a drained connection for every local connection, spread over the slices
     begin
-      issue_req_t fences[32];
-      for (int k = 0; k < 32; k++) begin
-        fences[k] = make_req(8 * k + k % 8, 1, k % 2, -1);
+      issue_req_t fences[$];
+      for (int k = 0; k < conns; k++) begin
+        fences.push_back(make_req(conn_of(k % SLICES, k), 1, k % 2, -1));
         issue_q.push_back(fences[k]);
       end
       issue_drain_queue();
@@ -1207,7 +1265,7 @@ class rob_env;
     // unsignaled entries ahead of a signaled one, the head finished last
     foreach (aheads[i]) begin
       int ahead = aheads[i];
-      int conn = urange(0, CONNS_TOTAL - 1);
+      int conn = any_conn();
       wait_conn_idle(conn);
       first = model.tail[conn];
       for (int k = 0; k <= ahead; k++)
@@ -1222,7 +1280,7 @@ class rob_env;
 
     // fence behind 31 finished entries, the head finished last
     for (int variant = 0; variant < 2; variant++) begin
-      int conn = urange(0, CONNS_TOTAL - 1);
+      int conn = any_conn();
       wait_conn_idle(conn);
       first = model.tail[conn];
       for (int k = 0; k < 31; k++)
@@ -1255,50 +1313,51 @@ class rob_env;
     // a fence 31 entries ahead of a late head on every slice, with head bit 1
     // set so that the fence lies below the head in the done word
     begin
-      int conns[8];
-      bit [15:0] heads[8];
-      issue_req_t fences[8];
-      for (int s = 0; s < 8; s++) begin
-        conns[s] = 8 * ((s * 7 + 5) % 32) + s;
-        wait_conn_idle(conns[s]);
-        for (int k = 0; k < (6 + s % 2 - int'(model.tail[conns[s]][1:0])) % 4; k++)
-          issue_q.push_back(make_req(conns[s], 0, 0, DONE_SETTLE));
+      int late[SLICES];
+      bit [15:0] heads[SLICES];
+      issue_req_t fences[SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        late[s] = conn_of(s, (s * 7 + 5) % conns);
+        wait_conn_idle(late[s]);
+        for (int k = 0; k < (6 + s % 2 - int'(model.tail[late[s]][1:0])) % 4; k++)
+          issue_q.push_back(make_req(late[s], 0, 0, DONE_SETTLE));
       end
       issue_drain_queue();
-      foreach (conns[s])
-        wait_conn_idle(conns[s]);
-      foreach (conns[s])
-        heads[s] = model.tail[conns[s]];
+      foreach (late[s])
+        wait_conn_idle(late[s]);
+      foreach (late[s])
+        heads[s] = model.tail[late[s]];
       for (int k = 0; k < 31; k++)
-        foreach (conns[s])
-          issue_q.push_back(make_req(conns[s], 0, k % 7 == 0, k == 0 ? -1 : DONE_SETTLE));
-      foreach (conns[s]) begin
-        fences[s] = make_req(conns[s], 1, 0, -1);
+        foreach (late[s])
+          issue_q.push_back(make_req(late[s], 0, k % 7 == 0, k == 0 ? -1 : DONE_SETTLE));
+      foreach (late[s]) begin
+        fences[s] = make_req(late[s], 1, 0, -1);
         issue_q.push_back(fences[s]);
       end
       issue_drain_queue();
       wait_quiet(30);
-      foreach (conns[s])
-        if (!model.fence_pending[conns[s]] || model.head[conns[s]] != heads[s])
-          fail($sformatf("conn %0d released or retired before its head finished", conns[s]));
+      foreach (late[s])
+        if (!model.fence_pending[late[s]] || model.head[late[s]] != heads[s])
+          fail($sformatf("conn %0d released or retired before its head finished", late[s]));
       // slices far enough apart to meet no contention at the retire port
       t0 = cycle + 1;
-      foreach (conns[s])
-        schedule_done(conns[s], heads[s], t0 + 12 * s, s % 2);
-      foreach (conns[s])
-        expect_release(conns[s], t0 + 12 * s, $sformatf("fence 31 entries ahead, slice %0d", s));
+      foreach (late[s])
+        schedule_done(late[s], heads[s], t0 + 12 * s, s % 2);
+      foreach (late[s])
+        expect_release(late[s], t0 + 12 * s, $sformatf("fence 31 entries ahead, slice %0d", s));
       foreach (fences[s])
-        schedule_done(conns[s], issue_seq_of[fences[s].id], issue_cycle_of[fences[s].id] + DONE_SETTLE);
-      foreach (conns[s])
-        wait_conn_idle(conns[s]);
+        schedule_done(late[s], issue_seq_of[fences[s].id], issue_cycle_of[fences[s].id] + DONE_SETTLE);
+      foreach (late[s])
+        wait_conn_idle(late[s]);
     end
 
     // fences while cmpl_ready is low and records are held
     begin
-      int slice = urange(0, 7);
-      int conn = 8 * urange(0, 31) + slice;
-      int other = 8 * ((conn / 8 + 1) % 32) + slice;
-      int third = 8 * ((conn / 8 + 2) % 32) + slice;
+      int slice = urange(0, SLICES - 1);
+      int local_conn = any_local();
+      int conn = conn_of(slice, local_conn);
+      int other = conn_of(slice, (local_conn + 1) % conns);
+      int third = conn_of(slice, (local_conn + 2) % conns);
       ready_mode = READY_LOW;
       wait_cycles(2);
       first = model.tail[conn];
@@ -1375,17 +1434,17 @@ class rob_env;
     ready_mode = READY_HIGH;
 
     // duplicate meeting the retirement
-    duplicate_at_retire(8 * 3 + 0, 0, 1);
-    duplicate_at_retire(8 * 17 + 5, 1, 0);
-    duplicate_at_retire(8 * 30 + 7, 0, 0);
+    duplicate_at_retire(conn_of(0, 3), 0, 1);
+    duplicate_at_retire(conn_of(5, 17), 1, 0);
+    duplicate_at_retire(conn_of(7, conns - 1), 0, 0);
     check_counters(1);
 
     // the same on every slice and on both ports, slices four cycles apart
     for (int round = 0; round < 2; round++) begin
-      issue_req_t records[8];
+      issue_req_t records[SLICES];
       longint t;
-      for (int s = 0; s < 8; s++) begin
-        records[s] = make_req(8 * ((s * 11 + round * 3 + 1) % 32) + s, 0, 1, -1);
+      for (int s = 0; s < SLICES; s++) begin
+        records[s] = make_req(conn_of(s, (s * 11 + round * 3 + 1) % conns), 0, 1, -1);
         wait_conn_idle(records[s].conn);
         issue_q.push_back(records[s]);
       end
@@ -1403,8 +1462,8 @@ class rob_env;
     check_counters(1);
 
     // stale and early events on both ports in one cycle
-    conn = 8 * 3 + 0;
-    other = 8 * 9 + 4;
+    conn = conn_of(0, 3);
+    other = conn_of(4, 9);
     schedule_done(conn, model.head[conn] - 16'd1, cycle + 1, 0);
     schedule_done(other, model.tail[other] + 16'd2, cycle + 1, 1);
     schedule_done(other, model.tail[other], cycle + 2, 0);
@@ -1415,7 +1474,7 @@ class rob_env;
     issue_wait(r, result, seq, at);
 
     // two events for one entry in one cycle, and a duplicate of a finished entry
-    conn = 8 * 12 + 6;
+    conn = conn_of(6, 12);
     first = model.tail[conn];
     issue_one(conn, 0, 1, -1);
     issue_one(conn, 0, 1, -1);
@@ -1430,7 +1489,7 @@ class rob_env;
     check_counters(1);
 
     // a 33rd record
-    conn = 8 * 21 + 2;
+    conn = conn_of(2, 21);
     first = model.tail[conn];
     for (int k = 0; k < 32; k++)
       issue_one(conn, 0, k % 3 == 0, -1);
@@ -1451,7 +1510,7 @@ class rob_env;
     check_counters(1);
 
     // a second fence while one is pending, and the records after it
-    conn = 8 * 7 + 1;
+    conn = conn_of(1, 7);
     first = model.tail[conn];
     issue_one(conn, 0, 1, -1);
     r = make_req(conn, 1, 1, -1);
@@ -1488,7 +1547,7 @@ class rob_env;
     wait_conn_idle(conn);
 
     // records whose seq is not the tail on an idle connection
-    conn = 8 * 25 + 3;
+    conn = conn_of(3, conns - 3);
     foreach (far_seq[i]) begin
       r = make_req(conn, i == 2, 1, -1);
       r.force_send = 1;
@@ -1500,6 +1559,75 @@ class rob_env;
     issue_one(conn, 0, 1, DONE_SETTLE);
     drain();
     check_counters(1);
+
+    range_errors();
+  endtask
+
+  // Records and done events for numbers from conns_total to 255 must be dropped
+  // and counted, and must leave every connection as it was.
+  task range_errors();
+    int records_before = range_records;
+    int dones_before = range_dones;
+    longint t;
+
+    if (conns == SLICE_CONNS_MAX) begin
+      $display("out of range: none at %0d connections", conns_total);
+      return;
+    end
+
+    // Every number on the issue port, each followed by a record for the
+    // connection that it equals modulo conns (its image) and one for the last
+    // connection of its slice. Half of them carry the image's tail, half seq 0.
+    // Then the number on both done ports in one cycle, while the image's new
+    // entry is unfinished: seq 0 on one port and that entry on the other.
+    for (int c = conns_total; c < CONN_SPACE; c++) begin
+      int slice = c % SLICES;
+      int image = conn_of(slice, (c / SLICES) % conns);
+      int port = c % 2;
+      issue_req_t r = make_req(c, c % 4 == 1, c % 3 != 0, -1);
+      r.seq_given = 1;
+      r.seq = c % 2 == 0 ? 16'd0 : model.tail[image];
+      r.force_send = 1;
+      r.expect_result = 0;
+      issue_q.push_back(r);
+      r = make_req(image, 0, 1, DONE_SETTLE + 8);
+      r.expect_result = 1;
+      issue_q.push_back(r);
+      r = make_req(conn_of(slice, conns - 1), 0, c % 2, DONE_SETTLE + 8);
+      r.expect_result = 1;
+      issue_q.push_back(r);
+      issue_drain_queue();
+      schedule_done(c, 16'd0, cycle + 1, port);
+      schedule_done(c, model.tail[image] - 16'd1, cycle + 1, 1 - port);
+    end
+
+    // an early event of a served connection beside an out of range one
+    t = cycle + 2;
+    for (int s = 0; s < SLICES; s++) begin
+      int last = conn_of(s, conns - 1);
+      schedule_done(out_of_range(s), model.tail[last] - 16'd1, t + s, s % 2);
+      schedule_done(last, model.tail[last], t + s, 1 - s % 2);
+    end
+    drain();
+    check_counters(1);
+
+    // random traffic on every connection with numbers out of range between
+    random_traffic_setup(conns_total, 0);
+    tr_p_issue = 900;
+    tr_delay_spread = 300;
+    tr_p_range = 60;
+    traffic_mode = TRAFFIC_RANDOM;
+    gen_next_mode = TRAFFIC_RANDOM;
+    traffic_pause = 0;
+    wait_cycles(1500);
+    drain();
+    tr_p_range = 0;
+    check_counters(1);
+
+    $display("out of range: %0d records, %0d done events", range_records - records_before,
+             range_dones - dones_before);
+    if (range_records - records_before < 60 || range_dones - dones_before < 100)
+      fail("bench: too few records or events out of range");
   endtask
 
   task test_ready();
@@ -1527,14 +1655,43 @@ class rob_env;
     drain();
     ready_mode = READY_HIGH;
     check_counters(1);
+
+    for (int slice = 0; slice < SLICES; slice++)
+      bank_rounds(slice, 400);
+    check_counters(1);
+  endtask
+
+  // Lock step on one slice with each tail skewed by its local connection
+  // number, so that every round of records falls into one ring bank.
+  task bank_rounds(int slice, int length);
+    int held = offers_held;
+    for (int k = 0; k < conns; k++) begin
+      int conn = conn_of(slice, k);
+      for (int j = 0; j < (8 - int'(model.tail[conn][1:0]) - k % 4) % 4; j++)
+        issue_q.push_back(make_req(conn, 0, 0, DONE_SETTLE));
+    end
+    drain();
+    for (int k = 0; k < conns; k++)
+      if ((int'(model.tail[conn_of(slice, k)][1:0]) + k) % 4 != 0)
+        fail("bench: tails not skewed");
+    gen_rr = 0;
+    gen_slice = slice;
+    gen_next_slice = slice;
+    traffic_mode = TRAFFIC_LOCKSTEP;
+    gen_next_mode = TRAFFIC_LOCKSTEP;
+    traffic_pause = 0;
+    wait_cycles(length);
+    gen_next_mode = TRAFFIC_NONE;
+    drain();
+    $display("bank rounds: slice %0d, %0d issue offers held", slice, offers_held - held);
   endtask
 
   // entries of a slice that are finished from the head on, counted only for
   // heads finished at least 20 cycles ago
   function int slice_backlog(int slice);
     int total = 0;
-    for (int k = 0; k < 32; k++) begin
-      int conn = 8 * k + slice;
+    for (int k = 0; k < conns; k++) begin
+      int conn = conn_of(slice, k);
       bit [15:0] s = model.head[conn];
       if (model.outstanding(conn) == 0 || !model.entry_finished(conn, s)
           || cycle - model.finished_at[conn][s[5:0]] < 20)
@@ -1547,24 +1704,38 @@ class rob_env;
     return total;
   endfunction
 
+  // signaled entries of a slice that have been credited and whose records
+  // have not left the completion port
+  function int slice_records(int slice);
+    int total = 0;
+    for (int k = 0; k < conns; k++) begin
+      int conn = conn_of(slice, k);
+      foreach (model.owed[conn][i]) begin
+        if (model.in_window(conn, model.owed[conn][i].seq))
+          break;
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
   task test_gaps();
-    int slice_conn[8];
-    bit [15:0] heads[32];
+    int slice_conn[SLICES];
 
     ready_mode = READY_HIGH;
     for (int round = 0; round < 41; round++) begin
-      for (int slice = 0; slice < 8; slice++) begin
-        slice_conn[slice] = 8 * urange(0, 31) + slice;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_conn[slice] = conn_of(slice, any_local());
         issue_one(slice_conn[slice], round % 6 == 5, round % 4 != 3, DONE_SETTLE + urange(0, 8));
       end
       issue_drain_queue();
-      for (int slice = 0; slice < 8; slice++)
+      for (int slice = 0; slice < SLICES; slice++)
         wait_conn_idle(slice_conn[slice]);
       wait_cycles(round % 3 == 0 ? urange(1, 6) : urange(20, 90));
       // short bursts now and then
       if (round % 8 == 7) begin
         for (int k = 0; k < 8; k++) begin
-          issue_one(8 * urange(0, 31) + (round / 8) % 8, 0, 1, DONE_SETTLE);
+          issue_one(conn_of((round / 8) % SLICES, any_local()), 0, 1, DONE_SETTLE);
           wait_cycles(urange(1, 6));
         end
         drain();
@@ -1573,58 +1744,78 @@ class rob_env;
     end
     check_counters(1);
 
-    // every connection with 31 finished entries behind a late head, all heads
+    // Every connection with 31 finished entries behind a late head, all heads
     // finished within 128 cycles, so every slice makes slots far faster than
-    // the retire port takes them
-    begin
-      bit [15:0] heads[CONNS_TOTAL];
-      int since[8][8];
-      longint stop;
-      for (int c = 0; c < CONNS_TOTAL; c++)
-        heads[c] = model.tail[c];
-      for (int j = 0; j < WINDOW; j++)
-        for (int c = 0; c < CONNS_TOTAL; c++)
-          issue_q.push_back(make_req(c, 0, j == 0 && c % 2 == 0, j == 0 ? -1 : DONE_SETTLE));
-      issue_drain_queue();
-      wait_quiet(40);
-      notice_log.delete();
-      log_notices = 1;
-      for (int c = 0; c < CONNS_TOTAL; c++)
-        schedule_done(c, heads[c], cycle + 1 + c / 2, c % 2);
-
-      // round robin at the retire port: no slice takes three notices while
-      // another slice with retirable entries takes none
-      foreach (since[a, b])
-        since[a][b] = 0;
-      stop = cycle + 6000;
-      while (!model.all_idle()) begin
-        while (notice_log.size() > 0) begin
-          int slice = notice_log.pop_front();
-          for (int other = 0; other < 8; other++)
-            if (other != slice && slice_backlog(other) >= 16) begin
-              since[slice][other]++;
-              if (since[slice][other] > 2)
-                fail($sformatf("slice %0d took %0d notices while slice %0d with %0d retirable entries took none",
-                               slice, since[slice][other], other, slice_backlog(other)));
-            end
-          for (int other = 0; other < 8; other++)
-            since[other][slice] = 0;
-          checks_fairness++;
-        end
-        if (cycle > stop)
-          fail("late heads do not drain");
-        @(stepped);
-      end
-      log_notices = 0;
-      drain();
-    end
+    // the retire port takes them.
+    late_heads(WINDOW, 0);
+    watch_turns(PORT_RETIRE);
     check_counters(1);
+
+    // The same with four signaled entries on every connection, so every slice
+    // holds more records than the completion port takes.
+    late_heads(4, 1);
+    watch_turns(PORT_CMPL);
+    check_counters(1);
+  endtask
+
+  // entries on every connection behind a head that finishes last, heads
+  // finished two per cycle
+  task late_heads(int entries, bit all_signaled);
+    bit [15:0] heads[CONN_SPACE];
+    for (int c = 0; c < conns_total; c++)
+      heads[c] = model.tail[c];
+    for (int j = 0; j < entries; j++)
+      for (int c = 0; c < conns_total; c++)
+        issue_q.push_back(make_req(c, 0, all_signaled || (j == 0 && c % 2 == 0), j == 0 ? -1 : DONE_SETTLE));
+    issue_drain_queue();
+    wait_quiet(40);
+    turn_log.delete();
+    for (int c = 0; c < conns_total; c++)
+      schedule_done(c, heads[c], cycle + 1 + c / 2, c % 2);
+  endtask
+
+  // Round robin at an east port: no slice takes three turns while another
+  // slice with work for that port takes none. At the retire port the work is
+  // 16 retirable entries. At the completion port it is four credited records
+  // not yet seen, because the port stage holds at most three.
+  task watch_turns(int port);
+    int since[SLICES][SLICES];
+    longint stop = cycle + 6000;
+    string noun = port == PORT_RETIRE ? "notices" : "completions";
+    string work = port == PORT_RETIRE ? "retirable entries" : "records waiting";
+    int needed = port == PORT_RETIRE ? 16 : 4;
+
+    foreach (since[a, b])
+      since[a][b] = 0;
+    log_port = port;
+    while (!model.all_idle()) begin
+      while (turn_log.size() > 0) begin
+        int slice = turn_log.pop_front();
+        for (int other = 0; other < SLICES; other++) begin
+          int waiting = port == PORT_RETIRE ? slice_backlog(other) : slice_records(other);
+          if (other != slice && waiting >= needed) begin
+            since[slice][other]++;
+            if (since[slice][other] > 2)
+              fail($sformatf("slice %0d took %0d %s while slice %0d with %0d %s took none", slice,
+                             since[slice][other], noun, other, waiting, work));
+          end
+        end
+        for (int other = 0; other < SLICES; other++)
+          since[other][slice] = 0;
+        checks_fairness++;
+      end
+      if (cycle > stop)
+        fail("late heads do not drain");
+      @(stepped);
+    end
+    log_port = PORT_NONE;
+    drain();
   endtask
 
   task test_random();
     int phases = 3;
     for (int phase = 0; phase < phases; phase++) begin
-      random_traffic_setup(phase == 0 ? CONNS_TOTAL : urange(2, 24), 1, phase == 2);
+      random_traffic_setup(phase == 0 ? conns_total : urange(2, 24), 1, phase == 2);
       ready_mode = urange(0, 4);
       if (ready_mode == READY_LOW)
         ready_mode = READY_BURSTS;
@@ -1661,13 +1852,13 @@ class rob_env;
 
     // connections with done flops set behind an unfinished head
     for (int k = 0; k < 6; k++)
-      held.push_back(8 * (4 + k) + k % 8);
+      held.push_back(conn_of(k % SLICES, 4 + k));
     foreach (held[i])
       for (int j = 0; j < 10; j++)
         issue_q.push_back(make_req(held[i], 0, 1, j == 0 ? -1 : DONE_SETTLE));
     // connections whose done events will come after the reset
     for (int k = 0; k < 4; k++)
-      late.push_back(8 * (20 + k) + (k + 3) % 8);
+      late.push_back(conn_of((k + 3) % SLICES, 20 + k));
     foreach (late[i])
       issue_q.push_back(make_req(late[i], 0, 1, -1));
     issue_drain_queue();
@@ -1678,7 +1869,7 @@ class rob_env;
     random_traffic_setup(64, 0);
     foreach (tr_conns[j])
       if (tr_conns[j] inside {held, late})
-        tr_conns[j] = 8 * 31 + 7;
+        tr_conns[j] = conns_total - 1;
     tr_p_issue = 800;
     traffic_mode = TRAFFIC_RANDOM;
     gen_next_mode = TRAFFIC_RANDOM;
@@ -1777,7 +1968,7 @@ class rob_env;
 
     // minimum length reset in mid-traffic
     traffic_pause = 0;
-    random_traffic_setup(CONNS_TOTAL, 0);
+    random_traffic_setup(conns_total, 0);
     wait_cycles(700);
     fork
       core_reset_pulse();
@@ -1948,13 +2139,14 @@ class rob_env;
     join
     wait_core_running();
     ring_cycles(4);
+    learn_connections();
     check_all_registers();
 
     // each reset started in every ring cycle of an access that crosses the clocks
     for (int which = 0; which < 2; which++)
       for (int offset = 0; offset < sweep_span(1); offset++) begin
         bit both = which == 1;
-        int conn = 8 * urange(0, 31) + offset % 8;
+        int conn = conn_of(offset % SLICES, any_local());
         ring_sweep_one(offset % 2 == 0, offset % 4 < 2 ? REG_DONE_DROPS : REG_CLOCK_FORCE,
                        16'h3C00 + 16'(offset), offset, 1, both, real'(offset % 4) * 1.25);
         issue_one(conn, offset % 3 == 0, 1, DONE_SETTLE);
@@ -1962,7 +2154,7 @@ class rob_env;
       end
 
     // full function afterwards
-    random_traffic_setup(CONNS_TOTAL, 1);
+    random_traffic_setup(conns_total, 1);
     traffic_mode = TRAFFIC_RANDOM;
     gen_next_mode = TRAFFIC_RANDOM;
     traffic_pause = 0;
@@ -2002,7 +2194,7 @@ class rob_env;
     longint at;
     longint t0;
     issue_req_t r;
-    int conn = 8 * 13;
+    int conn = conn_of(0, 13);
     bit [15:0] far_seq[3] = '{16'h0010, 16'hFFF0, 16'h0011};
     bit [15:0] stray_seq[7] = '{16'h0010, 16'h0025, 16'h0045, 16'hFFB8, 16'h7FF3, 16'hFFEF, 16'hFFC0};
 
@@ -2061,8 +2253,8 @@ class rob_env;
 
     // the slice with errors and early events after the wrap
     tr_conns.delete();
-    for (int k = 0; k < 32; k++)
-      tr_conns.push_back(8 * k);
+    for (int k = 0; k < conns; k++)
+      tr_conns.push_back(conn_of(0, k));
     tr_conns.push_back(conn);
     tr_p_issue = 900;
     tr_p_fence = 30;
@@ -2076,6 +2268,7 @@ class rob_env;
     tr_p_stale = 15;
     tr_p_early = 15;
     tr_p_early_done = 300;
+    tr_p_range = 0;
     traffic_mode = TRAFFIC_RANDOM;
     gen_next_mode = TRAFFIC_RANDOM;
     traffic_pause = 0;
@@ -2102,13 +2295,13 @@ class rob_env;
     if (address == REG_DONE_DROPS) begin
       for (int k = 0; k < length; k++)
         for (int p = 0; p < 2; p++) begin
-          int conn = 8 * urange(0, 31) + urange(0, 7);
+          int conn = any_conn();
           schedule_done(conn, model.head[conn] - 16'(urange(1, 200)), first + k, p);
           drop_cycle.push_back(first + k);
         end
     end else begin
       for (int k = 0; k < length; k++) begin
-        issue_req_t r = make_req(8 * urange(0, 31) + k % 8, 0, 1, -1);
+        issue_req_t r = make_req(conn_of(k % SLICES, any_local()), 0, 1, -1);
         r.seq_given = 1;
         r.seq = model.tail[r.conn] + 16'(urange(1, 100));
         r.force_send = 1;
@@ -2161,8 +2354,8 @@ class rob_env;
     reg_read_check(REG_CLOCK_FORCE, value);
     reg_write_check(REG_CLOCK_FORCE, 16'hFFFF);
     reg_read_check(REG_CLOCK_FORCE, value);
-    for (int k = 0; k < 8; k++)
-      issue_one(8 * urange(0, 31) + k, 0, 1, DONE_SETTLE);
+    for (int k = 0; k < SLICES; k++)
+      issue_one(conn_of(k, any_local()), 0, 1, DONE_SETTLE);
     drain();
     reg_write_check(REG_CLOCK_FORCE, 16'hFFFE);
     reg_read_check(REG_CLOCK_FORCE, value);
@@ -2178,14 +2371,14 @@ class rob_env;
     reg_write_check(REG_DONE_DROPS, 16'hFFFD);
     reg_write_check(REG_ISSUE_DROPS, 16'hFFFE);
     for (int k = 0; k < 6; k++)
-      schedule_done(8 * k + 1, model.tail[8 * k + 1] + 16'(k), cycle + 1 + k / 2, k % 2);
+      schedule_done(conn_of(1, k), model.tail[conn_of(1, k)] + 16'(k), cycle + 1 + k / 2, k % 2);
     for (int k = 0; k < 3; k++) begin
-      issue_req_t r = make_req(8 * k + 2, 0, 1, -1);
+      issue_req_t r = make_req(conn_of(2, k), 0, 1, -1);
       int result;
       bit [15:0] seq;
       longint at;
       r.seq_given = 1;
-      r.seq = model.tail[8 * k + 2] + 16'd3;
+      r.seq = model.tail[conn_of(2, k)] + 16'd3;
       r.force_send = 1;
       r.expect_result = 0;
       issue_wait(r, result, seq, at);
@@ -2250,7 +2443,7 @@ class rob_env;
     $display("checked: held completions %0d, held issue offers %0d, reset cycles %0d", checks_stable,
              offers_held, checks_reset);
     $display("checked: register responses %0d, forwarded frames %0d", checks_register, checks_forward);
-    $display("checked: latency cases %0d, rate windows %0d, round-robin notices %0d", checks_latency, checks_rate,
+    $display("checked: latency cases %0d, rate windows %0d, round-robin turns %0d", checks_latency, checks_rate,
              checks_fairness);
     $display("ring response latency max: ring registers %0d, core registers %0d", ring_latency_max[0],
              ring_latency_max[1]);
@@ -2307,10 +2500,12 @@ class rob_env;
     cmpl_transfers = 0;
     notices_seen = 0;
     dones_sent = 0;
+    range_records = 0;
+    range_dones = 0;
     offers_held = 0;
     ring_tx_in_reset = 0;
     bus.clk_stop = 0;
-    log_notices = 0;
+    log_port = PORT_NONE;
     ring_latency_max[0] = 0;
     ring_latency_max[1] = 0;
     foreach (sweep_outcome[i])
@@ -2323,7 +2518,10 @@ class rob_env;
     core_run_time = 0;
     fence_latency_max = 0;
     cmpl_latency_max = 0;
-    for (int c = 0; c < CONNS_TOTAL; c++) begin
+    conns_total = 0;
+    conns = 0;
+    tr_p_range = 0;
+    for (int c = 0; c < CONN_SPACE; c++) begin
       cmpl_seen_cycle[c] = -1;
       cmpl_seen_seq[c] = 0;
       release_seen_cycle[c] = -1;
@@ -2387,6 +2585,7 @@ class rob_env;
       finish_run(200);
     end else begin
       start_up();
+      learn_connections();
       case (test_name)
         "workload": begin
           test_workload();
