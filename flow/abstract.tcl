@@ -1,0 +1,128 @@
+source flow/openroad.tcl
+set corner $::env(CORNER)
+set out $::env(ABSTRACT_DIR)
+file mkdir $out
+
+# One corner a session: with several corners loaded, the fast view gets the slow clock-to-output.
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [kit_libs $corner $place_flavors] { read_liberty $lib }
+foreach lib [macro_files lib] { read_liberty $lib }
+read_db $::env(SOURCE_ODB)
+set block [ord::get_db_block]
+
+# Only a database with a clock tree has clock latencies worth keeping in the model.
+if {[regexp {^[4-6]_} [file tail $::env(SOURCE_ODB)]]} {
+    set clock_tree_built 1
+}
+
+# write_timing_model counts the driving cell of the clock port into every arc, so the model's SDC has none.
+# The top times both modes on one view a corner, so scan_en is left free and the view keeps the chains.
+set model_sdc $out/model_func.sdc
+set source [open $::env(SDC_FUNC)]
+set text [read $source]
+close $source
+set handle [open $model_sdc w]
+set command ""
+foreach line [split $text "\n"] {
+    append command $line "\n"
+    if {![info complete $command]} continue
+    if {![regexp {^\s*(set_driving_cell\M|set_case_analysis\M.*\mscan_en\M)} $command]} {
+        puts -nonewline $handle $command
+    }
+    set command ""
+}
+close $handle
+read_sdc $model_sdc
+
+# placed wires are estimated, routed ones extracted
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+set_parasitics
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+puts "abstract: timing model ${design}_$corner.lib from [file tail $::env(SOURCE_ODB)]"
+if {$corner ne "ss"} { exit }
+
+# The slice routes up to the top of its signal layers and leaves the rest to the top. Until the database is
+# routed those layers are only partly drawn, so they are blocked over the whole outline before the layers
+# in use are covered.
+set die [$block getDieArea]
+set tech [[ord::get_db] getTech]
+set top_index [string range [lindex [split $signal_layers -] end] 1 end]
+set abstract_layers {}
+for {set index 1} {$index <= $top_index} {incr index} { lappend abstract_layers M$index }
+foreach name $abstract_layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+write_abstract_lef -bloat_occupied_layers $out/$design.lef
+
+# outline, pin edge and layers of the written LEF
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set routing_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} { lappend routing_layers [$layer getName] }
+}
+
+set problems {}
+set size {}
+set pin ""
+set supply 0
+set in_obstruction 0
+set pins 0
+set supplies {}
+set strapped {}
+set blocked {}
+set handle [open $out/$design.lef]
+while {[gets $handle line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        SIZE { set size [list [lindex $words 1] [lindex $words 3]] }
+        PIN { set pin [lindex $words 1]; set supply 0; set layer "" }
+        USE { set supply [expr {[lindex $words 1] in {POWER GROUND}}] }
+        OBS { set in_obstruction 1 }
+        LAYER { set layer [lindex $words 1] }
+        RECT {
+            if {$in_obstruction} {
+                if {$layer in $routing_layers} { dict set blocked $layer 1 }
+            } elseif {$supply} {
+                if {$layer ni $abstract_layers} { lappend problems "supply pin $pin on $layer" }
+                if {$layer eq $supply_pin_layer} { dict set strapped $pin 1 }
+            } else {
+                if {$layer ni $abstract_layers} { lappend problems "pin $pin on $layer" }
+                if {[lindex $words 2] > 1e-3} { lappend problems "pin $pin off the south edge at y [lindex $words 2]" }
+            }
+        }
+        END {
+            if {$pin ne "" && [lindex $words 1] eq $pin} {
+                if {$supply} { lappend supplies $pin } else { incr pins }
+                set pin ""
+            }
+            if {$in_obstruction && [llength $words] == 1} { set in_obstruction 0 }
+        }
+    }
+}
+close $handle
+
+if {[llength $size] != 2 || abs([lindex $size 0] - $width) > 1e-3 || abs([lindex $size 1] - $height) > 1e-3} {
+    lappend problems "outline $size is not $width by $height"
+}
+if {!$pins} { lappend problems "no signal pins" }
+if {[lsort $supplies] ne {VDD VSS} || [lsort [dict keys $strapped]] ne {VDD VSS}} {
+    lappend problems "supply pins on $supply_pin_layer are {[dict keys $strapped]}, not VDD and VSS"
+}
+set blocked [dict keys $blocked]
+if {[lsort $blocked] ne [lsort $abstract_layers]} {
+    lappend problems "routing layers blocked are $blocked, not $abstract_layers"
+}
+if {[llength $problems]} { error "abstract: [join [lrange $problems 0 19] {; }]" }
+puts [format "abstract: %s.lef %.3f x %.3f, %d signal pins on the south edge, routing blocked on %s" \
+    $design $width $height $pins [join $abstract_layers {, }]]

@@ -1,0 +1,44 @@
+set macro_masters {}
+set partitions {rob_slice}
+
+# floorplan
+# Slices step by 2,224 sites (a channel of 149 sites, 8.046 um), a multiple of 8 sites, so their M5 pins
+# stay on the top's M5 tracks. 72 sites at each end give a die of 8,891 sites. From the south there are
+# 260 rows for the south slices, 38 for the spine and 260 for the north slices.
+# The spine's height is set by its buses. About 225 bits run along it on M4 and M6, which have 373
+# tracks in 38 rows (10.26 um), so they take 60% of them. The top's own cells, about 650 um2 after
+# synthesis, would need only 9 rows at 58% over the die's length.
+set slice_columns 4
+set end_sites 72
+set channel_sites 149
+set spine_rows 38
+set die_area {0 0 480.114 150.66}
+set macro_halo 0.54
+
+# steering, reset and root gate cells of each slice in a fence in front of it
+set fence_utilization 0.5
+set fence_margin 1.0
+
+# pins
+set edge_pin_layers {M4 M6}
+set edge_pin_length 0.24
+set channel_pin_layer M5
+set channel_pin_pitch 0.096
+set scan_pin_layer M7
+
+# power grid
+set supply_pin_layer M9
+set m7_strap {width 0.544 spacing 2.156 pitch 5.4 offset 1.35}
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+
+# placement and repair
+# the top routes M1 to M7; its buses run on M4 and M6 along the spine
+set place_density 0.6
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# synthesis
+# CONNS is a parameter of the slice alone, which is hardened on its own
+set top_parameters {}
+set clock_period 1111
