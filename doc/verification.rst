@@ -107,6 +107,15 @@ of the design review document.
      - Release within 9 cycles and completion within 11. Prints both
        maxima.
      - R3, R6, R9
+   * - ``latency``, fence at the repick
+     - On one connection of every slice, entry 0 and then a fence as entry 1,
+       with the fence's transfer swept from two cycles before to six cycles
+       after the done event of entry 0. The fence's own done event is sent
+       only after the release.
+     - Release within 9 cycles of the later of the transfer and the done
+       event, the credit for entry 0 and its completion within 11. The
+       printed release maximum includes these cases.
+     - Fence written at an advance (protocol rules)
    * - ``errors``
      - Duplicates that meet their entry's retirement on every slice and both
        ports (one on the last connection of slice 7), stale and early
@@ -218,6 +227,45 @@ four entries, the credits run out, the skid entry of the issue port is used
 and ``issue_ready`` falls. This is done on every slice in turn. Plain lock
 step spreads the records over all four banks and never holds the FIFO.
 
+*Fence at the repick.* The pipeline model showed that a fence can wait for
+its own done event if a fence write at the edge of an advance clears the
+release-check flag. When the done event of entry 0 is at the west port in
+cycle 0, the entry retires at edge 6, and the connection is picked again at
+that edge because its eligibility is taken from the old head. This second
+scan finds nothing and advances at edge 7. A fence transferred in cycle 3 is
+written at edge 7, after the second scan has read the context, so only the
+flag brings it to a later scan. The transfer is swept from cycle -2 to
+cycle 6, so that a shift of a few cycles in either path still meets it. The
+release latency is counted from the later of the transfer and the done event.
+
+.. list-table:: Release latency by transfer cycle
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 8 8
+
+   * - Transfer cycle
+     - -2
+     - -1
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Release (cycles)
+     - 9
+     - 8
+     - 9
+     - 8
+     - 7
+     - 9
+     - 9
+     - 9
+     - 9
+
+The shorter latencies are those of fences that are already written when the
+scan retiring entry 0, or the second scan, reads the context.
+
 *Counter write meeting an increment.* The interface document states that the
 written value is loaded and the increment of that edge is lost. The edge of
 the write cannot be seen at the ports, because the request crosses a
@@ -249,11 +297,11 @@ Results
      - 12 of 12
      - 12 of 12
    * - ``rtl_simulation_s``
-     - 23.5 s
-     - 26.5 s
+     - 24.5 s
+     - 24.5 s
    * - Bench check, wall time
-     - 81 s
      - 86 s
+     - 80 s
    * - Line coverage
      - 100 % (483 of 483)
      - 100 % (191 of 191)
@@ -262,17 +310,18 @@ Results
      - 100 % (83 of 83)
 
 The bench figures come from ``signoff run signoff/rob_top.toml --only
-lock,design,bench --out build/signoff_tb2_last_top`` and the same with
-``signoff/rob_slice.toml`` and ``--out build/signoff_tb2_last_slice``, run
-side by side on a loaded machine. The coverage figures come from the same
-commands with ``--only lock,design,bench,coverage`` and ``--out
-build/signoff_tb2_final_top`` and ``build/signoff_tb2_final_slice``, on the
-bench before two changes that touch only a printed count and the layout of
-the ``errors`` code.
-The longest run is ``wrap`` with 67,789 cycles and the shortest ``latency``
-with 3,388. The design check of the top fails on its ``macros`` item, because
-``rob_slice`` is a ``[[macro]]`` of the top configuration but not listed
-under ``macros`` in ``designs/rob_top.json``.
+lock,design,bench --out build/signoff_tb3_top`` and the same with
+``signoff/rob_slice.toml`` and ``--out build/signoff_tb3_slice``, run side by
+side. Both pass their lock, design and bench checks, and both report
+``bench_fence_release_latency_max`` 9 and ``bench_completion_latency_max`` 11.
+The coverage figures come from the same commands with ``--only
+lock,design,bench,coverage`` and ``--out build/signoff_tb2_final_top`` and
+``build/signoff_tb2_final_slice``. That bench did not yet have the fence at
+the repick, and two later changes touch only a printed count and the layout
+of the ``errors`` code.
+The longest run is ``wrap`` with 67,789 cycles and the shortest
+``registers`` with 3,410. The fence at the repick raised ``latency`` from
+3,388 to 6,268 cycles.
 
 The two branches not reached at the top are both in ``rob_ring_node``. The
 decode state never waits for the acknowledge of the previous access to fall,
@@ -383,6 +432,11 @@ touched.
        ``rob_ring_node``
      - none
      - All twelve runs pass with the bench unchanged
+   * - Release-check flag in ``rob_context`` cleared by an advance at the
+       edge of a fence write (``check <= ((issue_here & fence_set) | check)
+       & ~advance_here``)
+     - ``latency``
+     - ``no release for conn 144 (fence at the repick, transfer at done 3)``
    * - ``high_ok`` in ``rob_slice_in`` ignores the borrow of the upper
        ``seq`` bits
      - ``wrap``, ``random`` seed 1
@@ -397,7 +451,9 @@ touched.
      - ``register 11 reads 0140 after a write of 5a00 met 320 drops``
 
 The last three rows were shown on the bench at ``CONNS`` 32 and have not been
-repeated.
+repeated. On the copy with the release-check change the other eleven runs
+pass. ``latency`` passes the transfers in cycles -2 to 2 on every slice and
+fails at the first transfer in cycle 3.
 
 Misses
 ------
@@ -423,6 +479,11 @@ Weaknesses
 * The ``wrap`` run takes about a third of the bench time and 67,789 cycles,
   which weighs on gate-level simulation. The bank rounds add about 7,500
   cycles to ``ready``.
+* The fence at the repick meets the empty second scan only while that
+  coincidence lies within the sweep, from two cycles before to six cycles
+  after the done event. It lies at three cycles after today. The bench cannot
+  see the flag, so a change of the pipeline depths could move the
+  coincidence out of the sweep without any run failing.
 * Issue FIFO stages 4 and 5 and the last write-queue bypass stages are never
   reached by any traffic that the interface allows, so their faults survive
   every bench.

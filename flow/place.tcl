@@ -16,8 +16,12 @@ if {[file exists flow/$design/scan.tcl]} {
 }
 
 # electrical repair, then one round of setup repair
+# repair_design passes over a net that case analysis holds constant, so scan_en is
+# buffered with its case lifted
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 write_stage 3_2_repair
 

@@ -117,3 +117,27 @@ decided something is in this folder, named by date and subject.
      - 23,603
      - 3,502
      - first-synthesis
+   * - ``slice-place-28c``
+     - see ``git log`` after fb0d258
+     - slice, 28
+     - detailed placement
+     - -3.8
+     - -39.8
+     - not run
+     - not run
+     - not run
+     - 24,018
+     - 3,540
+     - scan-en
+   * - ``top-place-a``
+     - fb0d258
+     - top, on the slice's abstract
+     - detailed placement
+     - +27.4
+     - 0
+     - not run
+     - 8,357 (scan nets over the slices)
+     - not run
+     - 11,363
+     - 1,111
+     - top-place

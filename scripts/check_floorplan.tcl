@@ -188,12 +188,41 @@ proc clock_root {net} {
     return ""
 }
 
+# The next scan input or the chain's output port behind a net, through the buffers and
+# inverters that repair may have put on the chain
+proc chain_step {net port} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            if {$port in [lmap term [$net getBTerms] {$term getName}]} { return port }
+            foreach pin [$net getITerms] {
+                set master [[$pin getInst] getMaster]
+                if {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
+                    return [$pin getInst]
+                }
+                if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+                    foreach output [[$pin getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $further
+    }
+    return ""
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set visited [dict create]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+if {![info exists scan_chain_numbers]} {
+    set scan_chain_numbers {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_chain_numbers $chain }
+}
+foreach chain $scan_chain_numbers {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set out [$block findBTerm "scan_out\[$chain\]"]
     if {$port eq "NULL" || $out eq "NULL"} {
@@ -205,22 +234,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set clocks {}
     set last ""
     set broken ""
-    while {$net ne "NULL" && ![llength [lsearch -all -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"]]} {
-        set next ""
-        foreach pin [$net getITerms] {
-            if {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
-                set next [$pin getInst]
-            }
-        }
-        if {$next eq ""} { set broken "net [$net getName] reaches no flop"; break }
+    while 1 {
+        set step [chain_step $net "scan_out\[$chain\]"]
+        if {$step eq "port"} break
+        if {$step eq ""} { set broken "net [$net getName] reaches no flop"; break }
+        set next $step
         if {[dict exists $visited [$next getName]]} { set broken "[$next getName] is in two chains or a loop"; break }
         dict set visited [$next getName] $chain
         lappend clocks [clock_root [[$next findITerm CLK] getNet]]
         set last [$next getName]
         incr length
         set net [[$next findITerm QN] getNet]
+        if {$net eq "NULL"} { set broken "[$next getName] drives nothing"; break }
     }
-    if {$net eq "NULL"} { set broken "chain ends before scan_out\[$chain\]" }
     set clocks [lsort -unique $clocks]
     result [expr {$broken eq "" && $length > 0}] "chain $chain from scan_in to scan_out: $length flops $broken"
     result [expr {[llength $clocks] == 1 && [lindex $clocks 0] ne ""}] "chain $chain clocked by $clocks"

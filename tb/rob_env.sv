@@ -1203,6 +1203,64 @@ class rob_env;
     $display("FIGURE idle_end_ns %0d", longint'(idle_end));
   endtask
 
+  // a fence taken while its drained connection retires entry 0, one case on every slice
+  task fence_at_repick(int offset);
+    int conn[SLICES];
+    bit [15:0] first[SLICES];
+    issue_req_t entries[SLICES];
+    issue_req_t fences[SLICES];
+    longint settled = 0;
+
+    foreach (conn[s]) begin
+      conn[s] = conn_of(s, any_local());
+      wait_conn_idle(conn[s]);
+      entries[s] = make_req(conn[s], 0, 1, -1);
+      entries[s].expect_result = 1;
+      issue_q.push_back(entries[s]);
+    end
+    issue_drain_queue();
+    foreach (entries[s]) begin
+      first[s] = issue_seq_of[entries[s].id];
+      if (issue_cycle_of[entries[s].id] + DONE_SETTLE > settled)
+        settled = issue_cycle_of[entries[s].id] + DONE_SETTLE;
+    end
+    wait_until_cycle(settled);
+
+    // With the done event at the west port in cycle t0, entry 0 retires at edge
+    // t0 + 6 and the connection is picked again from its old head at that edge.
+    // The empty second scan advances at t0 + 7, so a transfer in cycle t0 + 3
+    // writes the fence at exactly that edge.
+    foreach (conn[s]) begin
+      longint t0 = cycle + 8;
+      longint planned = t0 + 2 + offset;
+      int result;
+      bit [15:0] seq;
+      longint at;
+
+      schedule_done(conn[s], first[s], t0, (s + offset) & 1);
+      wait_until_cycle(planned - 1);
+      fences[s] = make_req(conn[s], 1, (s + offset) & 1, -1);
+      fences[s].expect_result = 1;
+      issue_wait(fences[s], result, seq, at);
+      if (at != planned)
+        fail($sformatf("bench: fence for conn %0d taken in cycle %0d, planned for %0d", conn[s], at, planned));
+
+      expect_completion(conn[s], first[s], t0, "entry ahead of a fence at the repick");
+      expect_release(conn[s], at > t0 ? at : t0, $sformatf("fence at the repick, transfer at done %0d",
+                     int'(at - t0)));
+      if (model.head[conn[s]] != first[s] + 16'd1 || model.fence_pending[conn[s]])
+        fail($sformatf("conn %0d: head %0d and fence pending %b after the release, expected head %0d",
+                       conn[s], model.head[conn[s]], model.fence_pending[conn[s]], first[s] + 16'd1));
+      wait_cycles(4);
+    end
+
+    // fence entries finish only now
+    foreach (fences[s])
+      schedule_done(conn[s], issue_seq_of[fences[s].id], issue_cycle_of[fences[s].id] + DONE_SETTLE);
+    foreach (conn[s])
+      wait_conn_idle(conn[s]);
+  endtask
+
   task test_latency();
     int result;
     bit [15:0] seq;
@@ -1350,6 +1408,10 @@ class rob_env;
       foreach (late[s])
         wait_conn_idle(late[s]);
     end
+
+    // fence written as its connection is picked again, transfer swept around the coincidence
+    for (int offset = -4; offset <= 4; offset++)
+      fence_at_repick(offset);
 
     // fences while cmpl_ready is low and records are held
     begin

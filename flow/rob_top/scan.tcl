@@ -71,10 +71,3 @@ foreach chain {32 33 34} {
 }
 
 check_chains {32 clk 33 clk 34 ring_clk}
-
-# repair_design passes over a net that case analysis holds constant, so scan_en gets its buffers here
-# with the case lifted
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]

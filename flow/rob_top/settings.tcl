@@ -42,3 +42,17 @@ set clock_layers M4-M7
 # CONNS is a parameter of the slice alone, which is hardened on its own
 set top_parameters {}
 set clock_period 1111
+
+# floorplan checks
+set max_placed_utilization 0.30
+set macro_orientations {{u_slice_[0-3]$} R0 {u_slice_[4-7]$} MX}
+set macro_edges {R0 north MX south}
+set pin_edges {
+    {^(issue_|done[01]_)} west
+    {^(cmpl_|retire_)} east
+    {^scan_(in|out)\[([0-9]|1[0-5]|3[2-4])\]$} north
+    {^scan_(in|out)\[(1[6-9]|2[0-9]|3[01])\]$} south
+    {.*} north
+}
+set scan_chain_numbers {32 33 34}
+set sync_first_stage {_sync\.stage1}
