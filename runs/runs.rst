@@ -118,7 +118,7 @@ decided something is in this folder, named by date and subject.
      - 3,502
      - first-synthesis
    * - ``slice-place-28c``
-     - see ``git log`` after fb0d258
+     - 1df06a2
      - slice, 28
      - detailed placement
      - -3.8
