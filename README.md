@@ -60,9 +60,9 @@ only its SIGNOFF PASS counts as signed off. `make model` also needs rumur
 
 The test command, which `.ci/run` calls on a fresh clone:
 
-    make ci
+    make -j4 ci
 
-It runs `signoff run --only lock,design,bench,mutants` for both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` for both levels, the
 slice's flow through placement with the floorplan check, `signoff run
 --early` on the placed slice and on the top's netlist, and the checks of the
 cell-list report and the floorplan check on bad inputs.
@@ -72,7 +72,7 @@ cell-list report and the floorplan check on bad inputs.
 | `make synth-rob_slice`, `make place-rob_slice` | netlist and placed database in `build/rob_slice/` |
 | `make place-rob_top` | the top on the slice's abstract |
 | `make check-floorplan-rob_slice` | floorplan and scan targets on the placed slice |
-| `make model` | the Murphi models (outside CI) |
+| `make model`, `make model-fails` | the Murphi models (outside CI), and their planted fault |
 
 `build/` is created by the flow; a stage reruns when the content of its
 inputs changes.
