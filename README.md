@@ -10,29 +10,36 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 
 ![rob_slice after placement](runs/rob_slice_place.png)
 
-The slice after placement (run `slice-place-28b`): the four ring banks stand
+The slice after placement (run `slice-place-28c`): the four ring banks stand
 against the north edge, and every pin is on the south edge, which faces the
 top's spine.
 
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size on the
-restricted cell list and the slice is placed; clock trees, routing and GDS are
-the next work. Open items, each with its figure, are in `signoff/pending` and
+restricted cell list, and both are placed on their floorplans; clock trees,
+routing and GDS are the next work. Open items, each with its figure, are in
 `tb/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS after placement, slice | about -55 ps | see runs/runs.rst | `slice-place-28b` | |
-| Setup at SS, hold at SS and FF, every mode and level | met | not run | | open |
-| Fence release latency | 9 cycles | 9 | bench, see runs/runs.rst | met |
-| Completion latency | 11 cycles | 11 | bench | met |
-| Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
-| Banned cells, each level | 0 | 0 after placement (slice), 0 after synthesis (top) | `slice-place-28b`, `top-synth` | met so far |
-| SLVT share, each level | 28% | see runs/runs.rst | `slice-place-28b` | met so far |
+| Setup at SS after placement, slice | about -55 ps | -3.8 ps (TNS -39.8 ps) | `slice-place-28c`, 1df06a2 | met at placement |
+| Setup at SS after placement, top on the slice's abstract | about -55 ps | +27.4 ps | `top-place-a`, fb0d258 | met at placement |
+| Setup at SS, hold at SS and FF, every mode and level, routed | met | not run | | open |
+| Fence release latency | 9 cycles | 9 | bench, 1df06a2 | met |
+| Completion latency | 11 cycles | 11 | bench, 1df06a2 | met |
+| Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, 1df06a2 | met |
+| Banned cells, each level | 0 | 0 (slice placed, top placed) | `slice-place-28c`, `top-place-a` | met so far |
+| SLVT share, each level | 28% | 0.1% (slice), 0% (top) | `slice-place-28c`, `top-place-a` | met so far |
+| Slice instances | about 25,000 | 24,018 placed, before the clock tree | `slice-place-28c` | CONNS = 28 |
 | Idle power against workload | 15% | not measured | | open |
 | Core skew through the hierarchy | 100 ps | not measured | | open |
 | Static IR drop | 2.5% | not measured | | open |
+
+The bench figures come from `signoff run --only bench` on both levels; the
+placement figures from the flow's own reports at the SS corner with ideal
+clocks, 5% derates and 33 ps of setup uncertainty. Run records are in
+`runs/`, and the sign-off items that are still open in `tb/pending`.
 
 ## Layout of the repository
 
