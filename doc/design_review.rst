@@ -93,9 +93,12 @@ runs are named by their ``+test`` argument.
        leave too few tracks.
      - serious
      - Scan ports on the die edge beside each slice, root gates beside each
-       slice, reserved issue bits not carried, spine height from the
-       synthesized area.
-     - Floorplan script and its CI check; top global-route overflow
+       slice, reserved issue bits not carried. The spine's 38 rows are set
+       by its buses (60% of the M4 and M6 tracks), since the synthesized
+       top needs only nine rows at 58%.
+     - Floorplan check (``make check-floorplan-rob_top`` passes on run
+       ``top-place-a``); the global-route estimate of that run overflows
+       only on the slices' scan nets over the slices, which is open
    * - R11
      - Only the slices are gated, so the top's free-running flops give an
        idle ratio of 17 to 25%.
