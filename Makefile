@@ -22,6 +22,8 @@ help:
 	@echo "make place-DESIGN               placement, repair and reports"
 	@echo "make abstract-rob_slice         the slice's LEF and Liberty for rob_top, from SLICE_STAGE=$(SLICE_STAGE)"
 	@echo "make check-cell-report          the cell report on its test netlists"
+	@echo "make scan-shift-DESIGN           scan shift simulation of SLICE_NETLIST / TOP_NETLIST"
+	@echo "make reset-xcheck                four-state reset check of the RTL, or of RESET_NETLISTS"
 	@echo "make model                      protocol models (rumur), outside CI"
 	@echo "make model-fails                the planted-fault model must be rejected"
 	@echo "make check-cell-report-fails    the cell report must reject a banned cell"

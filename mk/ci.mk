@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-signoff-% ci-flow ci-early ci-checks check-floorplan-% check-floorplan-fails
+.PHONY: ci ci-signoff ci-signoff-% ci-flow ci-early ci-checks ci-scan check-floorplan-% check-floorplan-fails
 
 ci: ci-signoff ci-flow ci-early ci-checks
 	@echo "ci: pass"
@@ -23,7 +23,11 @@ ci-early: ci-flow
 	signoff run signoff/rob_slice.toml --early $(BUILD)/rob_slice/3_place.odb --out $(CI_OUT)/early_rob_slice
 	signoff run signoff/rob_top.toml --early $(BUILD)/rob_top/1_synth.v --out $(CI_OUT)/early_rob_top
 
-ci-checks: check-cell-report check-cell-report-fails check-floorplan-fails
+ci-checks: check-cell-report check-cell-report-fails check-floorplan-fails reset-xcheck reset-xcheck-fails ci-scan
+
+# chains of the placed slice, and a netlist with broken chains
+ci-scan: ci-flow
+	$(MAKE) scan-shift-rob_slice scan-shift-fails
 
 # floorplan and scan targets on the placed database
 CHECK_ENV = DESIGN=$* BUILD_DIR=$(BUILD)/$* CELLLIST_DIR=$(CELLLIST) SDC_FUNC=constraints/$*_func.sdc
