@@ -1,0 +1,90 @@
+# Once the tree is built the SDC counts port budgets from the mean register arrival, which needs the
+# clock nets' parasitics, so estimate or extract them before calling this.
+proc read_clocked_mode {mode} {
+    set ::clock_tree_built 1
+    read_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+# Hold is read with scan_en free, so that the scan chains count as well as the functional paths.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+proc capture {args} {
+    sta::redirect_string_begin
+    uplevel 1 $args
+    return [sta::redirect_string_end]
+}
+
+proc report_stage {name} {
+    set reports $::build/reports
+    file mkdir $reports
+    set fields {slew capacitance input_pin fanout}
+    set summary {}
+
+    # setup as the mode reads
+    report_checks -path_delay max -group_path_count 10 -scenes ss -format full_clock_expanded \
+        -fields $fields -digits 1 > $reports/${name}_setup.rpt
+    report_checks -path_delay max -group_path_count 100 -scenes ss -format end > $reports/${name}_ends.rpt
+    set slow [sta::find_scene ss]
+    dict set summary wns_ss_ps [format %.1f [expr {[sta::worst_slack_scene $slow max] * 1e12}]]
+    dict set summary tns_ss_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]]
+
+    free_scan_enable
+    foreach corner {ss ff} {
+        report_checks -path_delay min -group_path_count 10 -scenes $corner -format full_clock_expanded \
+            -fields $fields -digits 1 > $reports/${name}_hold_$corner.rpt
+        set scene [sta::find_scene $corner]
+        dict set summary hold_${corner}_ps [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+        dict set summary hold_tns_${corner}_ps [format %.1f [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+    hold_scan_enable
+
+    # tree, from the rising edge
+    set handle [open $reports/${name}_clock.rpt w]
+    foreach corner {ss ff} {
+        set skew [capture report_clock_skew -setup -scenes $corner -digits 1]
+        set latency [capture report_clock_latency -scenes $corner -digits 1]
+        puts $handle "corner $corner\n$skew\n$latency"
+        set value nan
+        regexp -line {^\s*(-?[\d.]+) setup skew} $skew -> value
+        dict set summary skew_${corner}_ps $value
+        lassign {nan nan} low high
+        regexp -line {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $latency -> low high
+        dict set summary latency_min_${corner}_ps $low
+        dict set summary latency_max_${corner}_ps $high
+    }
+    close $handle
+
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+    set area [capture report_design_area]
+    set handle [open $reports/${name}_area.rpt w]
+    puts $handle $area
+    close $handle
+    set utilization nan
+    regexp {(\d+)% utilization} $area -> utilization
+    dict set summary utilization_pct $utilization
+
+    set cells 0
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        incr cells
+        if {[string match ICG* [$master getName]]} { incr gates }
+    }
+    dict set summary instances $cells
+    dict set summary clock_gates $gates
+
+    set handle [open $reports/${name}_summary.rpt w]
+    dict for {key value} $summary {
+        puts $handle [format "%-20s %s" $key $value]
+    }
+    close $handle
+    puts "$name: [join [lmap {key value} $summary {format %s=%s $key $value}] { }]"
+}

@@ -1,0 +1,93 @@
+source flow/openroad.tcl
+source flow/backend.tcl
+open_stage $::env(PLACE_ODB)
+read_mode func
+set_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+
+# The tree builder puts the ring macros on a tree of their own, clocked well before the registers. Their
+# clock pins are taken off before the tree and joined after it to the nearest leaf net of their clock, which
+# mostly drives clock gates, so a macro is clocked about one gate and two buffers ahead of the registers.
+# That early clock covers most of the macros' 50 ps hold time, and their inputs come straight from flops.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set pin [$inst findITerm $macro_clock_pin]
+    set net [$pin getNet]
+    if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+    lappend macro_clocks [list $pin [$net getName]]
+    $pin disconnect
+}
+
+# The 168 clock gates and the few free registers are built as separate trees. Balancing the levels
+# gives the free registers as many stages as the gated ones, which were 100 to 200 ps later without it.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels \
+    -repair_clock_nets
+
+# leaf nets of a tree: those with loads other than the tree's own buffers
+proc clock_leaves {net} {
+    set leaves {}
+    set sinks 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getName] ni $::cts_buffers} {
+            incr sinks
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend leaves {*}[clock_leaves [$out getNet]]
+            }
+        }
+    }
+    if {$sinks} { lappend leaves $net }
+    return $leaves
+}
+
+foreach entry $macro_clocks {
+    lassign $entry pin name
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set distance inf
+    foreach leaf [clock_leaves [$block findNet $name]] {
+        foreach driver [$leaf getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [$driver getAvgXY] found dx dy
+            set span [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$span < $distance} {
+                set distance $span
+                set best $leaf
+            }
+        }
+    }
+    if {$best eq ""} { error "no leaf of $name for [[$pin getInst] getName]" }
+    $pin connect $best
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] $macro_clock_pin \
+        [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# port budgets now follow the tree
+estimate_parasitics -placement
+read_clocked_mode func
+detailed_placement
+estimate_parasitics -placement
+report_stage 4_1_tree
+
+# repair
+free_scan_enable
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin $setup_margin
+free_scan_enable
+repair_timing -hold -hold_margin $hold_margin
+hold_scan_enable
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_stage 4_cts
+
+estimate_parasitics -placement
+report_stage 4_cts

@@ -1,0 +1,42 @@
+source flow/openroad.tcl
+source flow/backend.tcl
+open_stage $::env(CTS_ODB)
+set_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+read_clocked_mode func
+set reports $build/reports
+file mkdir $reports
+
+# global route, which stops on any overflow
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+pin_access
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# repair on routed estimates; the cells that moved are routed again
+free_scan_enable
+repair_design
+hold_scan_enable
+repair_timing -setup -setup_margin $setup_margin
+free_scan_enable
+repair_timing -hold -hold_margin $hold_margin
+hold_scan_enable
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+check_placement -verbose
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing there
+if {[check_antennas -report_file $reports/5_1_grt_antennas.rpt]} {
+    repair_antennas -iterations 5 -ratio_margin 20
+    check_placement -verbose
+}
+
+write_guides $build/5_1_grt.guide
+write_stage 5_1_grt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
