@@ -43,8 +43,29 @@ module rob_done_steer (
         end
     end
 
-    always @(posedge clk) begin
+    // each port's data is clocked only with its valid, so idle inputs stay off the spine
+    wire port0_gated_clk;
+    wire port1_gated_clk;
+
+    rob_clock_gate u_port0_gate (
+        .clk         (clk),
+        .enable      (done0_valid | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (port0_gated_clk)
+    );
+
+    rob_clock_gate u_port1_gate (
+        .clk         (clk),
+        .enable      (done1_valid | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (port1_gated_clk)
+    );
+
+    always @(posedge port0_gated_clk) begin
         port0_data <= done0_data;
+    end
+
+    always @(posedge port1_gated_clk) begin
         port1_data <= done1_data;
     end
 

@@ -41,10 +41,12 @@ module rob_issue_steer (
         .gated_clk   (port_gated_clk)
     );
 
+    // The data hold while no record arrives, so that idle inputs do not toggle the
+    // steering buses. The hold stays off the gate enable, which is the slower path.
     always @(posedge port_gated_clk) begin
         if (skid_valid) begin
             port_data <= skid_data;
-        end else begin
+        end else if (issue_valid) begin
             port_data <= issue_data;
         end
     end
