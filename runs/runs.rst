@@ -141,3 +141,27 @@ decided something is in this folder, named by date and subject.
      - 11,363
      - 1,111
      - top-place
+   * - ``slice-cts-a``
+     - 7e115e8 (stages), placement of ``slice-place-28b``
+     - slice, 28
+     - clock tree
+     - +1.0
+     - 0
+     - +32.4 SS, +13.3 FF
+     - not run
+     - not run
+     - 25,461
+     - 
+     - slice-clock-tree
+   * - ``slice-grt-a``
+     - 7e115e8
+     - slice, 28
+     - global route, stopped in repair
+     - -63.1
+     - -44,358
+     - +31.6 SS, +8.7 FF
+     - 0
+     - not run
+     - 25,461
+     - 
+     - slice-clock-tree
