@@ -44,3 +44,36 @@ $(BUILD)/rob_top/2_2_pdn.odb: $(BUILD)/rob_top/2_2_pdn_level.sha
 $(BUILD)/rob_top/3_place_level.sha: FORCE $(ABSTRACT_VIEWS)
 	@$(STAMP) $@ -- flow/rob_top/scan.tcl flow/rob_top/chains.tcl $(ABSTRACT_VIEWS)
 $(BUILD)/rob_top/3_place.odb: $(BUILD)/rob_top/3_place_level.sha
+
+# The top's clock tree and global route run the generic stages between sessions of its own, so these
+# rules take the place of the pattern rules for rob_top.
+TOP := $(BUILD)/rob_top
+TOP_ENV = DESIGN=rob_top BUILD_DIR=$(TOP) CELLLIST_DIR=$(CELLLIST) SDC_FUNC=constraints/rob_top_func.sdc \
+	SDC_SHIFT=constraints/rob_top_shift.sdc
+
+define top_stage
+	@mkdir -p $(TOP)/logs
+	@echo "$(1) rob_top: log in $(TOP)/logs/$(1).log"
+	@$(TOP_ENV) $(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 40 $(TOP)/logs/$(1).log; exit 1; }
+endef
+
+# clock tree
+$(TOP)/4_cts_level.sha: FORCE $(ABSTRACT_VIEWS)
+	@$(STAMP) $@ -- flow/rob_top/clock.tcl flow/rob_top/balance.tcl $(ABSTRACT_VIEWS)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sha $(TOP)/4_cts_level.sha
+	$(call top_stage,4_0_clock,PLACE_ODB=$(TOP)/3_place.odb OUT_ODB=$(TOP)/4_0_clock.odb $(OPENROAD_TOP) \
+	    flow/rob_top/clock.tcl)
+	$(call top_stage,4_cts,PLACE_ODB=$(TOP)/4_0_clock.odb $(OPENROAD_TOP) flow/cts.tcl)
+	$(call top_stage,4_cts_balance,CTS_ODB=$@ $(OPENROAD_TOP) flow/rob_top/balance.tcl)
+	@grep -h '^balance:' $(TOP)/logs/4_cts_balance.log
+
+# global route, with the slices read as core cells and set back to blocks for detailed routing
+$(TOP)/5_1_grt_level.sha: FORCE
+	@$(STAMP) $@ -- flow/rob_top/route_class.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha $(TOP)/5_1_grt_level.sha
+	$(call top_stage,5_0_class,SOURCE_ODB=$(TOP)/4_cts.odb OUT_ODB=$(TOP)/5_0_core.odb SLICE_CLASS=CORE \
+	    $(OPENROAD_TOP) flow/rob_top/route_class.tcl)
+	$(call top_stage,5_1_grt,CTS_ODB=$(TOP)/5_0_core.odb $(OPENROAD_TOP) flow/grt.tcl)
+	$(call top_stage,5_1_class,SOURCE_ODB=$@ OUT_ODB=$@ SLICE_CLASS=BLOCK $(OPENROAD_TOP) flow/rob_top/route_class.tcl)

@@ -165,3 +165,15 @@ decided something is in this folder, named by date and subject.
      - 25,461
      - 
      - slice-clock-tree
+   * - ``top-cts-a``
+     - see the top-route record
+     - top, on the placed slice's abstract
+     - clock tree, failed (RSZ-0060)
+     - -501.9 (-324.6 after repair)
+     - -12,983
+     - -246.1 SS, -162.6 FF
+     - not reached
+     - not reached
+     - 
+     - 
+     - top-route

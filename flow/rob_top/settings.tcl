@@ -56,3 +56,13 @@ set pin_edges {
 }
 set scan_chain_numbers {32 33 34}
 set sync_first_stage {_sync\.stage1}
+
+# clock tree
+set slice_clock_pin clk
+set slice_clock_driver BUFx16f_ASAP7_75t_L
+set slice_driver_offset 1.0
+
+# routing
+# The spine's horizontal tracks carry the buses (60% of M4 and M6) and every slice pin's escape, so the
+# top derates them less than the slice does.
+set routing_adjustment 0.15
