@@ -21,9 +21,7 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# The 168 clock gates and the few free registers are built as separate trees. Balancing the levels
-# gives the free registers as many stages as the gated ones, which were 100 to 200 ps later without it.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels \
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
     -repair_clock_nets
 
 # leaf nets of a tree: those with loads other than the tree's own buffers
@@ -68,6 +66,9 @@ foreach entry $macro_clocks {
     puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] $macro_clock_pin \
         [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# gated groups
+source flow/clock_balance.tcl
 
 # port budgets now follow the tree
 estimate_parasitics -placement

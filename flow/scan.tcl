@@ -88,6 +88,9 @@ proc stitch_scan_chains {count} {
         set old [$port getNet]
         if {$old ne "NULL"} { $port disconnect }
         $port connect $previous
+        # The tie net that the port leaves may still carry other constant outputs. It loses the port's name,
+        # or the written netlist would join those outputs to the chain.
+        if {$old ne "NULL" && [$old getName] eq [$port getName]} { $old rename "[$port getName]_tie" }
         if {$old ne "NULL"} { remove_dead_driver $old }
         puts "scan: chain $chain has [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
     }

@@ -90,6 +90,10 @@ set macro_clock_pin clk
 set setup_margin 0
 # hold margin in ps over the SDC's uncertainty, for the few ps that flat timing at the top loses
 set hold_margin 15
+# early groups of registers get a buffer ahead of their clock gate, aimed at the median group
+set clock_balance_target median
+set clock_balance_tolerance 12
+set clock_balance_passes 8
 
 # routing
 set routing_adjustment 0.25

@@ -10,7 +10,7 @@ cts-%: $(BUILD)/%/4_cts.odb
 	@cat $(BUILD)/$*/reports/4_cts_summary.rpt
 
 $(BUILD)/%/4_cts.sha: FORCE $(BUILD)/%/3_place.odb
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/cts.tcl $(BACKEND_COMMON) $(BUILD)/$*/3_place.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/cts.tcl flow/clock_balance.tcl $(BACKEND_COMMON) $(BUILD)/$*/3_place.odb
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sha
 	$(call run_stage,4_cts,$(STAGE_ENV) PLACE_ODB=$(BUILD)/$*/3_place.odb $(OPENROAD) flow/cts.tcl)
