@@ -459,7 +459,7 @@ Misses
 ------
 
 The slice's mutant check fails its ``all`` draw with 25 of 30 against a
-bar of 26, and stays listed in ``tb/pending``. All five survivors of that
+bar of 26, and stays listed in ``signoff/pending``. All five survivors of that
 draw change only clock enables or logic that no legal input reaches (see
 Results), so no test at the top ports can catch them.
 

@@ -19,7 +19,7 @@ top's spine.
 The design is not signed off. Both levels are synthesized at full size on the
 restricted cell list, and both are placed on their floorplans; clock trees,
 routing and GDS are the next work. Open items, each with its figure, are in
-`tb/pending`.
+`signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ routing and GDS are the next work. Open items, each with its figure, are in
 The bench figures come from `signoff run --only bench` on both levels; the
 placement figures from the flow's own reports at the SS corner with ideal
 clocks, 5% derates and 33 ps of setup uncertainty. Run records are in
-`runs/`, and the sign-off items that are still open in `tb/pending`.
+`runs/`, and the sign-off items that are still open in `signoff/pending`.
 
 ## Layout of the repository
 
