@@ -60,3 +60,10 @@ target across the hierarchy is 100 ps.
 The global route had no overflow. The run was stopped during its repair,
 because ``scan_en`` had been found unbuffered (a 40.9 ns slew at the scan
 enable pins), so detailed routing did not start from it.
+
+Run ``slice-cts-b`` repeated the tree on ``slice-place-28c``, whose
+``scan_en`` is buffered, with ``-balance_levels`` added to the tree builder.
+It ended at -1.1 ps setup (TNS -3.7 ps), +33.7 ps hold at SS and +11.2 ps at
+FF, with 25,855 instances and the same 200 ps of skew at SS (register latency
+210 to 328 ps). Its global route (no overflow) read -46.1 ps of setup before
+repair, and the repair was still running when this record was written.

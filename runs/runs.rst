@@ -177,3 +177,15 @@ decided something is in this folder, named by date and subject.
      - 
      - 
      - top-route
+   * - ``slice-cts-b``
+     - 1df06a2 (placement), 7e115e8 (stages)
+     - slice, 28
+     - clock tree
+     - -1.1
+     - -3.7
+     - +33.7 SS, +11.2 FF
+     - not run
+     - not run
+     - 25,855
+     - 
+     - slice-clock-tree

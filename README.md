@@ -17,8 +17,9 @@ top's spine.
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size on the
-restricted cell list, and both are placed on their floorplans; clock trees,
-routing and GDS are the next work. Open items, each with its figure, are in
+restricted cell list, and both are placed on their floorplans. The slice has
+its clock tree and a global route; detailed routing, the top's tree on the
+slice's abstract from that stage, and GDS are the next work. Open items, each with its figure, are in
 `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -31,9 +32,10 @@ routing and GDS are the next work. Open items, each with its figure, are in
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, 1df06a2 | met |
 | Banned cells, each level | 0 | 0 (slice placed, top placed) | `slice-place-28c`, `top-place-a` | met so far |
 | SLVT share, each level | 28% | 0.1% (slice), 0% (top) | `slice-place-28c`, `top-place-a` | met so far |
-| Slice instances | about 25,000 | 24,018 placed, before the clock tree | `slice-place-28c` | CONNS = 28 |
-| Idle power against workload | 15% | not measured | | open |
-| Core skew through the hierarchy | 100 ps | not measured | | open |
+| Setup and hold after the slice's clock tree | met | -1.1 ps setup, +33.7 ps hold at SS, +11.2 ps at FF | `slice-cts-b` | open |
+| Slice instances | about 25,000 | 25,855 after the clock tree and hold repair | `slice-cts-b` | CONNS = 28 |
+| Idle power against workload | 15% | 22.1% on placed data with estimated wires, before the port fix of 8a2f7d7 | `make idle-power`, 870c7c6 | open |
+| Core skew through the hierarchy | 100 ps | not measured; register latency inside the slice spans 210 to 328 ps at SS | `slice-cts-b` | open |
 | Static IR drop | 2.5% | not measured | | open |
 
 The bench figures come from `signoff run --only bench` on both levels; the
