@@ -43,8 +43,7 @@ close $handle
 report_design_area > $reports/3_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 
-# Cells added since the power grid stage get their supplies only after the last timing command,
-# because connecting them in a live timing session crashed repair_design.
+# cells added by repair get their supplies
 global_connect
 write_stage 3_place
 write_verilog $build/3_place.v
