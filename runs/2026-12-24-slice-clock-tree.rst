@@ -66,4 +66,9 @@ Run ``slice-cts-b`` repeated the tree on ``slice-place-28c``, whose
 It ended at -1.1 ps setup (TNS -3.7 ps), +33.7 ps hold at SS and +11.2 ps at
 FF, with 25,855 instances and the same 200 ps of skew at SS (register latency
 210 to 328 ps). Its global route (no overflow) read -46.1 ps of setup before
-repair, and the repair was still running when this record was written.
+repair. The setup repair that follows had made fewer than 1,200 moves after
+50 minutes on eight threads and was stopped; a stack sample showed it in
+``Search::findArrivals1`` under ``RepairSetup::repairSetup_Legacy``, so each
+move updates arrivals across the design. Port budgets that count from the
+mean register clock arrival may be the cause, since every change on a clock
+path moves them; this was not tested. Detailed routing was not started.

@@ -189,3 +189,15 @@ decided something is in this folder, named by date and subject.
      - 25,855
      - 
      - slice-clock-tree
+   * - ``slice-grt-b``
+     - 7e115e8
+     - slice, 28
+     - global route, repair stopped after 50 min
+     - -46.1 (before repair)
+     - -30,724
+     - +33.3 SS, +8.2 FF
+     - 0
+     - not run
+     - 25,855
+     - 
+     - slice-clock-tree
