@@ -25,6 +25,7 @@ help:
 	@echo "make route-DESIGN               detailed route, from a global route within the setup allowance"
 	@echo "make final-DESIGN               fill, final netlist, DEF and SPEF per corner"
 	@echo "make gds-DESIGN                 GDS by KLayout"
+	@echo "make signoff                    every level to GDS, signoff on each and the target scripts"
 	@echo "make abstract-rob_slice         the slice's LEF and Liberty for rob_top, from SLICE_STAGE=$(SLICE_STAGE)"
 	@echo "make check-cell-report          the cell report on its test netlists"
 	@echo "make scan-shift-DESIGN           scan shift simulation of SLICE_NETLIST / TOP_NETLIST"

@@ -109,7 +109,8 @@ runs are named by their ``+test`` argument.
      - 70 um is not a whole number of rows and 112 um not a whole number of
        sites, so mirrored copies land off the grid.
      - minor
-     - Slice 112.05 x 70.2 um (2,075 sites by 260 rows).
+     - Every outline in whole sites and rows: slice 2,075 sites by 260 rows in
+       the plan, 2,031 by 254 (109.674 x 68.58 um) since RTL freeze.
      - Floorplan check in CI
    * - R13
      - After a dropped record, the next record is stored in the dropped

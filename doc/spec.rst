@@ -451,22 +451,30 @@ the plan did not give. The design follows them.
   that respects the credits already received.
 * The round-robin pointer moves only when a pick is made.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8a2f7d7, with CONNS = 28. The slice's outline
+below was derived from that netlist. A later change to the RTL needs a reason
+from a timing or power report, a review finding or a failing test, and is
+listed here with that reason.
+
 Sizes and margins
 -----------------
 
-*Slice outline.* The slice is 2,075 sites by 260 rows (112.05 x 70.2 um,
-1.6 to 1). The four macros (8.36 x 42.0 um each) take 1,404.5 um2, which
-leaves 6,461 um2. At the floorplan stage, with every flop swapped for its scan
-twin and the tap cells in, the cells of the slice at CONNS = 28 cover
-3,302 um2, or 51.1% of that area, against a starting utilization of 54%. The
-outline is derived again from the frozen netlist at RTL freeze: 3,302 um2 at
-54% plus the macros needs 7,519 um2, which at 1.6 to 1 is about 254 rows by
-2,031 sites, a little smaller than today's outline.
+*Slice outline.* The outline was set at RTL freeze from the frozen netlist
+(CONNS = 28). At the floorplan stage, with every flop swapped for its scan
+twin and the tap cells in, the slice's cells cover 3,300 um2. The four macros
+(8.36 x 42.0 um each) take 1,404.5 um2. A starting utilization of 54% outside
+the macros needs 6,112 um2 for the cells, or 7,517 um2 in all, which at 1.6 to
+1 is 254 rows by 2,031 sites (109.674 x 68.58 um, 1.6 to 1). That leaves
+6,117 um2 outside the macros, and the cells fill 54.0% of it.
 
-*Top outline.* The die is 8,891 sites by 558 rows (480.114 x 150.66 um): 72
-sites at each end, four slices of 2,075 sites and three channels of 149 sites
-(8.05 um, below the 12 um limit) in each row, and 260 + 38 + 260 rows from the
-south. The spine of 38 rows (10.26 um) is set by its wires, not by its cells.
+*Top outline.* The die is 8,727 sites by 546 rows (471.258 x 147.42 um): 72
+sites at each end, four slices of 2,031 sites and three channels of 153 sites
+(8.26 um, below the 12 um limit) in each row, and 254 + 38 + 254 rows from the
+south. The slices step by 2,184 sites, a multiple of eight, so that their M5
+pins stay on the top's M5 tracks. The spine of 38 rows (10.26 um) is set by its wires, not by its cells.
 It carries about 225 bus bits along its length on M4 and M6, which have
 213 and 160 horizontal tracks in 10.26 um, so the buses take 60% of them. The
 top's synthesized cells (637 um2) would fill 58% of a spine only 2.3 um high
@@ -537,14 +545,14 @@ front of the slice, and outputs go to the top's select chain and root gates.
 Floorplan
 ---------
 
-A slice is 112.05 x 70.2 um (2,075 sites by 260 rows, 1.6 to 1, landscape)
+A slice is 109.674 x 68.58 um (2,031 sites by 254 rows, 1.6 to 1, landscape)
 with every signal pin on its south edge. Two macros stand at each end against
 the north edge, each with its pins facing the slice's centre and a pin channel
 of about 5 um in front of it. The done flops and the scanner fill the middle,
 and the input registers, FIFOs and formatter lie along the pin edge. Slice
 routing uses M1 to M6, and the supply pins are M6 straps.
 
-The top is about 480 x 155 um. Four slices stand in each row, 8 um apart,
+The top is 471.258 x 147.42 um. Four slices stand in each row, 8.26 um apart,
 with the spine of top logic between the rows. The north row (``u_slice_0`` to
 ``u_slice_3``, west to east) is placed R0 and the south row (``u_slice_4`` to
 ``u_slice_7``) MX, so every pin edge faces the spine. Issue and done ports

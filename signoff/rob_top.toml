@@ -8,7 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/rob_top/1_synth.v"
-odb = "$build/rob_top/3_place.odb"
+odb = "$build/rob_top/6_final.odb"
+gds = "$build/rob_top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,8 +1,8 @@
 set macro_masters {fakeram7_256x32}
 
 # floorplan
-# 2,075 sites by 260 rows
-set die_area {0 0 112.05 70.2}
+# 2,031 sites by 254 rows, set at RTL freeze for 54% outside the macros
+set die_area {0 0 109.674 68.58}
 set macro_pin_channel 5.0
 set macro_halo 1.0
 set pin_layer M5

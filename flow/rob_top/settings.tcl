@@ -2,17 +2,17 @@ set macro_masters {}
 set partitions {rob_slice}
 
 # floorplan
-# Slices step by 2,224 sites (a channel of 149 sites, 8.046 um), a multiple of 8 sites, so their M5 pins
-# stay on the top's M5 tracks. 72 sites at each end give a die of 8,891 sites. From the south there are
-# 260 rows for the south slices, 38 for the spine and 260 for the north slices.
+# Slices step by 2,184 sites (a channel of 153 sites, 8.262 um), a multiple of 8 sites, so their M5 pins
+# stay on the top's M5 tracks. 72 sites at each end give a die of 8,727 sites. From the south there are
+# 254 rows for the south slices, 38 for the spine and 254 for the north slices.
 # The spine's height is set by its buses. About 225 bits run along it on M4 and M6, which have 373
 # tracks in 38 rows (10.26 um), so they take 60% of them. The top's own cells, about 650 um2 after
 # synthesis, would need only 9 rows at 58% over the die's length.
 set slice_columns 4
 set end_sites 72
-set channel_sites 149
+set channel_sites 153
 set spine_rows 38
-set die_area {0 0 480.114 150.66}
+set die_area {0 0 471.258 147.42}
 set macro_halo 0.54
 
 # steering, reset and root gate cells of each slice in a fence in front of it

@@ -1,0 +1,47 @@
+# whole sign-off
+# Every level is built from its RTL to GDS, the top on the routed slice's views, and then the signoff
+# command and the project's own target scripts run on the final data. Every step runs even after a failure,
+# so that one run lists all misses, and the target fails if any step did.
+SIGNOFF_DIR := $(BUILD)/signoff
+FINAL_SLICE_NETLIST = $(BUILD)/rob_slice/6_final.v
+FINAL_TOP_NETLIST = $(BUILD)/rob_top/6_final.v
+
+SIGNOFF_STEPS := \
+	build-slice:gds-rob_slice \
+	abstract:abstract-rob_slice \
+	build-top:gds-rob_top \
+	signoff-slice:signoff-run-rob_slice \
+	signoff-top:signoff-run-rob_top \
+	cell-report:cell-report-final \
+	flat-timing:flat-timing \
+	clock-skew:clock-skew \
+	idle-power:idle-power \
+	ir-sum:ir-sum \
+	scan-slice:scan-shift-rob_slice \
+	scan-top:scan-shift-rob_top \
+	reset-xcheck:reset-xcheck
+
+SIGNOFF_VARS = SLICE_STAGE=6_final TARGET_STAGE=6_final SLICE_NETLIST=$(FINAL_SLICE_NETLIST) \
+	TOP_NETLIST=$(FINAL_TOP_NETLIST) RESET_NETLISTS="$(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST)"
+
+.PHONY: signoff signoff-run-%
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)/logs
+	@summary=$(SIGNOFF_DIR)/summary.txt; : > $$summary; status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%:*}; target=$${step#*:}; log=$(SIGNOFF_DIR)/logs/$$name.log; \
+	    echo "signoff step $$name: make $$target, log in $$log"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $(SIGNOFF_VARS) $$target > $$log 2>&1; then result=pass; \
+	    else result=FAIL; status=1; tail -n 20 $$log; fi; \
+	    printf '%-14s %-5s %6d s  %s\n' $$name $$result $$(( $$(date +%s) - start )) $$target | tee -a $$summary; \
+	done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_DIR)/logs/signoff-*.log | sed 's/^/verdict: /' | tee -a $$summary; \
+	exit $$status
+
+# one level's whole signoff run, in the folder that ir-sum reads
+signoff-run-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures|note)' $(SIGNOFF_DIR)/$*.log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$*.log || exit 1; exit $$status
