@@ -23,6 +23,7 @@ help:
 	@echo "make cts-DESIGN                 clock tree, repair and hold fixing"
 	@echo "make grt-DESIGN                 global route and repair on its estimates"
 	@echo "make route-DESIGN               detailed route, from a global route within the setup allowance"
+	@echo "make eco-DESIGN                 repair of the last misses on the routed database"
 	@echo "make final-DESIGN               fill, final netlist, DEF and SPEF per corner"
 	@echo "make gds-DESIGN                 GDS by KLayout"
 	@echo "make signoff                    every level to GDS, signoff on each and the target scripts"

@@ -81,7 +81,11 @@ report_stage 4_1_tree
 free_scan_enable
 repair_design
 hold_scan_enable
+# Setup repair runs without clock reconvergence pessimism removal. Its path tags made each step about a
+# hundred times slower on the slice's gated tree, and leaving it out only adds pessimism.
+sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin
+sta::set_crpr_enabled 1
 free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 hold_scan_enable

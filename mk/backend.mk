@@ -34,16 +34,25 @@ $(BUILD)/%/5_2_route.sha: FORCE $(BUILD)/%/5_1_grt.odb
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.sha
 	$(call run_stage,5_2_route,$(STAGE_ENV) GRT_ODB=$(BUILD)/$*/5_1_grt.odb $(OPENROAD) flow/route.tcl)
 
+# repair of the last misses on the routed database
+eco-%: $(BUILD)/%/5_3_eco.odb ;
+
+$(BUILD)/%/5_3_eco.sha: FORCE $(BUILD)/%/5_2_route.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/eco.tcl $(BACKEND_COMMON) $(BUILD)/$*/5_2_route.odb
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.sha
+	$(call run_stage,5_3_eco,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_2_route.odb $(OPENROAD) flow/eco.tcl)
+
 # final views
 final-%: $(BUILD)/%/reports/6_final_cells.rpt $(BUILD)/%/6_final.png
 	@cat $(BUILD)/$*/reports/6_final_summary.rpt
 
-$(BUILD)/%/6_final.sha: FORCE $(BUILD)/%/5_2_route.odb
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/final.tcl $(BACKEND_COMMON) $(BUILD)/$*/5_2_route.odb
+$(BUILD)/%/6_final.sha: FORCE $(BUILD)/%/5_3_eco.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/final.tcl $(BACKEND_COMMON) $(BUILD)/$*/5_3_eco.odb
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final_pg.v \
         $(BUILD)/%/6_final_ss.spef $(BUILD)/%/6_final_ff.spef: $(BUILD)/%/6_final.sha
-	$(call run_stage,6_final,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_2_route.odb $(OPENROAD) flow/final.tcl)
+	$(call run_stage,6_final,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_3_eco.odb $(OPENROAD) flow/final.tcl)
 
 $(BUILD)/%/reports/6_final_cells.rpt: $(BUILD)/%/6_final.v $(CELLLIST)/banned.txt
 	$(CELL_REPORT) $< > $@ || { cat $@; exit 1; }

@@ -26,6 +26,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "rob_slice"
 lef = "$build/rob_slice/abstract/rob_slice.lef"
+gds = "$build/rob_slice/6_final.gds"
 lib = { slow = "$build/rob_slice/abstract/rob_slice_ss.lib", typical = "$build/rob_slice/abstract/rob_slice_tt.lib", fast = "$build/rob_slice/abstract/rob_slice_ff.lib" }
 
 [[inserted]]

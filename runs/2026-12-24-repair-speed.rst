@@ -1,0 +1,81 @@
+Slice outline at RTL freeze, and the speed of timing repair
+===========================================================
+
+Outline
+-------
+
+The RTL was frozen at 8a2f7d7 and the slice's outline derived from that
+netlist at 54% outside the macros: 2,031 sites by 254 rows
+(109.674 x 68.58 um), against 2,075 by 260 before. The top's die follows
+with 153-site channels (8,727 sites by 546 rows). Run ``slice-place-d``
+placed the frozen netlist on it with ``make place-rob_slice`` (639e168).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline (um)
+     - Cells outside the macros
+     - WNS / TNS at SS (ps)
+   * - ``slice-place-28c``
+     - 112.05 x 70.2
+     - 55.7%
+     - -3.8 / -39.8
+   * - ``slice-place-d``
+     - 109.674 x 68.58
+     - 58.9%
+     - -1.6 / -5.1
+
+The floorplan check and ``signoff run --early`` pass on the new placement.
+A second run of the same stages from the same inputs gave the same figures.
+
+Repair speed
+------------
+
+Setup repair after the tree took 17 minutes in ``slice-cts-b``, and on the
+global route it made fewer than 1,200 moves in 50 minutes (``slice-grt-b``).
+Port budgets that count from the mean register arrival (``-reference_pin``)
+were suspected first. A session that replaced them by fixed delays at the
+same mean arrival repaired no faster, so they are not the cause.
+
+A profile of the repair on the global route showed the time in OpenSTA's
+path tags and the reconvergence pessimism search:
+
+::
+
+     8.80%  sta::Tag::matchCmp
+     6.28%  sta::VertexPathIterator::findNext
+     4.79%  sta::TagGroup::hasTag
+     1.50%  sta::CheckCrpr::findCrpr
+     0.85%  sta::ArrivalVisitor::pruneCrprArrivals
+
+With reconvergence pessimism removal on, each arrival carries the clock path
+that it came from, and the slice's 168 gated subtrees multiply the tags.
+The same setup repair (margin 30 ps, placement estimates) on the database of
+``slice-cts-b`` ran as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Repair steps
+     - Time
+   * - pessimism removal on
+     - 10
+     - about 120 s
+   * - pessimism removal off
+     - 1,200
+     - 94 s
+
+On the global route's wires, with removal on, 27 steps took about four
+minutes.
+
+The flow now turns pessimism removal off for setup repair
+(``sta::set_crpr_enabled 0`` in ``flow/cts.tcl``, ``flow/grt.tcl`` and
+``flow/eco.tcl``) and on again for hold repair and every report. Without the
+removal each path loses its credit on the common clock path (11 ps on the
+worst path after the tree), so the repair works against slightly worse
+slack than the reports show. In run ``slice-cts-c`` the setup repair after
+the tree went from -117.3 ps to +0.003 ps with 212 resizes (202 Vt swaps) in
+under five minutes. Hold repair still runs with removal on, since without
+the credit it would add buffers on every short path under a shared gate.
