@@ -41,7 +41,10 @@ signoff:
 	exit $$status
 
 # one level's whole signoff run, in the folder that ir-sum reads
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff-run-%:
-	signoff run signoff/$*.toml --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures|note)' $(SIGNOFF_DIR)/$*.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$*.log || exit 1; exit $$status

@@ -57,6 +57,13 @@ define top_stage
 	@$(TOP_ENV) $(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 40 $(TOP)/logs/$(1).log; exit 1; }
 endef
 
+# synthesis, which keeps the merges' select chains (flow/rob_top/synth.tcl)
+$(TOP)/1_synth_level.sha: FORCE
+	@$(STAMP) $@ -- flow/rob_top/synth.tcl
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha $(TOP)/1_synth_level.sha
+	$(call top_stage,1_synth,CONNS=$(CONNS) RTL_FILES="$(call rtl_files,rob_top)" OUT=$@ $(YOSYS) -c flow/rob_top/synth.tcl)
+
 # clock tree
 $(TOP)/4_cts_level.sha: FORCE $(ABSTRACT_VIEWS)
 	@$(STAMP) $@ -- flow/rob_top/clock.tcl flow/rob_top/balance.tcl $(ABSTRACT_VIEWS)

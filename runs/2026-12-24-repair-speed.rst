@@ -79,3 +79,12 @@ slack than the reports show. In run ``slice-cts-c`` the setup repair after
 the tree went from -117.3 ps to +0.003 ps with 212 resizes (202 Vt swaps) in
 under five minutes. Hold repair still runs with removal on, since without
 the credit it would add buffers on every short path under a shared gate.
+
+Its global route (``slice-grt-c``) had no overflow and read -39.0 ps of
+setup before repair. The repair took it to -11.2 ps (TNS -49.1 ps) with 244
+resizes, and added 182 hold buffers for +31.4 ps at SS and +5.1 ps at FF, in
+about 15 minutes for the whole stage against more than 50 minutes for an
+unfinished setup repair before. That is within the 20 ps at which detailed
+routing may start. The stage's repair steps each count their own
+improvement against the stage before, so the -11.2 ps left are the paths
+that resizing alone could not close on the global route's wires.

@@ -201,3 +201,39 @@ decided something is in this folder, named by date and subject.
      - 25,855
      - 
      - slice-clock-tree
+   * - ``slice-place-d``
+     - 639e168
+     - slice, 28, outline of RTL freeze
+     - placement
+     - -1.6
+     - -5.1
+     - not run
+     - not run
+     - not run
+     - 22,555
+     -
+     - repair-speed
+   * - ``slice-cts-c``
+     - 67e4807
+     - slice, 28
+     - clock tree
+     - +13.5
+     - 0
+     - +17.6 SS, -1.2 FF
+     - not run
+     - not run
+     - 25,630
+     -
+     - repair-speed
+   * - ``slice-grt-c``
+     - 67e4807
+     - slice, 28
+     - global route
+     - -11.2 (-39.0 before repair)
+     - -49.1
+     - +31.4 SS, +5.1 FF
+     - 0
+     - not run
+     - 25,810
+     -
+     - repair-speed
