@@ -88,3 +88,12 @@ unfinished setup repair before. That is within the 20 ps at which detailed
 routing may start. The stage's repair steps each count their own
 improvement against the stage before, so the -11.2 ps left are the paths
 that resizing alone could not close on the global route's wires.
+
+Detailed routing of that global route (``slice-route-c``) ended with no
+router violation and every net routed, after about three hours on eight
+threads: 16,218 violations after the first pass (5,247 of them M2
+end-of-line keep-outs), 3,691 after the second and 3,015 after the third,
+most of them on M2 and M3. The routed database was not yet extracted or
+timed when this record was written. A trial global route with larger M2 and
+M3 adjustments (0.45 and 0.35), meant to spread M2, was started and stopped
+before it finished once the first route had converged.

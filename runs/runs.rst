@@ -237,3 +237,99 @@ decided something is in this folder, named by date and subject.
      - 25,810
      -
      - repair-speed
+   * - ``top-place-b``
+     - working tree
+     - top, on ``slice-place-d``
+     - placement
+     - +31.2
+     - 0
+     - not run
+     - 2,220 in a trial route
+     - not run
+     - 5,607 cells
+     - 1,095
+     - top-congestion
+   * - ``top-place-c``
+     - working tree
+     - top, on ``slice-cts-c``, chains kept
+     - placement
+     - +0.6
+     - 0
+     - not run
+     - 114 in a trial route
+     - not run
+     - 5,128 cells
+     - 1,036
+     - top-congestion
+   * - ``top-cts-c``
+     - working tree
+     - top, on ``slice-cts-c``
+     - clock tree
+     - -35.4
+     - -45.5
+     - +15.5 SS, +14.0 FF
+     - not run
+     - not run
+     - 6,879
+     - 1,223
+     - top-clock-tree
+   * - ``top-grt-c``
+     - working tree
+     - top, on ``slice-cts-c``
+     - global route
+     - -37.2
+     - -64.7
+     - +4.0 SS, -3.3 FF
+     - 0
+     - not run
+     - 6,942
+     - 1,228
+     - top-clock-tree
+   * - ``top-cts-d``
+     - working tree
+     - top, on ``slice-cts-c``, setup margin 30
+     - clock tree
+     - 0.0
+     - 0
+     - +26.1 SS, +14.0 FF
+     - not run
+     - not run
+     - 6,944
+     - 1,228
+     - top-clock-tree
+   * - ``top-grt-d``
+     - working tree
+     - top, on ``slice-cts-c``, setup margin 30
+     - global route
+     - -11.7
+     - -19.7
+     - +17.2 SS, -6.2 FF
+     - 0
+     - not run
+     - 6,992
+     - 1,232
+     - top-clock-tree
+   * - ``top-route-d``
+     - working tree
+     - top, on ``slice-cts-c``, setup margin 30
+     - detailed route, stopped in the 7th iteration
+     -
+     -
+     -
+     - 0
+     - 20 (M3 against the grid)
+     -
+     -
+     - top-clock-tree
+   * - ``slice-route-c``
+     - 02bc1de
+     - slice, 28
+     - detailed route
+     - not extracted
+     -
+     -
+     - 0
+     - 0
+     - 25,810
+     -
+     - repair-speed

@@ -1,4 +1,5 @@
 source flow/openroad.tcl
+source flow/backend.tcl
 open_stage $::env(PLACE_ODB)
 read_mode func
 set_parasitics
@@ -8,11 +9,20 @@ set slices [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] in $partitions ? [$inst getName] : [continue]}
 }]]
 
-# A slice's clock pin takes the whole unbuffered clock net of a placed slice (470 fF at ss), far beyond
-# what the root gate can drive. Each pin therefore gets a driver of its own right in front of it, and the
-# root gate drives only the short net to that driver. The driver joins no fence, since adding it to the
+# A slice's view from placement gives its clock pin the whole unbuffered clock net (470 fF at ss), far
+# beyond what the root gate can drive, while a view from the slice's clock tree gives the pin of its root
+# buffer. A pin whose slew breaks the limit gets a driver of its own right in front of it, so that the root
+# gate drives only the short net to that driver. The driver joins no fence, since adding it to the
 # fence's group crashed the session.
+estimate_parasitics -placement
+set violators [capture report_check_types -max_slew -violators]
+set driven 0
 foreach name $slices {
+    set slew [get_property [get_pins $name/$slice_clock_pin] slew_max]
+    if {![regexp -line "^\\s*$name/$slice_clock_pin\\s" $violators]} {
+        puts [format "clock: %s/%s driven by its root gate, slew %.1f ps" $name $slice_clock_pin $slew]
+        continue
+    }
     set inst [$block findInst $name]
     set pin [$inst findITerm $slice_clock_pin]
     lassign [$pin getAvgXY] found x y
@@ -21,7 +31,10 @@ foreach name $slices {
     insert_buffer -buffer_cell $slice_clock_driver -load_pins [get_pins $name/$slice_clock_pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${name}_clock_driver -net_name ${name}_clock
+    puts [format "clock: %s/%s slew %.1f ps, driver %s inserted" $name $slice_clock_pin $slew $slice_clock_driver]
+    incr driven
 }
+puts "clock: $driven of [llength $slices] slice clock pins with a driver"
 
 detailed_placement
 check_placement -verbose

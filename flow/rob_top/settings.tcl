@@ -41,6 +41,7 @@ set clock_layers M4-M7
 # synthesis
 # CONNS is a parameter of the slice alone, which is hardened on its own
 set top_parameters {}
+set chain_modules {rob_cmpl_merge rob_notice_merge}
 set clock_period 1111
 
 # floorplan checks
@@ -61,6 +62,9 @@ set sync_first_stage {_sync\.stage1}
 set slice_clock_pin clk
 set slice_clock_driver BUFx16f_ASAP7_75t_L
 set slice_driver_offset 1.0
+# Repair aims 30 ps above zero. With the flow's margin of 0 the top came out of global routing 37 ps short,
+# because the re-routed spine wires and hold repair take back what repair had won.
+set setup_margin 30
 
 # routing
 # The spine's horizontal tracks carry the buses (60% of M4 and M6) and every slice pin's escape, so the

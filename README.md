@@ -16,11 +16,14 @@ top's spine.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size on the
-restricted cell list, and both are placed on their floorplans. The slice has
-its clock tree and a global route; detailed routing, the top's tree on the
-slice's abstract from that stage, and GDS are the next work. Open items, each with its figure, are in
-`signoff/pending`.
+The design is not signed off. The RTL is frozen at 8a2f7d7 and the outlines
+are derived from its netlist. The slice is routed with no router violation
+(run `slice-route-c`); its extraction, the ECO stage, final views, GDS and a
+whole signoff run are the next work. The top, on the slice's clock-tree
+view, is globally routed without overflow, and its detailed routing stopped
+with 20 violations against the power grid's via stacks. Open items, each
+with its figure, are in `signoff/pending`; `make signoff` runs every level
+to GDS, signoff on each and the target scripts.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -32,9 +35,11 @@ slice's abstract from that stage, and GDS are the next work. Open items, each wi
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, 1df06a2 | met |
 | Banned cells, each level | 0 | 0 (slice placed, top placed) | `slice-place-28c`, `top-place-a` | met so far |
 | SLVT share, each level | 28% | 0.1% (slice), 0% (top) | `slice-place-28c`, `top-place-a` | met so far |
-| Setup and hold after the slice's clock tree | met | -1.1 ps setup, +33.7 ps hold at SS, +11.2 ps at FF | `slice-cts-b` | open |
+| Setup and hold at the slice's global route | met | -11.2 ps setup, +31.4 ps hold at SS, +5.1 ps at FF | `slice-grt-c`, 67e4807 | open |
+| Setup and hold at the top's global route | met | -11.7 ps setup, +17.2 ps hold at SS, -6.2 ps at FF | `top-grt-d` | open |
+| Router violations, slice and top | 0 | 0 (slice), 20 (top, stopped) | `slice-route-c`, `top-route-d` | open at the top |
 | Slice instances | about 25,000 | 25,855 after the clock tree and hold repair | `slice-cts-b` | CONNS = 28 |
-| Idle power against workload | 15% | 22.1% on placed data with estimated wires, before the port fix of 8a2f7d7 | `make idle-power`, 870c7c6 | open |
+| Idle power against workload | 15% | 2.8% on the placed levels with estimated wires | `make idle-power`, 639e168 | met on placed data |
 | Core skew through the hierarchy | 100 ps | not measured; register latency inside the slice spans 210 to 328 ps at SS | `slice-cts-b` | open |
 | Static IR drop | 2.5% | not measured | | open |
 
