@@ -93,7 +93,9 @@ Detailed routing of that global route (``slice-route-c``) ended with no
 router violation and every net routed, after about three hours on eight
 threads: 16,218 violations after the first pass (5,247 of them M2
 end-of-line keep-outs), 3,691 after the second and 3,015 after the third,
-most of them on M2 and M3. The routed database was not yet extracted or
-timed when this record was written. A trial global route with larger M2 and
+most of them on M2 and M3. Extracted at SS and FF by the ECO stage, it read -29.7 ps of setup (TNS
+-3,531.7 ps, 765 endpoints without pessimism removal) and +30.8 ps and
++6.5 ps of hold. The ECO stage's setup repair reached -6.8 ps and was
+stopped before its reroute, so the final views and GDS were not written. A trial global route with larger M2 and
 M3 adjustments (0.45 and 0.35), meant to spread M2, was started and stopped
 before it finished once the first route had converged.

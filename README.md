@@ -37,6 +37,7 @@ to GDS, signoff on each and the target scripts.
 | SLVT share, each level | 28% | 0.1% (slice), 0% (top) | `slice-place-28c`, `top-place-a` | met so far |
 | Setup and hold at the slice's global route | met | -11.2 ps setup, +31.4 ps hold at SS, +5.1 ps at FF | `slice-grt-c`, 67e4807 | open |
 | Setup and hold at the top's global route | met | -11.7 ps setup, +17.2 ps hold at SS, -6.2 ps at FF | `top-grt-d` | open |
+| Setup and hold of the routed slice, extracted | met | -29.7 ps setup, +30.8 ps hold at SS, +6.5 ps at FF, before the ECO repair | `slice-route-c`, ECO stage stopped | open |
 | Router violations, slice and top | 0 | 0 (slice), 20 (top, stopped) | `slice-route-c`, `top-route-d` | open at the top |
 | Slice instances | about 25,000 | 25,855 after the clock tree and hold repair | `slice-cts-b` | CONNS = 28 |
 | Idle power against workload | 15% | 2.8% on the placed levels with estimated wires | `make idle-power`, 639e168 | met on placed data |
