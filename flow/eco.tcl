@@ -18,71 +18,89 @@ report_stage 5_3_eco_before
 proc worst_slack {corner side} {
     return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
 }
-set setup [worst_slack ss max]
-free_scan_enable
-set hold [expr {min([worst_slack ss min], [worst_slack ff min])}]
-hold_scan_enable
-puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup >= 0 && $hold >= 0} {
-    puts "eco: nothing to repair"
-    write_stage 5_3_eco
-    exit
-}
-
-# Each net's terminals and each cell's master and place, so that the nets that repair touches lose their
-# wires. Buffer removal and pin swaps are left out, since they change nets without changing a cell.
-proc net_terminals {} {
-    set terminals {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set terminals [$net getName] [lsort $pins]
-    }
-    return $terminals
-}
-set before [net_terminals]
-
-global_route -start_incremental
-if {$hold < 0} {
+proc worst_hold {} {
     free_scan_enable
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_buffer_removal
+    set hold [expr {min([worst_slack ss min], [worst_slack ff min])}]
     hold_scan_enable
+    return $hold
+}
+set setup [worst_slack ss max]
+set hold [worst_hold]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# Each instance's master outline and pin shapes, which a threshold-voltage swap keeps. The kit's three
+# flavors of a cell differ only in their implant layers, so a swap needs no new wires.
+proc pin_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach pin [$mterm getMPins] {
+            foreach box [$pin getGeometry] {
+                lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    return $shapes
+}
+proc instance_footprints {} {
+    set footprints {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![info exists ::shapes_of($name)]} { set ::shapes_of($name) [pin_shapes $master] }
+        dict set footprints [$inst getName] [list [$inst getLocation] [$inst getOrient] $::shapes_of($name)]
+    }
+    return $footprints
+}
+
+# Setup is repaired by threshold-voltage swaps alone, which leave the routing as it is. An incremental
+# detailed route after sizing and buffering was tried on this block and broke the existing wires, so
+# moves that change a cell's pins are not used here.
+set swaps 0
+if {$setup < 0} {
+    set before [instance_footprints]
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    # The global router follows every master swap and crashes unless its incremental mode is open. It is
+    # never closed, since no net needs a new route.
+    global_route -start_incremental
+
+    # Registers keep their flavor. A faster flop broke hold on its scan path to the next flop by 2.2 ps
+    # at FF, since that path has no logic.
+    set registers [all_registers -cells]
+    set_dont_touch $registers
+    sta::set_crpr_enabled 0
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
+    sta::set_crpr_enabled 1
+    unset_dont_touch $registers
+
+    # In this session the timing after the swaps missed a hold path that a new session found, so the
+    # extracted values are read back before the repair is judged.
+    puts [format "eco: hold %.1f ps before the parasitics are read back" [worst_hold]]
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/5_3_eco_before_$corner.spef
+    }
+    set after [instance_footprints]
+    if {[dict size $before] != [dict size $after]} {
+        error "eco: repair changed the instance count from [dict size $before] to [dict size $after]"
+    }
+    dict for {name footprint} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $footprint} {
+            error "eco: repair moved $name or changed its pins"
+        }
+        if {[dict get $masters $name] ne [[[$block findInst $name] getMaster] getName]} { incr swaps }
+    }
+    set setup [worst_slack ss max]
+}
+set hold_after [worst_hold]
+puts [format "eco: %d threshold-voltage swaps, setup %.1f ps, hold %.1f ps" $swaps $setup $hold_after]
+
+# Hold repair inserts buffers, which need new wires, so a hold miss is reported and left to sign-off.
+if {$hold_after < 0} {
+    puts [format "eco: hold miss of %.1f ps left unrepaired" $hold_after]
 }
 if {$setup < 0} {
-    sta::set_crpr_enabled 0
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
-    sta::set_crpr_enabled 1
+    puts [format "eco: setup miss of %.1f ps left after the swaps" $setup]
 }
-detailed_placement
-check_placement -verbose
-
-set touched 0
-dict for {name pins} [net_terminals] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-}
-puts "eco: $touched nets changed and are routed again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-global_connect
-
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-    set handle [open $reports/5_3_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-if {$markers || ![design_is_routed]} {
-    write_db $build/5_3_eco_failed.odb
-    error "eco: $markers router violations after the repair, or nets left unrouted"
-}
+report_stage 5_3_eco
 write_stage 5_3_eco

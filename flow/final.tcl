@@ -3,8 +3,13 @@ source flow/backend.tcl
 open_stage $::env(ROUTE_ODB)
 set block [ord::get_db_block]
 
-# Fill without decaps, which are placed after routing and can break spacing to the wires.
-filler_placement $fill_cells
+# Fill without decaps, which are placed after routing and can break spacing to the wires. A gap beside a
+# cell takes a filler of the cell's own threshold-voltage implant, so each flavor's fillers are offered.
+set fillers {}
+foreach cell $fill_cells {
+    foreach flavor {R L SL} { lappend fillers [regsub {_R$} $cell _$flavor] }
+}
+filler_placement [lsort -unique $fillers]
 check_placement -verbose
 global_connect
 

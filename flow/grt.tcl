@@ -19,18 +19,35 @@ report_stage 5_1_grt_before_repair
 free_scan_enable
 repair_design
 hold_scan_enable
-# Setup repair runs without clock reconvergence pessimism removal. Its path tags made each step about a
-# hundred times slower on the slice's gated tree, and leaving it out only adds pessimism.
-sta::set_crpr_enabled 0
-repair_timing -setup -setup_margin $setup_margin
-sta::set_crpr_enabled 1
-free_scan_enable
-repair_timing -hold -hold_margin $hold_margin
-hold_scan_enable
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
-check_placement -verbose
+
+# A crowded level can lose the repair's gain when hold buffers are legalized and their nets routed again,
+# so it may take further rounds on the new routes (grt_repair_rounds).
+set rounds [expr {[info exists grt_repair_rounds] ? $grt_repair_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+        estimate_parasitics -global_routing
+        set setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+        free_scan_enable
+        set hold [expr {min([sta::worst_slack_scene [sta::find_scene ss] min], \
+            [sta::worst_slack_scene [sta::find_scene ff] min]) * 1e12}]
+        hold_scan_enable
+        puts [format "grt: round %d starts at setup %.1f ps, hold %.1f ps" $round $setup $hold]
+        if {$setup >= 0 && $hold >= 0} break
+    }
+
+    # Setup repair runs without clock reconvergence pessimism removal. Its path tags made each step about
+    # a hundred times slower on the slice's gated tree, and leaving it out only adds pessimism.
+    sta::set_crpr_enabled 0
+    repair_timing -setup -setup_margin $setup_margin
+    sta::set_crpr_enabled 1
+    free_scan_enable
+    repair_timing -hold -hold_margin $hold_margin
+    hold_scan_enable
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+    check_placement -verbose
+}
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there
 if {[check_antennas -report_file $reports/5_1_grt_antennas.rpt]} {

@@ -9,7 +9,9 @@ foreach {layer strap} [list M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
 add_pdn_connect -grid core -layers {M1 M2}
 
 # pdngen's default via arrays from V6 up stand closer than the cut spacing rules allow
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# One cut column a stack keeps its M3 to M6 pads narrow. A stack as wide as the M7 strap left M3 pads
+# that the router could not pass in the spine (20 shorts and spacing misses).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

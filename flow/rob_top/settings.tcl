@@ -65,6 +65,9 @@ set slice_driver_offset 1.0
 # Repair aims 30 ps above zero. With the flow's margin of 0 the top came out of global routing 37 ps short,
 # because the re-routed spine wires and hold repair take back what repair had won.
 set setup_margin 30
+# Hold buffers legalized in the crowded spine moved cells up to 36 um and took the top from -2.7 to
+# -75.3 ps after its one repair round (5_1_grt), so repair runs again on the new routes.
+set grt_repair_rounds 3
 
 # routing
 # The spine's horizontal tracks carry the buses (60% of M4 and M6) and every slice pin's escape, so the
