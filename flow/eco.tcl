@@ -28,41 +28,24 @@ set setup [worst_slack ss max]
 set hold [worst_hold]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# Each instance's master outline and pin shapes, which a threshold-voltage swap keeps. The kit's three
-# flavors of a cell differ only in their implant layers, so a swap needs no new wires.
-proc pin_shapes {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach pin [$mterm getMPins] {
-            foreach box [$pin getGeometry] {
-                lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-    return $shapes
-}
-proc instance_footprints {} {
-    set footprints {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        set name [$master getName]
-        if {![info exists ::shapes_of($name)]} { set ::shapes_of($name) [pin_shapes $master] }
-        dict set footprints [$inst getName] [list [$inst getLocation] [$inst getOrient] $::shapes_of($name)]
-    }
-    return $footprints
-}
-
 # Setup is repaired by threshold-voltage swaps alone, which leave the routing as it is. An incremental
 # detailed route after sizing and buffering was tried on this block and broke the existing wires, so
-# moves that change a cell's pins are not used here.
-set swaps 0
+# moves that change a cell's pins are not used here. The global router's callbacks also cut the wires
+# of every net on a swapped cell, so this session only finds the swaps, and flow/eco_swap.tcl makes
+# them on the routed database in a session of its own.
+proc placed_masters {} {
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $placed
+}
+
+set swaps {}
 if {$setup < 0} {
-    set before [instance_footprints]
-    set masters {}
-    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-    # The global router follows every master swap and crashes unless its incremental mode is open. It is
-    # never closed, since no net needs a new route.
+    set before [placed_masters]
+
+    # The global router follows every master swap and crashes unless its incremental mode is open.
     global_route -start_incremental
 
     # Registers keep their flavor. A faster flop broke hold on its scan path to the next flop by 2.2 ps
@@ -74,33 +57,22 @@ if {$setup < 0} {
     sta::set_crpr_enabled 1
     unset_dont_touch $registers
 
-    # In this session the timing after the swaps missed a hold path that a new session found, so the
-    # extracted values are read back before the repair is judged.
-    puts [format "eco: hold %.1f ps before the parasitics are read back" [worst_hold]]
-    foreach corner {ss ff} {
-        read_spef -corner $corner $build/5_3_eco_before_$corner.spef
-    }
-    set after [instance_footprints]
+    set after [placed_masters]
     if {[dict size $before] != [dict size $after]} {
         error "eco: repair changed the instance count from [dict size $before] to [dict size $after]"
     }
-    dict for {name footprint} $after {
-        if {![dict exists $before $name] || [dict get $before $name] ne $footprint} {
-            error "eco: repair moved $name or changed its pins"
+    dict for {name placed} $after {
+        if {![dict exists $before $name]} { error "eco: repair added $name" }
+        lassign [dict get $before $name] location orient master
+        if {[lindex $placed 0] ne $location || [lindex $placed 1] ne $orient} {
+            error "eco: repair moved $name"
         }
-        if {[dict get $masters $name] ne [[[$block findInst $name] getMaster] getName]} { incr swaps }
+        if {[lindex $placed 2] ne $master} { lappend swaps [list $name [lindex $placed 2]] }
     }
-    set setup [worst_slack ss max]
+    puts [format "eco: %d threshold-voltage swaps found, setup %.1f ps in this session" \
+        [llength $swaps] [worst_slack ss max]]
 }
-set hold_after [worst_hold]
-puts [format "eco: %d threshold-voltage swaps, setup %.1f ps, hold %.1f ps" $swaps $setup $hold_after]
 
-# Hold repair inserts buffers, which need new wires, so a hold miss is reported and left to sign-off.
-if {$hold_after < 0} {
-    puts [format "eco: hold miss of %.1f ps left unrepaired" $hold_after]
-}
-if {$setup < 0} {
-    puts [format "eco: setup miss of %.1f ps left after the swaps" $setup]
-}
-report_stage 5_3_eco
-write_stage 5_3_eco
+set handle [open $build/5_3_eco_swaps.txt w]
+foreach swap $swaps { puts $handle $swap }
+close $handle

@@ -38,10 +38,13 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.sha
 eco-%: $(BUILD)/%/5_3_eco.odb ;
 
 $(BUILD)/%/5_3_eco.sha: FORCE $(BUILD)/%/5_2_route.odb
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/eco.tcl $(BACKEND_COMMON) $(BUILD)/$*/5_2_route.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/eco.tcl flow/eco_swap.tcl $(BACKEND_COMMON) \
+	    $(BUILD)/$*/5_2_route.odb
 
+# the repair finds the swaps in one session, and a second one makes them on the routed database
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.sha
 	$(call run_stage,5_3_eco,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_2_route.odb $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_3_eco_swap,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_2_route.odb $(OPENROAD) flow/eco_swap.tcl)
 
 # final views
 final-%: $(BUILD)/%/reports/6_final_cells.rpt $(BUILD)/%/6_final.png
