@@ -20,6 +20,8 @@ if {[file exists flow/$design/scan.tcl]} {
 # buffered with its case lifted
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+# every switching port gets a buffer of its own, since repair leaves a short port net unbuffered
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
