@@ -41,13 +41,12 @@ proc placed_masters {} {
     return $placed
 }
 
-set swaps {}
+set before [placed_masters]
+
+# The global router follows every master swap and crashes unless its incremental mode is open.
+global_route -start_incremental
+
 if {$setup < 0} {
-    set before [placed_masters]
-
-    # The global router follows every master swap and crashes unless its incremental mode is open.
-    global_route -start_incremental
-
     # Registers keep their flavor. A faster flop broke hold on its scan path to the next flop by 2.2 ps
     # at FF, since that path has no logic.
     set registers [all_registers -cells]
@@ -56,22 +55,43 @@ if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp
     sta::set_crpr_enabled 1
     unset_dont_touch $registers
-
-    set after [placed_masters]
-    if {[dict size $before] != [dict size $after]} {
-        error "eco: repair changed the instance count from [dict size $before] to [dict size $after]"
-    }
-    dict for {name placed} $after {
-        if {![dict exists $before $name]} { error "eco: repair added $name" }
-        lassign [dict get $before $name] location orient master
-        if {[lindex $placed 0] ne $location || [lindex $placed 1] ne $orient} {
-            error "eco: repair moved $name"
-        }
-        if {[lindex $placed 2] ne $master} { lappend swaps [list $name [lindex $placed 2]] }
-    }
-    puts [format "eco: %d threshold-voltage swaps found, setup %.1f ps in this session" \
-        [llength $swaps] [worst_slack ss max]]
+    puts [format "eco: setup %.1f ps after the swaps, in this session" [worst_slack ss max]]
 }
+
+# The driver of a net over the slew limit at either corner takes the fastest flavor of its cell.
+set drivers {}
+foreach corner {ss ff} {
+    set report [capture report_check_types -max_slew -violators -scenes $corner]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] \
+                -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+}
+foreach name [dict keys $drivers] {
+    set inst [get_cells $name]
+    set fastest [regsub {_(R|L)$} [get_property $inst ref_name] _SL]
+    set cell [get_lib_cells -quiet */$fastest]
+    if {$fastest ne [get_property $inst ref_name] && [llength $cell]} {
+        replace_cell $inst [lindex $cell 0]
+    }
+}
+
+set swaps {}
+set after [placed_masters]
+if {[dict size $before] != [dict size $after]} {
+    error "eco: repair changed the instance count from [dict size $before] to [dict size $after]"
+}
+dict for {name placed} $after {
+    if {![dict exists $before $name]} { error "eco: repair added $name" }
+    lassign [dict get $before $name] location orient master
+    if {[lindex $placed 0] ne $location || [lindex $placed 1] ne $orient} {
+        error "eco: repair moved $name"
+    }
+    if {[lindex $placed 2] ne $master} { lappend swaps [list $name [lindex $placed 2]] }
+}
+puts [format "eco: %d threshold-voltage swaps, %d drivers of nets over the slew limit" [llength $swaps] [dict size $drivers]]
 
 set handle [open $build/5_3_eco_swaps.txt w]
 foreach swap $swaps { puts $handle $swap }

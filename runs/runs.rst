@@ -333,3 +333,63 @@ decided something is in this folder, named by date and subject.
      - 25,810
      -
      - repair-speed
+   * - ``slice-eco-a``
+     - 67e4807
+     - slice, 28
+     - ECO with sizing and reroute, stopped in the first routing pass
+     -
+     -
+     -
+     -
+     - 477,230 at 30%
+     -
+     -
+     - slice-eco
+   * - ``slice-final-d``
+     - d16083a
+     - slice, 28
+     - final, swaps in the repair session
+     - +10.7
+     - 0
+     - +2.3 SS, -2.2 FF
+     -
+     - 420 open nets
+     - 25,810
+     -
+     - slice-eco
+   * - ``slice-final-e``
+     - ec904fe
+     - slice, 28
+     - final and whole signoff run
+     - +10.1
+     - 0
+     - +30.8 SS, +6.5 FF
+     -
+     - 0
+     - 25,810
+     -
+     - slice-eco
+   * - ``top-grt-e``
+     - d16083a
+     - top, on slice-route-c
+     - global route, one repair round
+     - -75.3
+     - -93.5
+     - +22.7 SS, -3.3 FF
+     - 0
+     -
+     - 6,887
+     -
+     - top-routed
+   * - ``top-grt-f``
+     - d16083a
+     - top, on slice-route-c
+     - global route, two repair rounds
+     - +20.2
+     - 0
+     - +43.8 SS, +14.8 FF
+     - 0
+     -
+     - 7,058
+     -
+     - top-routed
