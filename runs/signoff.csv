@@ -16,7 +16,7 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
 rob_slice,hold_slack_ns,0.006488
 rob_slice,period_ns,1.111
-rob_slice,power_mw,8.5223
+rob_slice,power_mw,8.52236
 rob_slice,setup_slack_ns,0.010063
 rob_slice,synth_cells,23248
 rob_slice,timed_endpoints,18560
