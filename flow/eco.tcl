@@ -78,6 +78,52 @@ foreach name [dict keys $drivers] {
     }
 }
 
+# A hold miss takes the slowest flavor on the cells of its data path, launch register included, one
+# cell at a time, and a swap that costs setup below its starting figure is taken back.
+set registers {}
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+set setup_floor [expr {min(0.0, [worst_slack ss max])}]
+set slowed 0
+free_scan_enable
+for {set pass 0} {$pass < 3} {incr pass} {
+    set ends {}
+    foreach corner {ss ff} {
+        lappend ends {*}[find_timing_paths -path_delay min -scenes $corner -group_path_count 100 -slack_max 0]
+    }
+    if {![llength $ends]} break
+
+    # the paths are read before any swap, which leaves them stale
+    set path_cells {}
+    foreach end $ends {
+        foreach pin [lrange [[$end path] pins] 1 end] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {![llength $cell]} break
+            set name [get_full_name $cell]
+            if {$name ni $path_cells} { lappend path_cells $name }
+            if {[dict exists $registers $name]} break
+        }
+    }
+    foreach name $path_cells {
+        if {[dict exists $drivers $name]} continue
+        set inst [get_cells $name]
+        set current [get_property $inst ref_name]
+        set slowest [get_lib_cells -quiet */[regsub {_(SL|L)$} $current _R]]
+        if {![llength $slowest] || [get_name [lindex $slowest 0]] eq $current} continue
+        replace_cell $inst [lindex $slowest 0]
+        hold_scan_enable
+        set setup [worst_slack ss max]
+        free_scan_enable
+        if {$setup < $setup_floor} {
+            replace_cell $inst [lindex [get_lib_cells */$current] 0]
+        } else {
+            incr slowed
+        }
+    }
+}
+hold_scan_enable
+puts [format "eco: %d cells slowed for hold, hold %.1f ps, setup %.1f ps in this session" $slowed [worst_hold] \
+    [worst_slack ss max]]
+
 set swaps {}
 set after [placed_masters]
 if {[dict size $before] != [dict size $after]} {
