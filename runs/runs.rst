@@ -393,3 +393,39 @@ decided something is in this folder, named by date and subject.
      - 7,058
      -
      - top-routed
+   * - ``slice-final-f``
+     - e90df54
+     - slice, 28
+     - final and whole signoff run, slew driver swapped
+     - +10.1
+     - 0
+     - +30.8 SS, +6.5 FF
+     -
+     - 0
+     - 25,810
+     -
+     - slice-eco
+   * - ``top-route-e``
+     - d16083a
+     - top, on slice-route-c
+     - detailed route, 8 threads
+     -
+     -
+     -
+     - 0
+     - 0
+     - 7,058
+     -
+     - top-routed
+   * - ``top-final-g``
+     - bbd10c3
+     - top, on slice-final-f
+     - final
+     - +15.3
+     - 0
+     - +31.7 SS, -5.6 FF
+     -
+     - 0
+     - 7,058
+     -
+     - top-routed
