@@ -97,14 +97,15 @@ runs are named by their ``+test`` argument.
        by its buses (60% of the M4 and M6 tracks), since the synthesized
        top needs only nine rows at 58%.
      - Floorplan check (``make check-floorplan-rob_top`` passes on run
-       ``top-place-a``); the global-route estimate of that run overflows
-       only on the slices' scan nets over the slices, which is open
+       ``top-place-a``); run ``top-route-e`` routes the top with no
+       overflow and no router violation
    * - R11
      - Only the slices are gated, so the top's free-running flops give an
        idle ratio of 17 to 25%.
      - serious
      - The top's registers are gated by their valids and increments.
-     - Idle-power script
+     - Idle-power script: 10.6% on the routed levels (``make idle-power``
+       on ``top-final-g``)
    * - R12
      - 70 um is not a whole number of rows and 112 um not a whole number of
        sites, so mirrored copies land off the grid.

@@ -79,8 +79,75 @@ a hold buffer mends it, and the ECO adds none.
 spine, no banned cell and 4.9% SLVT. Register latency spans 273.1 to
 628.5 ps at SS, which counts the slices' clock pins as sinks.
 
+Stream-out of the mirrored slices
+---------------------------------
+
+The first whole signoff run of the top failed LVS and DRC with
+``gds/cells: u_slice_4 (rob_slice) is not at its place in the GDS ... only
+the GDS has a rob_slice at 3.888 0.000 um``. KLayout's DEF reader had placed
+the four MX slices (``FS`` in the DEF) at their DEF location with a mirror and
+no shift by the slice's height, so they lay below the die. ``flow/gds.py``
+now places every ``CLASS BLOCK`` macro again from the DEF's location and
+orientation. The slice's SRAMs, placed ``FN`` and ``N``, land exactly where
+they did before.
+
+Whole signoff runs
+------------------
+
+The second whole run of the top (GDS of 711377e) ended in SIGNOFF OPEN: 25
+checks pass, DRC and LVS among them, and slack, clocks, electrical and levels
+fail on their pending rows only.
+
+::
+
+    OPEN  electrical   8 of 13 items passed
+    OPEN  slack        28 of 30 items passed
+    OPEN  clocks       11 of 16 items passed
+    PASS  drc          3 of 3 items passed, 2758 s
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF OPEN rob_top (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+The project's scripts on the final levels gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Limit
+   * - Flat timing, func, SS setup
+     - -136.8 ps (TNS -2,132.6 ps)
+     - 0
+   * - Flat timing, func, FF hold
+     - -10.3 ps
+     - 0
+   * - Flat timing, shift, SS and FF
+     - +470.0/+42.1 ps, +723.7/+17.0 ps
+     - 0
+   * - Core register spread, SS and FF
+     - 168.9 ps, 104.8 ps
+     - 100 ps
+   * - Idle power at TT
+     - 10.6%
+     - 15%
+   * - Static IR drop summed, VDD and VSS
+     - 0.779%, 0.518%
+     - 2.5%
+
+The flat setup miss runs from ``u_slice_0/u_formatter.queue_count[0]``
+through three gates to an INVx1 that drives the slice's completion valid pin
+and 31 fF of the top's wire (297 ps of slew), and then through the top's
+arbiter to ``u_cmpl_merge.last_grant[6]``. The slice's register is clocked
+at 612.9 ps and the top's at 435 ps. Neither level sees this path as it is:
+the slice's budget counts 4 fF and 0.45 ns outside the pin, and the top reads
+the slice's view. The flat hold miss at FF runs from ``scan_in[3]`` into the
+slice's first scan flop in the ``func`` mode.
+
 Not done
 --------
 
-* The FF hold miss above.
+* The FF hold miss above, the flat timing misses and the skew through the
+  hierarchy.
+* Data and clock-pin slew and port skew at the top (see ``signoff/pending``).
 * The top was placed before ports were buffered at placement (6f7afce).
+* ``make signoff`` was not run whole; the stages ran one by one.

@@ -21,3 +21,26 @@ rob_slice,setup_slack_ns,0.010063
 rob_slice,synth_cells,23248
 rob_slice,timed_endpoints,18560
 rob_slice,wire_length_um,189527
+rob_top,bench_completion_latency_max,11
+rob_top,bench_completion_per_kcycle,1000
+rob_top,bench_cycles,12672
+rob_top,bench_fence_release_latency_max,9
+rob_top,bench_idle_end_ns,14067
+rob_top,bench_idle_start_ns,11790
+rob_top,bench_issue_per_kcycle,1000
+rob_top,bench_issue_per_kcycle_grouped,1000
+rob_top,bench_workload_end_ns,7479
+rob_top,bench_workload_start_ns,411
+rob_top,cell_area_um2,1074.58
+rob_top,core_area_um2,69472.9
+rob_top,die_area_um2,69472.9
+rob_top,excepted_endpoints,296
+rob_top,exceptions,22
+rob_top,hold_slack_ns,-0.005611
+rob_top,max_delays_ns,1.111
+rob_top,period_ns,1.111
+rob_top,power_mw,2.8193
+rob_top,setup_slack_ns,0.015263
+rob_top,synth_cells,4601
+rob_top,timed_endpoints,7646
+rob_top,wire_length_um,119879

@@ -8,46 +8,51 @@ notices (window credits and fence releases). It is built for ASAP7 at 900 MHz
 on a restricted cell list, as one top level, `rob_top`, holding eight copies
 of the hardened partition `rob_slice` with four SRAM macros each.
 
-![rob_slice after placement](runs/rob_slice_place.png)
+![rob_top after routing](runs/rob_top_final.png)
 
-The slice after placement (run `slice-place-28c`): the four ring banks stand
-against the north edge, and every pin is on the south edge, which faces the
-top's spine.
+The routed top (run `top-final-g`): eight slices in two rows, the north row
+as placed and the south row mirrored, with the top's logic in the spine
+between them and the clock entry at the north edge of the central channel.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 8a2f7d7 and the outlines
-are derived from its netlist. The slice is routed with no router violation
-(run `slice-route-c`); its extraction, the ECO stage, final views, GDS and a
-whole signoff run are the next work. The top, on the slice's clock-tree
-view, is globally routed without overflow, and its detailed routing stopped
-with 20 violations against the power grid's via stacks. Open items, each
-with its figure, are in `signoff/pending`; `make signoff` runs every level
-to GDS, signoff on each and the target scripts.
+The design is not signed off. The RTL is frozen at 8a2f7d7. Both levels are
+routed with no router violation and have final views and GDS. A whole
+`signoff run` of the slice passes every check but electrical (one net over
+the slew limit, 13 unbuffered ports) and the mutant bar, which is pending.
+A whole run of the top fails on hold at FF by 5.6 ps, data and clock slew,
+port skew and unbuffered ports. Flat timing across the hierarchy misses
+setup by 136.8 ps on the slice's completion valid into the top's arbiter.
+Every miss is listed with its figure in `signoff/pending`. `make signoff`,
+which rebuilds both levels from a clean checkout, has not been run whole;
+the figures below come from the stages run one by one on the same scripts.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS after placement, slice | about -55 ps | -3.8 ps (TNS -39.8 ps) | `slice-place-28c`, 1df06a2 | met at placement |
-| Setup at SS after placement, top on the slice's abstract | about -55 ps | +27.4 ps | `top-place-a`, fb0d258 | met at placement |
-| Setup at SS, hold at SS and FF, every mode and level, routed | met | not run | | open |
+| Setup at SS, slice, final | met | +10.1 ps | `slice-final-f`, e90df54 | met |
+| Hold at SS and FF, slice, final | met | +30.8 ps, +6.5 ps | `slice-final-f`, e90df54 | met |
+| Setup at SS, top, final | met | +15.3 ps | `top-final-g`, bbd10c3 | met |
+| Hold at SS and FF, top, final | met | +31.7 ps, -5.6 ps | `top-final-g`, bbd10c3 | missed at FF |
+| Flat timing, func, SS setup and FF hold | met | -136.8 ps, -10.3 ps | `make flat-timing` on `top-final-g` | missed |
+| Flat timing, shift, SS and FF | met | +470.0/+42.1 ps, +723.7/+17.0 ps | `make flat-timing` on `top-final-g` | met |
+| Router violations, slice and top | 0 | 0 and 0 | `slice-route-c`, `top-route-e` | met |
+| Whole signoff run, slice | SIGNOFF PASS | FAIL: electrical | `slice-final-f`, 27ef0d6 | open |
+| Whole signoff run, top | SIGNOFF PASS | OPEN: slack, clocks, electrical, levels | `top-final-g`, GDS of 711377e | open |
 | Fence release latency | 9 cycles | 9 | bench, 1df06a2 | met |
 | Completion latency | 11 cycles | 11 | bench, 1df06a2 | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, 1df06a2 | met |
-| Banned cells, each level | 0 | 0 (slice placed, top placed) | `slice-place-28c`, `top-place-a` | met so far |
-| SLVT share, each level | 28% | 0.1% (slice), 0% (top) | `slice-place-28c`, `top-place-a` | met so far |
-| Setup and hold at the slice's global route | met | -11.2 ps setup, +31.4 ps hold at SS, +5.1 ps at FF | `slice-grt-c`, 67e4807 | open |
-| Setup and hold at the top's global route | met | -11.7 ps setup, +17.2 ps hold at SS, -6.2 ps at FF | `top-grt-d` | open |
-| Setup and hold of the routed slice, extracted | met | -29.7 ps setup, +30.8 ps hold at SS, +6.5 ps at FF, before the ECO repair | `slice-route-c`, ECO stage stopped | open |
-| Router violations, slice and top | 0 | 0 (slice), 20 (top, stopped) | `slice-route-c`, `top-route-d` | open at the top |
-| Slice instances | about 25,000 | 25,855 after the clock tree and hold repair | `slice-cts-b` | CONNS = 28 |
-| Idle power against workload | 15% | 2.8% on the placed levels with estimated wires | `make idle-power`, 639e168 | met on placed data |
-| Core skew through the hierarchy | 100 ps | not measured; register latency inside the slice spans 210 to 328 ps at SS | `slice-cts-b` | open |
-| Static IR drop | 2.5% | not measured | | open |
+| Banned cells, each level | 0 | 0 and 0 | `make cell-report-final` | met |
+| SLVT share, each level | 28% | 2.7% (slice), 4.9% (top) | `make cell-report-final` | met |
+| Scan shift, final netlists | every chain shifts | slice: 4 chains, 4,429 flops | `make scan-shift-rob_slice` on `slice-final-f` | met at the slice |
+| Instances | about 25,000 and 17,000 | 25,810 (slice), 7,058 (top) | `slice-final-f`, `top-final-g` | CONNS = 28 |
+| Idle power against workload | 15% | 10.6% (1.47 mW against 13.89 mW at TT) | `make idle-power` on `top-final-g` | met |
+| Core skew through the hierarchy | 100 ps | spread 168.9 ps at SS, 104.8 ps at FF | `make clock-skew` on `top-final-g` | missed |
+| Static IR drop, summed over the levels | 2.5% | 0.779% (VDD), 0.518% (VSS) | `make ir-sum` on the two whole runs | met |
 
-The bench figures come from `signoff run --only bench` on both levels; the
-placement figures from the flow's own reports at the SS corner with ideal
-clocks, 5% derates and 33 ps of setup uncertainty. Run records are in
-`runs/`, and the sign-off items that are still open in `signoff/pending`.
+Timing figures are at the SS corner for setup and at SS and FF for hold,
+with 5% derates and the stated uncertainty, on extracted parasitics, from
+each level's final stage. The bench figures come from `signoff run --only
+bench` on both levels. Run records are in `runs/`.
 
 ## Layout of the repository
 
