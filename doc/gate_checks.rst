@@ -186,6 +186,27 @@ All runs on Icarus Verilog 13.0.
        and the pick and root gates of every slice with an unknown enable
      - 25 s
 
+On the final netlists (runs ``slice-final-f`` and ``top-final-g``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Command
+     - Result
+     - Run time
+   * - ``make scan-shift-rob_slice SLICE_NETLIST=build/rob_slice/6_final.v``
+     - pass, 4 chains, 4,429 flops
+     - 79 s
+   * - ``make scan-shift-rob_top`` on both final netlists
+     - pass, 35 chains, 36,826 flops
+     - 18 min
+   * - ``make reset-xcheck`` on both final netlists
+     - fails, ``scan_out[4i]`` of every slice unknown in all 400 cycles,
+       since chain 0 of the slice ends on a data flop of the issue FIFO,
+       which has no reset (``u_slice_in.gen_fifo[5].entry[29]``)
+     - 66 s
+
 The top's placed netlist is not yet built, so the top was shifted on its
 synthesized netlist, in which the top's own chains are not yet stitched. The
 top's run takes about eleven times as long as the slice's, and the compile of

@@ -22,7 +22,10 @@ routed with no router violation and have final views and GDS. A whole
 the slew limit, 13 unbuffered ports) and the mutant bar, which is pending.
 A whole run of the top fails on hold at FF by 5.6 ps, data and clock slew,
 port skew and unbuffered ports. Flat timing across the hierarchy misses
-setup by 136.8 ps on the slice's completion valid into the top's arbiter.
+setup by 136.8 ps on the slice's completion valid into the top's arbiter,
+the core registers spread over 168.9 ps against 100 ps, and the four-state
+reset run finds each slice's first `scan_out` unknown. Idle power, IR drop,
+the cell list and scan shift meet their targets.
 Every miss is listed with its figure in `signoff/pending`. `make signoff`,
 which rebuilds both levels from a clean checkout, has not been run whole;
 the figures below come from the stages run one by one on the same scripts.
@@ -43,7 +46,8 @@ the figures below come from the stages run one by one on the same scripts.
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, 1df06a2 | met |
 | Banned cells, each level | 0 | 0 and 0 | `make cell-report-final` | met |
 | SLVT share, each level | 28% | 2.7% (slice), 4.9% (top) | `make cell-report-final` | met |
-| Scan shift, final netlists | every chain shifts | slice: 4 chains, 4,429 flops | `make scan-shift-rob_slice` on `slice-final-f` | met at the slice |
+| Scan shift, final netlists | every chain shifts | 4 chains (slice), 35 chains and 36,826 flops (top with slices) | `make scan-shift-rob_slice`, `make scan-shift-rob_top` on the final netlists | met |
+| No control output unknown after reset, final netlists | none | `scan_out` of each slice's chain 0 unknown (ends on a data flop) | `make reset-xcheck` on the final netlists | missed |
 | Instances | about 25,000 and 17,000 | 25,810 (slice), 7,058 (top) | `slice-final-f`, `top-final-g` | CONNS = 28 |
 | Idle power against workload | 15% | 10.6% (1.47 mW against 13.89 mW at TT) | `make idle-power` on `top-final-g` | met |
 | Core skew through the hierarchy | 100 ps | spread 168.9 ps at SS, 104.8 ps at FF | `make clock-skew` on `top-final-g` | missed |
@@ -93,6 +97,8 @@ cell-list report and the floorplan check on bad inputs.
 | `make place-rob_top` | the top on the slice's abstract |
 | `make check-floorplan-rob_slice` | floorplan and scan targets on the placed slice |
 | `make model`, `make model-fails` | the Murphi models (outside CI), and their planted fault |
+| `make signoff` | both levels from RTL to GDS, a whole signoff run of each and the target scripts, with a summary in `build/signoff/summary.txt` (several hours) |
+| `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
 
 `build/` is created by the flow; a stage reruns when the content of its
 inputs changes.
