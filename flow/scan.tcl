@@ -75,6 +75,13 @@ proc stitch_scan_chains {count} {
         set down [lsort -integer -decreasing -index 1 [lrange $band $half end]]
         set order [lmap entry [concat $up $down] {lindex $entry 2}]
 
+        # A chain ends on a flop with a reset, so that scan_out is known once the block leaves reset. The
+        # last such flop of the band moves to the end.
+        set last [lsearch -glob -all [lmap inst $order {$inst getName}] {*$_SDFF*}]
+        if {![llength $last]} { error "scan: chain $chain has no flop with a reset" }
+        set last [lindex $last end]
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
         set previous [scan_port_net $block "scan_in\[$chain\]"]
         foreach inst $order {
             set si [$inst findITerm SI]
