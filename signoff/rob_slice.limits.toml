@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline set at RTL freeze: 2,031 sites by 254 rows (109.674 x 68.58 um), 54% outside the macros
+[[goal]]
+figure = "die_area_um2"
+max = 7521.5

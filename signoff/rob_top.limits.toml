@@ -102,3 +102,8 @@ max = 9
 [[goal]]
 figure = "bench_completion_latency_max"
 max = 11
+
+# outline set at RTL freeze: 8,727 sites by 546 rows (471.258 x 147.42 um)
+[[goal]]
+figure = "die_area_um2"
+max = 69473.0
