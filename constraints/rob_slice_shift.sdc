@@ -9,7 +9,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the loads of the functional mode, from the routed top
 set_load 4 [all_outputs]
+set_load 25 [get_ports {cmpl_valid cmpl_more notice_valid notice_more}]
+set_load 20 [get_ports {issue_credit issue_drop done_drop[*] busy}]
+set_load 12 [get_ports {scan_out[*]}]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -79,7 +79,7 @@ report_stage 4_1_tree
 
 # repair
 free_scan_enable
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 hold_scan_enable
 # Setup repair runs without clock reconvergence pessimism removal. Its path tags made each step about a
 # hundred times slower on the slice's gated tree, and leaving it out only adds pessimism.

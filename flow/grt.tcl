@@ -9,7 +9,9 @@ set reports $build/reports
 file mkdir $reports
 
 # global route, which stops on any overflow
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
@@ -17,7 +19,7 @@ report_stage 5_1_grt_before_repair
 
 # repair on routed estimates; the cells that moved are routed again
 free_scan_enable
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 hold_scan_enable
 
 # A crowded level can lose the repair's gain when hold buffers are legalized and their nets routed again,

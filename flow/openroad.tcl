@@ -48,6 +48,9 @@ proc read_mode {mode} {
     if {$failed} { error $message }
     set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].* not found\.$} $log]
     if {[llength $unmatched]} { error "constraints of $mode match nothing: [join $unmatched {; }]" }
+
+    # the flow's own fanout limit, below the kit's, for repair_design
+    set_max_fanout $::max_fanout [current_design]
 }
 
 # so does an endpoint without a constraint

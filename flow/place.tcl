@@ -22,7 +22,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 # every switching port gets a buffer of its own, since repair leaves a short port net unbuffered
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 write_stage 3_2_repair

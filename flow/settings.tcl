@@ -80,6 +80,11 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set tap_distance 25
 set scan_chains 4
+# Repair aims below the kit's slew and capacitance limits and splits nets above the fanout limit. A BUFx10
+# driving about 50 loads passed repair at placement and reached 330.9 ps at SS against 320 once routed.
+set repair_slew_margin 20
+set repair_cap_margin 20
+set max_fanout 24
 
 # clock tree
 # The platform's clock wire estimate is 51 ohm/um, against 19 on M5 where the tree runs.
@@ -96,7 +101,9 @@ set clock_balance_tolerance 12
 set clock_balance_passes 8
 
 # routing
-set routing_adjustment 0.25
+# Crowded M2 and M3 tracks near the pins left 5,247 end-of-line violations on M2 in the slice's first
+# routing pass, so global route keeps more of them free.
+set routing_adjustments {M2 0.5 M3 0.35 M4-M6 0.2}
 # detailed routing starts only from a global route within this setup miss, in ps
 set grt_setup_allowance 20
 

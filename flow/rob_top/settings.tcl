@@ -72,4 +72,4 @@ set grt_repair_rounds 3
 # routing
 # The spine's horizontal tracks carry the buses (60% of M4 and M6) and every slice pin's escape, so the
 # top derates them less than the slice does.
-set routing_adjustment 0.15
+set routing_adjustments {M2-M7 0.15}
