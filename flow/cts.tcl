@@ -67,6 +67,11 @@ foreach entry $macro_clocks {
         [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# a level's own clock budget, applied to the built tree before its gated groups are balanced
+if {[file exists flow/$design/clock_budget.tcl]} {
+    source flow/$design/clock_budget.tcl
+}
+
 # gated groups
 source flow/clock_balance.tcl
 
