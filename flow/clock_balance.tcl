@@ -101,7 +101,12 @@ set means [lsort -real [lmap {group values} [dict get $before ss] { lindex $valu
 switch $clock_balance_target {
     latest { set target [lindex $means end] }
     median { set target [lindex $means [expr {[llength $means] / 2}]] }
-    default { error "clock_balance_target is latest or median, not $clock_balance_target" }
+    default {
+        if {![string is double -strict $clock_balance_target]} {
+            error "clock_balance_target is latest, median or an arrival in ps, not $clock_balance_target"
+        }
+        set target $clock_balance_target
+    }
 }
 
 # Each pass puts one buffer ahead of every entry of a group that is still more than the tolerance early.
