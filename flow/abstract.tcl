@@ -48,6 +48,21 @@ if {$routed} {
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 puts "abstract: timing model ${design}_$corner.lib from [file tail $::env(SOURCE_ODB)]"
+
+# The model keeps only the earliest and latest clock tree paths, which include the macros' early clock, so
+# the registers' own arrivals behind the clock pin go beside it for the top's clock budget.
+set arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+}
+if {![llength $arrivals]} { error "abstract: no register clock arrivals" }
+set arrivals [lsort -real $arrivals]
+set handle [open $out/${design}_clock_$corner.txt w]
+puts $handle [format "registers %d\nmin_ps %.1f\nmean_ps %.1f\nmax_ps %.1f" [llength $arrivals] [lindex $arrivals 0] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+close $handle
 if {$corner ne "ss"} { exit }
 
 # The slice routes up to the top of its signal layers and leaves the rest to the top. Until the database is

@@ -21,14 +21,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# A level with a trunk of its own lists the nets below it that the tree builder is to buffer
-# (flow/DESIGN/clock_nets.tcl), since without the list the builder buffers the trunk again.
-set tree_nets {}
-if {[file exists flow/$design/clock_nets.tcl]} {
-    source flow/$design/clock_nets.tcl
-}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-    -repair_clock_nets {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
+    -repair_clock_nets {*}$cts_options
 
 # leaf nets of a tree: those with loads other than the tree's own buffers
 proc clock_leaves {net} {

@@ -91,6 +91,7 @@ set max_fanout 24
 set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L}
+set cts_options {}
 set macro_clock_pin clk
 set setup_margin 0
 # hold margin in ps over the SDC's uncertainty, for the few ps that flat timing at the top loses

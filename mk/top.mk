@@ -8,7 +8,8 @@ OPENROAD_TOP = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 SLICE_STAGE ?= 3_place
 ABSTRACT := $(BUILD)/rob_slice/abstract
 ABSTRACT_CORNERS := ss tt ff
-ABSTRACT_VIEWS := $(ABSTRACT)/rob_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/rob_slice_$(corner).lib)
+ABSTRACT_VIEWS := $(ABSTRACT)/rob_slice.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT)/rob_slice_$(corner).lib \
+	$(ABSTRACT)/rob_slice_clock_$(corner).txt)
 
 .PHONY: abstract-rob_slice
 abstract-rob_slice: $(ABSTRACT_VIEWS) ;

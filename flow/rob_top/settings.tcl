@@ -59,6 +59,18 @@ set scan_chain_numbers {32 33 34}
 set sync_first_stage {_sync\.stage1}
 
 # clock tree
+# Every clk register of both levels aims at one arrival at SS (flow/rob_top/clock_budget.tcl). Each slice
+# is delayed to it by a chain ahead of its root gate, and the top's early groups by the balancing step,
+# whose first buffer is the small one so that each step adds about 20 ps.
+set budget_percentile 0.9
+set slice_delay_cell BUFx4_ASAP7_75t_L
+set slice_delay_limit 12
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_balance_passes 16
+# The top's ungated registers (reset pipelines, root gate stages) lie beside every slice along the spine. In
+# one cluster they hung on a 100 um wire with 116 ps of slew at SS, so clusters stay small and long wires
+# get buffers.
+set cts_options {-sink_clustering_max_diameter 25 -distance_between_buffers 50}
 set slice_clock_pin clk
 set slice_clock_driver BUFx16f_ASAP7_75t_L
 set slice_driver_offset 1.0
