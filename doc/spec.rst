@@ -292,7 +292,7 @@ Top
 Issue records are sent to a slice only while the top holds a credit for it,
 so the slice's FIFO never overflows. The credit loop (send, FIFO write, pop,
 credit pulse, counter) is four cycles, and six credits let one slice take a
-record in every cycle with two to spare for a held FIFO. The port register
+record in every cycle (see *Issue FIFO* under Sizes and margins). The port register
 and its skid entry hold a record for a slice without credit, and
 ``issue_ready`` falls when both are full.
 
@@ -422,6 +422,62 @@ domains. Each slice has four chains, and the top has two in the ``clk`` domain
 and one in the ``ring_clk`` domain. No chain ends on a synchronizer's first
 stage.
 
+Clock budget
+~~~~~~~~~~~~
+
+Every ``clk`` register of both levels aims at one clock arrival at SS, the
+target, counted from the ``clk`` pin. A slice's registers lie a fixed latency
+behind its clock pin, so the top delivers each slice pin that much ahead of
+the target and its own registers at the target. The figures below are from the
+tree stage of run ``top-cts-h`` on the view of ``slice-final-f``, and are
+estimates until the final views of both levels are timed flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Share
+     - Figure at SS
+     - Source
+   * - Slice, clock pin to its registers
+     - 178.6 to 229.8 ps, mean 190.9 ps
+     - the slice's final database, written beside its view
+       (``rob_slice_clock_ss.txt``)
+   * - Slice, clock tree paths of its view
+     - 99.2 ps early, 218.9 ps late
+     - the view, which counts the macros' early clock
+   * - Top, ``clk`` to each slice pin
+     - target less 190.9 ps
+     - the tree, then a chain of ``BUFx4`` ahead of each root gate
+   * - Top, ``clk`` to its registers
+     - target
+     - the tree, then buffers ahead of each early clock gate
+   * - Target
+     - 646.7 ps
+     - the later of the slices' mean and the top registers' 90th
+       percentile after the tree
+
+The tree is built from the entry over the eight root gates, the top's clock
+gates and its ungated registers, with the slice's insertion delay taken from
+its view. Tree clusters are at most 25 um across and long wires get a buffer
+every 50 um, because the ungated registers (reset pipelines and the root
+gates' enable stages) lie along the whole spine. After the tree the budget
+step (``flow/rob_top/clock_budget.tcl``) sets the target and puts buffers
+ahead of each root gate until its slice's mean register arrival is within
+12 ps of it. The balancing step then puts buffers ahead of every clock gate
+of the top whose registers are early. The west and east port registers each
+sit behind a gate of their own, so they are balanced as groups like the
+others. The target is set by the latest registers, because a tree can be
+slowed but not sped up. The top's latest tenth is left out of it, since those
+registers sit at the far ends of the spine behind long subtrees.
+
+On the tree of ``top-cts-h`` the balanced groups of the top lie between 635.6
+and 657.2 ps, and the slices' mean register arrivals between 635.8 and
+654.9 ps, so with the slice's own spread every core register lies within
+about 75 ps at SS. Port budgets are counted from the mean register arrival,
+so the chip's clock must reach ``clk`` early by the block's mean insertion
+delay, which signoff reports as the clock arrival at SS, TT and FF.
+
 Protocol rules settled by the models
 ------------------------------------
 
@@ -483,9 +539,19 @@ to fences in front of each slice and to the spine's ends, at the utilization
 given in the run records.
 
 *Issue FIFO.* The credit loop between the top and a slice is four cycles
-(send, FIFO write, pop, credit pulse into the counter). Six credits and six
-FIFO entries let one slice take a record in every cycle with two entries
-spare for a record held by a full write queue.
+(send, FIFO write, pop, credit pulse into the counter), and six credits let
+one slice take a record in every cycle. The FIFO has six entries but never
+holds more than four records. A write queue is full only at the edge after a
+read that found it at three entries. No pick is made while any queue holds
+three, so the next cycle has no read and the queue writes to its bank. A full
+queue therefore holds the FIFO for one cycle at a time, and two such cycles
+are at least three cycles apart. A fifth record would need a held cycle with
+four records in the FIFO, one in the steering register and a credit pulse in
+flight, and that state follows only from another held cycle one or two cycles
+earlier. ``make fifo-bound`` proves the bound of four on the RTL of the issue
+path (``formal/fifo_bound.sby``), covers four, and finds a fifth record within
+13 cycles once the pick ignores the queue rule. The depth was left at six at
+RTL freeze, so entries 5 and 6 are never written.
 
 *Write queues.* A queue takes at most one record per cycle. A pick is not made
 while any queue holds three or more, and the read of a pick comes one edge
@@ -541,6 +607,35 @@ front of the slice, and outputs go to the top's select chain and root gates.
    * - other outputs
      - 0.3
      - a register in the fence in front of the pin
+
+Output loads are taken from the routed top of run ``top-final-g``: the
+longest wire on each port group over the eight slices (SPEF at SS), rounded
+up with the pins that it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Ports
+     - Load (fF)
+     - Longest top wire (fF)
+   * - ``cmpl_valid``, ``cmpl_more``, ``notice_valid``, ``notice_more``
+     - 25
+     - 23.4 (``cmpl_more``)
+   * - ``issue_credit``, ``issue_drop``, ``done_drop``, ``busy``
+     - 20
+     - 17.9 (``done_drop``)
+   * - ``scan_out``
+     - 12
+     - 10.0
+   * - ``cmpl_data``, ``notice_data``
+     - 4
+     - 1.2
+
+The output budgets are counted from the slice's mean register arrival, which
+the top's clock budget puts at the same time as the top's own registers, so
+the outside share in the table above holds at the top within the budget's
+tolerance of 12 ps.
 
 Floorplan
 ---------
