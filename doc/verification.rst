@@ -227,6 +227,34 @@ four entries, the credits run out, the skid entry of the issue port is used
 and ``issue_ready`` falls. This is done on every slice in turn. Plain lock
 step spreads the records over all four banks and never holds the FIFO.
 
+*Issue FIFO bound.* The issue FIFO has six entries, and no input sequence
+fills more than four (design specification, Sizes and margins). A write queue reaches four entries
+only at the edge after a read that found it at three. No pick is made while
+any queue holds three, so the cycle after that read has no read, and the full
+queue writes to its bank. The FIFO is therefore held for single cycles, and
+two held cycles are at least three cycles apart, because the pick behind the
+second read would need every queue at two or fewer while the first is still
+at three or four. Each of the six credits of a slice is in the top's
+counter, with a record in the steering register or the FIFO, or in the
+credit pulse. A fifth record needs a held cycle in which the FIFO holds four,
+the steering register holds one and the pulse is high, and that state
+follows only from another held cycle one or two cycles earlier. Stages 4
+and 5 are loaded only by a fifth or sixth record, so after a reset they are
+never loaded.
+
+The bound was checked outside the bench, which may not look inside
+``dut``. A probe bound to ``rob_slice_in`` in a separate build of the bench,
+which is not kept in the repository, recorded the FIFO count of every slice in all twelve runs. The bank rounds of
+``ready`` reach four on every slice (30 cycles at four and 12 held cycles per
+slice), ``wrap`` reaches two and every other run one. A property check with
+SymbiYosys (``abc pdr``, ``make fifo-bound``, ``formal/fifo_bound.sby``) on the top's issue steering, the slice's issue FIFO
+and the four write queues, with the reset, the issue records, the connection
+state seen by the issue checks and the scanner's pick left free apart from
+the write-queue rule, proves that the count never exceeds four after a reset,
+and a cover shows that it reaches four. With the write-queue rule taken out
+of the pick, the same check finds five and six within 13 cycles of the
+reset.
+
 *Fence at the repick.* The pipeline model showed that a fence can wait for
 its own done event if a fence write at the edge of an advance clears the
 release-check flag. When the done event of entry 0 is at the west port in
@@ -340,21 +368,24 @@ node 0 is open.
      - Control (bar 14 of 20)
      - Command
    * - top
-     - 1,178 s
+     - 1,288 s
      - 26 of 30 (one set aside)
      - 18 of 20
-     - ``signoff run signoff/rob_top.toml --only mutants --out
-       build/signoff_tb2_mut2_top``
+     - ``signoff run signoff/rob_top.toml --only mutants -j 4 --out
+       build/tbmut/mut_top``
    * - slice
-     - 414 s
+     - 545 s
      - 25 of 30
      - 17 of 20
-     - ``signoff run signoff/rob_slice.toml --only mutants --out
-       build/signoff_tb2_mut2_slice``
+     - ``signoff run signoff/rob_slice.toml --only mutants -j 4 --out
+       build/tbmut/mut_slice``
 
-Both were run side by side. With the bench before the completion check and
-the bank rounds (``--out build/signoff_tb2_mut_top`` and
-``build/signoff_tb2_mut_slice``) the top caught 26 of 30 and 17 of 20 in
+The two were run one after the other, on the bench of the bench figures
+above, and find the same survivors as the runs before them
+(``build/signoff_tb2_mut2_top`` in 1,178 s and
+``build/signoff_tb2_mut2_slice`` in 414 s, side by side). With the bench
+before the completion check and the bank rounds (``--out
+build/signoff_tb2_mut_top`` and ``build/signoff_tb2_mut_slice``) the top caught 26 of 30 and 17 of 20 in
 1,208 s, and the slice 25 of 30 and 17 of 20 in 455 s. The slice's
 ``conn_ok`` mutant, which survived every earlier bench, is now caught by the
 ``errors`` run.
@@ -380,20 +411,26 @@ check as a change of unused reads.
      - Gate enable, data bit and write selects of issue FIFO stages 4
        and 5
      - Not reachable. A stage 4 or 5 record needs five or six records in
-       the FIFO. A bank queue is full for at most one cycle at a time,
-       because no pick is made while a queue holds three entries, and the
-       six credits cover the four-cycle credit loop, so the FIFO holds at
-       most four. An instrumented copy of the RTL reached four in the bank
-       rounds and never five.
+       the FIFO, which never holds more than four (see Issue FIFO bound).
+       Slice 8 loads stage 4 at every edge, and stage 4 is used only when
+       it holds the fifth record.
    * - top 15, 19, 98, 106 (control), slice 10, 27, 93 (control)
      - Slice ``busy``, steering hold, the tail gate enable of one
        connection and the ring rotation register's gate enable
-     - Change only clock enables, so the function at the top ports is the
-       same. For top 98 the tail is written with its own value when no
-       record is taken.
+     - Change only clock enables, and each one adds edges or drops a
+       reset edge that no later read depends on. Slice 10 (and top 15, 19
+       and 106) keeps the root gate open, which changes nothing because no
+       register of a slice changes at an edge at which it reports no work
+       and its steering registers are empty. The rotation
+       register is read only by the scan in the cycle after a ring read,
+       and that read has loaded it, so an extra load (slice 27) or a missing
+       reset (slice 93) is overwritten before it is used. For top 98 the
+       tail is written with its own value when no record is taken.
    * - slice 11
      - Entry 6 of the retired-entry queue written while the queue is empty
-     - Writes only an entry that is not valid
+     - Writes only entries that are not valid, since the change acts
+       only while the queue is empty, and every entry is written again at
+       the edge at which it becomes valid
    * - slice 25
      - Write-queue bypass from stage 2 of bank 0
      - Not reachable. In a read cycle stage 2 holds only the entry written
@@ -460,8 +497,9 @@ Misses
 
 The slice's mutant check fails its ``all`` draw with 25 of 30 against a
 bar of 26, and stays listed in ``signoff/pending``. All five survivors of that
-draw change only clock enables or logic that no legal input reaches (see
-Results), so no test at the top ports can catch them.
+draw (8, 10, 11, 25 and 27) change only clock enables or logic that no legal
+input reaches (see Results and Issue FIFO bound), so no test at the top ports
+can catch them.
 
 Weaknesses
 ----------
