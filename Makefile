@@ -31,6 +31,8 @@ help:
 	@echo "make check-cell-report          the cell report on its test netlists"
 	@echo "make scan-shift-DESIGN           scan shift simulation of SLICE_NETLIST / TOP_NETLIST"
 	@echo "make reset-xcheck                four-state reset check of the RTL, or of RESET_NETLISTS"
+	@echo "make views                      hand-off views of both levels with a manifest, in build/views"
+	@echo "make fifo-bound                 proof of the issue FIFO's bound of four records"
 	@echo "make model                      protocol models (rumur), outside CI"
 	@echo "make model-fails                the planted-fault model must be rejected"
 	@echo "make check-cell-report-fails    the cell report must reject a banned cell"

@@ -1,0 +1,693 @@
+Chip integration
+================
+
+The reorder engine is delivered as one hard block, ``rob_top``, of
+471.258 x 147.42 um on ASAP7. It holds eight copies of the hardened partition
+``rob_slice`` (109.674 x 68.58 um), each with four ``fakeram7_256x32``
+macros, so the block contains 32 SRAM macros. The core clock ``clk`` runs at
+900 MHz (1.111 ns) and the register ring clock ``ring_clk`` at 200 MHz
+(5.0 ns). Outline, layers and pins below are read from the views written by
+``make views`` from the final databases: ``top-final-g`` (commit bbd10c3) for
+the top, on ``slice-final-f`` (commit e90df54) for the slice. The block is not
+signed off, and the items still open are listed in `Open items`_.
+
+Views
+-----
+
+``make views`` writes every view into ``build/views`` (make variable
+``VIEWS_DIR``), with one folder a level, and ends with ``manifest.rst``. The
+manifest gives each file with its size, sha256, the command that wrote it, the
+commit checked out and the run of its database. A missing or empty view, or a
+view whose content does not match its level (outline, supply pins, blocked
+layers, Liberty operating point, partitions merged in the GDS), stops the
+target with a line starting ``views: FAIL``. The views are written again when
+the content of a database, a script or a constraint file changes. A full build
+takes about 5 minutes on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - View
+     - Files in ``rob_top/`` and ``rob_slice/``
+     - Origin
+   * - GDS
+     - ``rob_top.gds``, ``rob_slice.gds``
+     - The ``6_final.gds`` of each level, which the signoff runs read. The
+       top's stream holds the eight slices' layouts.
+   * - LEF
+     - ``rob_top.lef``, ``rob_slice.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+       (``flow/views.tcl`` for the top, ``flow/abstract.tcl`` for the slice)
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``write_timing_model``, one corner a session, from ``model_func.sdc``
+       beside them
+   * - Netlist
+     - ``rob_top.v``, ``rob_slice.v``
+     - The ``6_final.v`` of each level (logic cells, no supply pins)
+   * - SPEF
+     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
+     - Final extraction of each level. The kit has one set of extraction
+       rules, so both files hold the same RC.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints read by the signoff runs (``signoff/rob_top.toml``,
+       ``signoff/rob_slice.toml``). They source ``/opt/signoff/sdc.tcl``.
+
+The top's netlist holds the eight slices as instances of the cell
+``rob_slice``. The views of ``rob_top`` alone are enough to place the block
+and to time it at its ports. Timing with the top's netlist and SPEF also
+needs the slice's Liberty views, or its netlist and SPEF read once for every
+instance (``read_spef -path u_slice_N``) for a flat analysis.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``rob_top``
+     - ``rob_slice`` (inside the top)
+   * - Outline (um)
+     - 471.258 x 147.42
+     - 109.674 x 68.58
+   * - Routing layers used
+     - M1 to M7 for signals, M7 to M9 for the grid
+     - M1 to M6
+   * - Layers blocked in the LEF
+     - M1 to M9, over the whole outline
+     - M1 to M6, over the whole outline
+   * - Supply pins
+     - VDD and VSS straps on M9
+     - VDD and VSS straps on M6
+   * - Signal pins
+     - 340 on the four edges (M4, M5, M6, M7)
+     - 194 on the south edge (M5)
+
+Every layer from M1 to M9 is blocked over the whole block, so the chip can
+route nothing across it and reaches it only at the pins. The layout reaches
+slightly past the LEF outline, by 23 nm at the south edge (M5) and 27 nm at
+the north edge (M5 to M7), as the views check reports in
+``build/views/logs/check.log``. The chip's spacing to the block must allow
+for this.
+
+The slices of the north row (``u_slice_0`` to ``u_slice_3``) are placed R0 and
+those of the south row (``u_slice_4`` to ``u_slice_7``) MX, with the top's
+logic in a spine of 10.26 um between the rows (Design specification,
+Floorplan, and Sizes and margins).
+
+Ports
+-----
+
+Every input is captured by a register at the port and every output comes
+from a register, except ``cmpl_ready``, which enables the hold of the
+completion port register and its skid entries in the same cycle (Interface,
+Completion port). The budgets are those of ``constraints/rob_top_func.sdc``.
+A budget is the part of the cycle that the chip may take outside the block,
+counted from the clock edge at the block's registers at their mean arrival
+(``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), for an input before the
+pin and for an output after it. Every input is timed with a
+``BUFx2_ASAP7_75t_R`` driver and every output with a 4 fF load. The minimum
+input and output delay of every port is 0.
+
+Pin positions are the centres of the pin shapes in ``rob_top.lef``, in um
+from the lower left corner. West and east pins alternate between M4 and M6
+and are 0.24 um long.
+
+West edge (x = 0)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 8 12 19 10 18
+
+   * - Port
+     - Dir
+     - Width
+     - Layer
+     - y (um)
+     - Clock
+     - Budget in ``func`` (ps)
+   * - ``issue_data``
+     - in
+     - 80
+     - M4, M6
+     - 68.604 to 74.768
+     - ``clk``
+     - 500
+   * - ``issue_ready``
+     - out
+     - 1
+     - M4
+     - 74.844
+     - ``clk``
+     - 500
+   * - ``issue_valid``
+     - in
+     - 1
+     - M6
+     - 74.896
+     - ``clk``
+     - 500
+   * - ``done0_data``
+     - in
+     - 24
+     - M4, M6
+     - 74.988 to 76.752
+     - ``clk``
+     - 560
+   * - ``done0_valid``
+     - in
+     - 1
+     - M4
+     - 76.860
+     - ``clk``
+     - 560
+   * - ``done1_data``
+     - in
+     - 24
+     - M4, M6
+     - 76.944 to 78.732
+     - ``clk``
+     - 560
+   * - ``done1_valid``
+     - in
+     - 1
+     - M6
+     - 78.800
+     - ``clk``
+     - 560
+
+East edge (x = 471.258)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 8 12 19 10 18
+
+   * - Port
+     - Dir
+     - Width
+     - Layer
+     - y (um)
+     - Clock
+     - Budget in ``func`` (ps)
+   * - ``cmpl_data``
+     - out
+     - 64
+     - M4, M6
+     - 68.652 to 75.152
+     - ``clk``
+     - 450
+   * - ``cmpl_ready``
+     - in
+     - 1
+     - M4
+     - 75.276
+     - ``clk``
+     - 450
+   * - ``cmpl_valid``
+     - out
+     - 1
+     - M6
+     - 75.344
+     - ``clk``
+     - 450
+   * - ``retire_data``
+     - out
+     - 32
+     - M4, M6
+     - 75.468 to 78.672
+     - ``clk``
+     - 500
+   * - ``retire_valid``
+     - out
+     - 1
+     - M4
+     - 78.780
+     - ``clk``
+     - 500
+
+North edge (y = 147.42)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, resets, ring ports, ``scan_en`` and the top's own chains sit
+above the central channel on M5, at a pitch of 0.096 um. The chains of the
+north slices stand on M7 above their slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 8 12 19 10 18
+
+   * - Port
+     - Dir
+     - Width
+     - Layer
+     - x (um)
+     - Clock
+     - Budget in ``func`` (ps)
+   * - ``ring_in_data``
+     - in
+     - 16
+     - M5
+     - 233.532 to 234.972
+     - ``ring_clk``
+     - 2,000
+   * - ``ring_in_strobe``
+     - in
+     - 1
+     - M5
+     - 235.068
+     - ``ring_clk``
+     - 2,000
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - M5
+     - 235.164
+     - ``ring_clk``
+     - see `Resets`_
+   * - ``ring_clk``
+     - in
+     - 1
+     - M5
+     - 235.260
+     - 
+     - clock
+   * - ``clk``
+     - in
+     - 1
+     - M5
+     - 235.356
+     - 
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - M5
+     - 235.452
+     - ``clk``
+     - see `Resets`_
+   * - ``scan_en``
+     - in
+     - 1
+     - M5
+     - 235.548
+     - 
+     - constant in each mode
+   * - ``scan_in[32:34]``
+     - in
+     - 3
+     - M5
+     - 235.644 to 235.836
+     - see `Scan`_
+     - 500 (32, 33), 2,000 (34)
+   * - ``scan_out[32:34]``
+     - out
+     - 3
+     - M5
+     - 235.932 to 236.124
+     - see `Scan`_
+     - 500 (32, 33), 2,000 (34)
+   * - ``ring_out_data``
+     - out
+     - 16
+     - M5
+     - 236.220 to 237.660
+     - ``ring_clk``
+     - 2,000
+   * - ``ring_out_strobe``
+     - out
+     - 1
+     - M5
+     - 237.756
+     - ``ring_clk``
+     - 2,000
+   * - ``scan_in[0:15]``
+     - in
+     - 16
+     - M7
+     - 62.288 to 418.832
+     - ``clk``
+     - 500
+   * - ``scan_out[0:15]``
+     - out
+     - 16
+     - M7
+     - 67.728 to 424.208
+     - ``clk``
+     - 500
+
+South edge (y = 0)
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 8 12 19 10 18
+
+   * - Port
+     - Dir
+     - Width
+     - Layer
+     - x (um)
+     - Clock
+     - Budget in ``func`` (ps)
+   * - ``scan_in[16:31]``
+     - in
+     - 16
+     - M7
+     - 56.912 to 413.456
+     - ``clk``
+     - 500
+   * - ``scan_out[16:31]``
+     - out
+     - 16
+     - M7
+     - 73.104 to 429.648
+     - ``clk``
+     - 500
+
+The scan ports of a slice stand on the die edge beside it, in the gaps
+between the M7 supply straps (``flow/rob_top/pins.tcl``). In ``shift``
+every port of the core and chains 0 to 33 have a budget of 3,000 ps against
+``clk`` at 10 ns, and the ring ports and chain 34 the same against
+``ring_clk`` (``constraints/rob_top_shift.sdc``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty, setup and hold (ps)
+     - Registers
+   * - ``clk``
+     - 1.111 ns
+     - 10.0 ns
+     - 33 and 8
+     - Every register of the slices and the top's core registers
+   * - ``ring_clk``
+     - 5.0 ns
+     - 10.0 ns
+     - 33 and 8
+     - The register ring node (``u_regs``) and chain 34
+
+The two clocks are asynchronous to each other. The only paths between them
+are the request and acknowledge levels of the register access handshake and
+the data that the handshake holds, each bounded to 1,111 ps with no hold
+check (``constraints/rob_top_func.sdc``, register access crossing), and each
+reset into the other domain's synchronizer.
+
+``clk`` enters at the north edge, runs down the central channel and is split
+at the centre of the spine, and each slice's clock passes a root gate beside
+the slice (Design specification, Clocks, resets and modes). The insertion delay
+from the ``clk`` pin to the core registers of both levels, measured by
+``make clock-skew`` on ``top-final-g`` with ``slice-final-f``
+(``build/targets/clock_skew_ss.rpt`` and ``clock_skew_ff.rpt``), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Registers
+     - SS earliest (ps)
+     - SS latest (ps)
+     - FF earliest (ps)
+     - FF latest (ps)
+   * - Top (1,319)
+     - 471.3
+     - 628.5
+     - 300.0
+     - 404.8
+   * - Slices (8 x 4,429)
+     - 548.5
+     - 640.2
+     - 316.4
+     - 388.9
+
+The spread over all core registers is 168.9 ps at SS and 104.8 ps at FF
+against the target of 100 ps, which is open (see `Open items`_).
+
+Clock budget
+~~~~~~~~~~~~
+
+The latency and skew that the chip's clock must present at ``clk``, and the
+share of the hierarchy's clock budget held by each level, are those of the
+clock budget in the design specification. That budget has not been released,
+so no figure is given in this section.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is synchronized
+by two flops in its own domain and in the other domain (Interface, Resets).
+The wire from each reset pin to every first synchronizer stage is bounded to
+1,111 ps with clock latency ignored, and hold is not checked on it
+(``constraints/rob_top_func.sdc``, resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Minimum low time
+     - Effect at the ports
+   * - ``rst_n``
+     - 5 cycles of ``ring_clk`` and 16 cycles of ``clk``, whichever is
+       longer
+     - ``issue_ready``, ``cmpl_valid`` and ``retire_valid`` are low from no
+       later than 5 cycles after the fall. ``issue_ready`` rises within 12
+       cycles of the rise.
+   * - ``ring_rst_n``
+     - 5 cycles of ``ring_clk`` and 16 cycles of ``clk``, whichever is
+       longer
+     - ``ring_out_strobe`` is 0 from no later than 3 ring cycles after the
+       fall. Frames are taken again from 4 ring cycles after the rise.
+
+A shorter pulse has no defined effect. The minimum length covers the
+synchronizer, the reset pipeline to the slices, the slice's own reset
+register, one gated edge of every clock gate and the round trip of the other
+domain's synchronizer and handshake (Design specification, Clocks, resets and
+modes).
+
+Scan
+----
+
+``scan_en`` selects the mode: 0 in ``func`` and 1 in ``shift``. It is held
+constant by case analysis in each SDC and is not timed, so it must be settled
+before the clocks run in the new mode. With ``scan_en`` high every clock gate
+is open and both clocks shift at 100 MHz. There are no lockup latches and no
+chain mixes the two clocks.
+
+The block has 35 chains holding 36,826 scan flops. Bits 4i to 4i+3 of
+``scan_in`` and ``scan_out`` belong to slice i, bits 32 and 33 to the top's
+``clk`` registers and bit 34 to its ``ring_clk`` registers. The lengths below
+were traced on the final netlists by ``sim/scan_chains.py`` (top ``6_final.v``
+of ``top-final-g`` with slice ``6_final.v`` of ``slice-final-f``). Every scan
+flop passes its data inverted, so a chain of odd length delivers the
+complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 24 12 12
+
+   * - Chains
+     - Owner
+     - Clock
+     - Length (flops)
+     - Ports
+     - Layer
+   * - 4i, 4i+1, 4i+2
+     - slice i, i = 0 to 7
+     - ``clk``
+     - 1,108 each
+     - north for i = 0 to 3, south for i = 4 to 7
+     - M7
+   * - 4i+3
+     - slice i, i = 0 to 7
+     - ``clk``
+     - 1,105 each (odd)
+     - north for i = 0 to 3, south for i = 4 to 7
+     - M7
+   * - 32
+     - top
+     - ``clk``
+     - 636
+     - north
+     - M5
+   * - 33
+     - top
+     - ``clk``
+     - 683 (odd)
+     - north
+     - M5
+   * - 34
+     - top
+     - ``ring_clk``
+     - 75 (odd)
+     - north
+     - M5
+
+``make scan-shift-rob_top`` with the final netlists shifts every chain
+(README, status table). The first ``scan_out`` of each slice (bits 4i) is
+unknown after reset in the four-state reset run, which is open.
+
+Power and ground
+----------------
+
+The block has one supply, VDD, with ground VSS. M8 and M9 carry the top's
+grid and join each slice's M6 straps through M7 (Design specification,
+Power). The chip connects to the M9 straps, which are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+     - Use
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - 2.0
+     - Supply pins: 43 VDD straps (the first from x = 6.6) and 44 VSS straps
+       (the first from x = 1.2), each over the full height
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - 2.0
+     - Top grid, no pins
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 1.35
+     - Top grid and the joins to the slices' M6 straps
+
+Strap sizes are those of ``flow/rob_top/settings.tcl`` and the pin shapes
+those of ``rob_top.lef``. Supply is fed at points on the M9 straps at a 50 um
+pitch (Design specification, Power).
+
+The specification's static IR-drop budget is 2.5% of the supply, split into
+2.0% for the top's grid (M7 to M9) and 0.5% inside a slice (M1 to M6), or
+14 mV and 3.5 mV at 0.7 V (Design specification, Sizes and margins). The
+whole budget is taken inside the block, measured from the M9 straps. The drop
+of the chip's own grid and bumps up to the M9 straps is not part of it and
+must be budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Rail
+     - ``rob_top`` (limit 2.0%)
+     - ``rob_slice`` (limit 0.5%)
+     - Sum (limit 2.5%)
+   * - VDD
+     - 0.593%
+     - 0.186%
+     - 0.779%
+   * - VSS
+     - 0.324%
+     - 0.195%
+     - 0.518%
+
+The figures come from ``make ir-sum`` on the whole signoff runs of both
+levels (``build/signoff/rob_top/report.json``,
+``build/signoff/rob_slice/report.json``), at TT and 0.7 V. That analysis
+holds every M9 strap at the supply over its full length
+(``build/signoff/rob_top/ir/VDD.tcl``), not at points 50 um apart, so the
+drop with the chip's feed points has not been measured.
+
+Standard-cell power at TT is 13.89 mW in the workload window and 1.47 mW
+idle (10.6%, ``make idle-power`` on ``top-final-g``). Each ring macro counts
+1.2 mW (Design specification, Power).
+
+Timing views
+------------
+
+The Liberty views model the block at its ports only, with the clock
+latencies of the built trees included in the arcs. They are written from
+``model_func.sdc``, which is the functional SDC without ``set_driving_cell``
+and without the case analysis on ``scan_en``, so the chip sets ``scan_en``
+itself and the views keep the scan arcs of both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Basis
+   * - Pins, outline, blocked layers, supply pins
+     - Exact, from the final databases
+   * - Port arcs of ``rob_top`` at SS, TT and FF
+     - The top's final extraction, with the slice seen through its own
+       views. The TT views were timed on ``6_final_ss.spef``, since no TT
+       extraction exists and the RC is the same at every corner.
+   * - Arcs through the SRAM macros at SS and FF
+     - Estimates. ``fakeram7_256x32`` has a typical-only model (0.7 V,
+       25 C), which is used at every corner with a cell derate of 10% in the
+       slice's SDC.
+   * - Paths inside the block between the slices and the top
+     - Not in the views. The top was timed on the slice's abstract
+       (``top-final-g``, setup +15.3 ps at SS), while the flat design misses
+       setup by 136.8 ps at SS (``make flat-timing``).
+
+Open items
+----------
+
+The figures below are those of ``signoff/pending`` and the README's status
+table, on ``top-final-g`` with ``slice-final-f``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - State
+   * - Flat timing
+     - Setup at SS in ``func`` misses by 136.8 ps (TNS -2,132.6 ps) from
+       ``u_slice_0/u_formatter.queue_count[0]`` through the slice's
+       completion valid into ``u_cmpl_merge.last_grant[6]``. Hold at FF in
+       ``func`` misses by 10.3 ps from ``scan_in[3]``.
+   * - Clock skew
+     - The core registers' arrivals spread over 168.9 ps at SS and 104.8 ps
+       at FF against 100 ps.
+   * - Top hold at FF
+     - -5.6 ps in both modes on one path from ``u_done_steer.port0_data[1]``.
+   * - Top ports
+     - 62 of 255 port registers lie more than 55.6 ps from the mean clock
+       arrival at SS (worst ``u_issue_steer.issue_ready``, 86.8 ps), and 87
+       ports meet logic with no buffer.
+   * - Slew
+     - 18 pins of the top over the 320 ps limit at SS (worst 380 ps), clock
+       pins up to 136 ps at TT against 60 ps on 30 of 1,394, and one net of
+       the slice at 330.9 ps at SS.
+   * - Slice ports
+     - 13 ports meet logic with no buffer.
+   * - Reset
+     - ``scan_out[4i]`` of every slice is unknown after reset, because each
+       slice's chain 0 ends on an issue FIFO data flop without reset. The
+       stitching now ends every chain on a flop with a reset, but the routed
+       slice predates the change.
+   * - Signoff
+     - The whole signoff run of the slice fails on electrical and that of
+       the top is open on slack, clocks, electrical and levels. The mutant
+       bar of the slice is pending (25 of 30 against 26). ``make signoff``
+       has not been run whole from a clean checkout.
+   * - IR drop with point feeds
+     - Not measured (see `Power and ground`_).
+   * - Clock budget
+     - Not released (see `Clock budget`_).
