@@ -48,18 +48,31 @@ foreach net [$block getNets] {
 }
 
 # repair
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layers adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -start_incremental
 
-# Registers keep their master, as in the swap session, and scan_en stays free so that shift paths
-# get hold buffers too.
-set registers [all_registers -cells]
-set_dont_touch $registers
+# Registers keep their master, as in the swap session. Their cells are barred from sizing rather than set
+# dont_touch, because dont_touch also bars hold buffers from their data pins (RSZ-3006).
+set register_masters {}
+foreach cell [all_registers -cells] {
+    dict set register_masters [regsub {x[0-9p]+_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] x*] 1
+}
+foreach family [dict keys $register_masters] {
+    set_dont_use [get_lib_cells */$family]
+}
+
+# The repair keeps to the kit's slew and capacitance limits and lifts the flow's fanout limit. Split by
+# fanout on the routed slice, nets got chains of small buffers that cost 120 ps of setup.
+set_max_fanout 1000 [current_design]
+
+# The database's extraction holds for the untouched nets, and the repair estimates new nets without wires
+# (EST-0027).
 free_scan_enable
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 hold_scan_enable
-unset_dont_touch $registers
 
 # Only new and resized cells may move in legalization.
 set locked {}

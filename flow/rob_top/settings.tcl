@@ -80,6 +80,9 @@ set setup_margin 30
 # Hold buffers legalized in the crowded spine moved cells up to 36 um and took the top from -2.7 to
 # -75.3 ps after its one repair round (5_1_grt), so repair runs again on the new routes.
 set grt_repair_rounds 3
+# Hold at FF read +14.8 ps at global route (top-grt-f) and -5.6 ps on the extracted final (top-final-g), so
+# repair aims that 20.4 ps gap above the flow's margin.
+set hold_margin 35
 
 # routing
 # The spine's horizontal tracks carry the buses (60% of M4 and M6) and every slice pin's escape, so the
