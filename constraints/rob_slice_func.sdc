@@ -49,8 +49,9 @@ set_output_delay {*}$outside -min 0 [get_ports {done_drop[*]}]
 set_input_delay {*}$outside -max 250 [get_ports {cmpl_grant notice_grant}]
 set_input_delay {*}$outside -min 0 [get_ports {cmpl_grant notice_grant}]
 
-# valid and more pass the round-robin grant logic of the merge before its register
-set_output_delay {*}$outside -max 450 [get_ports {cmpl_valid cmpl_more notice_valid notice_more}]
+# Valid and more pass the round-robin grant logic of the merge before its register. The top's side of that
+# path took 597.6 ps and 32.3 ps of setup from the pin of u_slice_4 on the top's tree of top-cts-h.
+set_output_delay {*}$outside -max 650 [get_ports {cmpl_valid cmpl_more notice_valid notice_more}]
 set_output_delay {*}$outside -min 0 [get_ports {cmpl_valid cmpl_more notice_valid notice_more}]
 
 # record and notice words cross up to four select stages of the spine before the east port register

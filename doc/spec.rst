@@ -602,8 +602,9 @@ front of the slice, and outputs go to the top's select chain and root gates.
      - 0.5
      - the root gate's enable logic and the clock gate's setup
    * - ``cmpl_valid``, ``cmpl_more``, ``notice_valid``, ``notice_more``
-     - 0.45
-     - the arbiter's request logic and the grant register
+     - 0.65
+     - the arbiter's request logic and the grant register, which took
+       0.63 ns with setup from the farthest slice pin in ``top-cts-h``
    * - other outputs
      - 0.3
      - a register in the fence in front of the pin

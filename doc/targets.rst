@@ -108,7 +108,10 @@ rising edge at the clock pin of every ``clk`` register, clock gates and ring
 macros excluded, and reports the earliest and latest register and the spread
 for each level and for the whole block. The launch-to-capture skew is taken
 from ``report_clock_skew`` for setup and hold, with the clock uncertainty
-removed. The spread and both pair skews must stay within 100 ps.
+removed, and is reported only. That report also counts the clock-gating
+checks, whose capture is a gate's clock pin, ahead of the gate's registers by
+design (about 240 ps for a root gate). The spread must stay within 100 ps,
+which bounds the skew between every pair of registers.
 
 Idle power
 ----------

@@ -13,7 +13,8 @@ proc clock_arrival {pin corner} {
     return $arrival
 }
 
-# Register clock pins go to the group of the gate above them, or to "ungated". Where a net's loads clock
+# Register clock pins go to the group of the gate above them, or to "ungated". The walk passes every buffer,
+# since the tree builder's long-wire repair adds sizes that are not in its list. Where a net's loads clock
 # different groups, each load that clocks one group alone is that group's entry, where its delay goes.
 # Macros keep their early clock, and the tree's dummy loads belong to no group.
 proc clock_cone {net group} {
@@ -30,7 +31,7 @@ proc clock_cone {net group} {
         } elseif {[$master isSequential]} {
             dict lappend ::balance_registers $group $pin
             set cone [list $group]
-        } elseif {[$master getName] in $::cts_buffers} {
+        } elseif {[string match BUF* [$master getName]]} {
             set cone {}
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -90,6 +91,11 @@ clock_cone $clock_root ungated
 dict for {group pins} $balance_registers {
     if {![dict exists $balance_entries $group]} { error "clock group $group has no entry of its own" }
 }
+set grouped [llength [concat {*}[dict values $balance_registers]]]
+set registers [llength [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    expr {[get_property [get_cells -of_objects $pin] ref_name] in [concat $macro_masters $partitions] ? [continue] : 1}
+}]]
+if {$grouped != $registers} { error "clock balance: $grouped of $registers clk registers found in the tree" }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -31,7 +31,7 @@ proc clock_leaves {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} continue
         set inst [$pin getInst]
-        if {[[$inst getMaster] getName] ni $::cts_buffers} {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
             incr sinks
             continue
         }

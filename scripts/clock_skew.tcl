@@ -39,8 +39,10 @@ foreach level [concat rob_top $slices] {
 puts [format "clock_skew: %s earliest %.1f ps at %s" $corner $low $low_pin]
 puts [format "clock_skew: %s latest %.1f ps at %s" $corner $high $high_pin]
 
-# worst skew between launch and capture registers of a timed path
-# The report adds the clock uncertainty, which is taken out again, since the limit is on the tree alone.
+# worst skew between launch and capture of a timed path, for information
+# The report adds the clock uncertainty, which is taken out again, since the limit is on the tree alone. It
+# also counts the clock-gating checks, whose capture is a gate's clock pin ahead of its registers by design,
+# so the limit is held on the spread of the register arrivals, which bounds the skew of every register pair.
 foreach check {setup hold} {
     sta::redirect_string_begin
     report_clock_skew -$check -digits 1
@@ -54,7 +56,7 @@ foreach check {setup hold} {
 puts [format "clock_skew: %s spread %.1f ps over %d registers, pair skew setup %.1f ps hold %.1f ps, limit %d ps" \
     $corner $spread [llength $arrivals] $pair_skew(setup) $pair_skew(hold) $limit_ps]
 set failed 0
-foreach {what value} [list spread $spread "setup pair skew" $pair_skew(setup) "hold pair skew" $pair_skew(hold)] {
+foreach {what value} [list spread $spread] {
     if {abs($value) > $limit_ps} {
         puts [format "FAIL %s %.1f ps above %d ps at %s" $what $value $limit_ps $corner]
         set failed 1

@@ -72,6 +72,8 @@ set clock_balance_passes 16
 # get buffers.
 set cts_options {-sink_clustering_max_diameter 25 -distance_between_buffers 50}
 set slice_clock_pin clk
+set tap_buffer BUFx4_ASAP7_75t_L
+set tap_span 20.0
 set slice_clock_driver BUFx16f_ASAP7_75t_L
 set slice_driver_offset 1.0
 # Repair aims 30 ps above zero. With the flow's margin of 0 the top came out of global routing 37 ps short,
@@ -81,8 +83,9 @@ set setup_margin 30
 # -75.3 ps after its one repair round (5_1_grt), so repair runs again on the new routes.
 set grt_repair_rounds 3
 # Hold at FF read +14.8 ps at global route (top-grt-f) and -5.6 ps on the extracted final (top-final-g), so
-# repair aims that 20.4 ps gap above the flow's margin.
-set hold_margin 35
+# repair aims 10 ps more than the flow's margin. The whole gap of 20.4 ps ran the crowded fences out of room
+# for hold buffers in the tree stage.
+set hold_margin 25
 
 # routing
 # The spine's horizontal tracks carry the buses (60% of M4 and M6) and every slice pin's escape, so the
