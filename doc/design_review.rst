@@ -146,3 +146,102 @@ runs are named by their ``+test`` argument.
        writes at the next edge. The interface gives the minimum time from
        issue to done (64 cycles).
      - ``workload``, ``random``
+
+Clock budget across the hierarchy
+---------------------------------
+
+The clock budget (design specification, Clock budget) changed the
+architecture's clocking, so it was reviewed in the same way against the
+requirements and the plan, on the reports of a trial of the top's tree stage
+(``top-cts-h``). The reviewer recomputed the slices' padded arrivals (635.8
+to 654.9 ps against the 646.7 ps target), the 90th-percentile rule, the port
+skew limit of 55.6 ps, the tracking of the delay chains at FF (about 4 ps of
+error on the slice's 190.9 ps) and the idle cost of the added buffers (about
+0.1 to 0.2 mW at TT, a ratio of about 11 to 12%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The balancing step walked only through the tree builder's listed
+       buffers. The long-wire repair adds other sizes, so it saw 215 of the
+       top's 1,319 registers, and the top still spread from 563.6 to
+       713.8 ps.
+     - serious
+     - The walk passes every buffer, and the step stops unless it finds
+       every ``clk`` register outside the macros and slices.
+     - ``4_1_balance.rpt`` of every tree stage; ``top-cts-i`` covers all
+       1,319
+   * - K2
+     - The target leaves out the top's latest tenth, and the ungated group's
+       entry sits ahead of its whole subtree, so padding it made its late
+       registers later (693.0 to 713.8 ps) and a port register 113 ps off
+       the mean.
+     - serious
+     - The ungated registers get taps of their own (at most 20 um across)
+       before the tree, so they are balanced by tap. The tail above the
+       target is not yet bounded by a check of its own.
+     - ``make clock-skew``, signoff's port skew on the final top
+   * - K3
+     - A gate's clock pin leads its registers by the gate and its subtree
+       (about 100 ps), and the ICG's setup is 72 to 79 ps at SS, so enable
+       paths from late ungated registers missed by up to 308 ps before
+       repair.
+     - serious
+     - Delay stays ahead of the gates; the ungated registers are balanced by
+       tap (K2); repair meets the enables at the tree stage (+47.4 ps in
+       ``top-cts-i``).
+     - Setup at global route and on the routed top
+   * - K4
+     - The ungated registers hung on one long wire (``wire2210``, eight
+       loads, 27.2 fF) with 147 ps of slew at SS, about the same at TT,
+       against the 60 ps limit.
+     - serious
+     - Taps for the ungated registers (K2). No ``set_max_transition
+       -clock_path`` is in the SDC yet, so the tree is not built to 60 ps
+       at SS by a constraint.
+     - signoff's clock slew check at TT on the final top
+   * - K5
+     - ``make clock-skew`` failed on the pair skew of ``report_clock_skew``,
+       which counts clock-gating checks, whose capture is a root gate's
+       clock pin about 240 ps ahead of its slice's registers.
+     - serious
+     - The script holds the limit on the spread of register arrivals, which
+       bounds every register pair, and reports the pair skew for
+       information.
+     - ``make clock-skew``
+   * - K6
+     - The top's side of ``cmpl_more`` took 597.6 ps and 32.3 ps of setup
+       from the farthest slice pin, against the slice's 450 ps budget.
+     - minor
+     - The slice's budget for valid and more is 650 ps.
+     - ``make flat-timing``
+   * - K7
+     - Slice inputs have a minimum input delay of 0 from the slice's own
+       mean, while the budget's tolerances let the top launch up to about
+       26 ps earlier.
+     - minor
+     - None yet. The slice's hold margin (15 ps) and the top's (25 ps)
+       cover part of it.
+     - Flat hold at FF (``make flat-timing``)
+   * - K8
+     - The clock arrival that the chip must present at ``clk`` is not
+       given per corner.
+     - minor
+     - Chip integration notes (Clocks) give the final top's arrival at SS,
+       TT and FF.
+     - ``make views``, integration notes
+   * - K9
+     - The tree builder's own latency balancing inserts about 100 delay
+       buffers ahead of gates before the budget step runs, so the target
+       lands at 58% of the cycle, and derates cost about 56 ps between
+       branches.
+     - minor
+     - Not changed in this run, to keep one change at a time on the tree.
+     - Hold buffer count of the tree stage
