@@ -28,10 +28,11 @@ set setup [worst_slack ss max]
 set hold [worst_hold]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 
-# Setup is repaired by threshold-voltage swaps alone, which leave the routing as it is. Buffers for hold
-# and slew come later, in flow/eco_route.tcl. The global router's callbacks cut the wires of every net on
-# a swapped cell, so this session only finds the swaps, and flow/eco_swap.tcl makes them on the routed
-# database in a session of its own.
+# Setup is repaired by threshold-voltage swaps alone, which leave the routing as it is. An incremental
+# detailed route after sizing and buffering was tried on this block and broke the existing wires, so
+# moves that change a cell's pins are not used here. The global router's callbacks also cut the wires
+# of every net on a swapped cell, so this session only finds the swaps, and flow/eco_swap.tcl makes
+# them on the routed database in a session of its own.
 proc placed_masters {} {
     set placed {}
     foreach inst [[ord::get_db_block] getInsts] {

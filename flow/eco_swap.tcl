@@ -34,5 +34,15 @@ while {[gets $handle line] >= 0} {
     incr swaps
 }
 close $handle
-write_stage 5_3_eco_swap
+write_stage 5_3_eco
+
+set_parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+foreach corner {ss ff} {
+    write_spef $build/5_3_eco_$corner.spef
+    read_spef -corner $corner $build/5_3_eco_$corner.spef
+}
+read_clocked_mode func
+report_stage 5_3_eco
 puts "eco_swap: $swaps swaps on the routed database"
