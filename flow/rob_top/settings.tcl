@@ -82,6 +82,11 @@ set setup_margin 30
 # Hold buffers legalized in the crowded spine moved cells up to 36 um and took the top from -2.7 to
 # -75.3 ps after its one repair round (5_1_grt), so repair runs again on the new routes.
 set grt_repair_rounds 3
+# With the slice's margins of 20% on slew and capacitance, repair_design on the global routes of the crowded
+# spine had not finished its first pass over 9,486 nets after 44 minutes (top-grt-i), so the top repairs to
+# the kit's limits.
+set repair_slew_margin 0
+set repair_cap_margin 0
 # Hold at FF read +14.8 ps at global route (top-grt-f) and -5.6 ps on the extracted final (top-final-g), so
 # repair aims 10 ps more than the flow's margin. The whole gap of 20.4 ps ran the crowded fences out of room
 # for hold buffers in the tree stage.
