@@ -429,3 +429,99 @@ decided something is in this folder, named by date and subject.
      - 7,058
      -
      - top-routed
+   * - ``slice-place-g``
+     - b4bc521
+     - slice, 28
+     - placement, port buffers, chains ending on a reset flop
+     - -0.4
+     - -0.4
+     -
+     -
+     -
+     -
+     -
+     - slice-rebuild
+   * - ``slice-cts-g``
+     - d2c3468
+     - slice, 28
+     - clock tree
+     - +3.2
+     - 0
+     - +34.9 SS, +13.3 FF
+     -
+     -
+     - 25,974
+     -
+     - slice-rebuild
+   * - ``slice-grt-g``
+     - d2c3468
+     - slice, 28
+     - global route, adjustments 0.5 M2, 0.35 M3, 0.2 above
+     - +2.2
+     - 0
+     - +28.5 SS, +8.4 FF
+     - 0
+     -
+     - 26,204
+     -
+     - slice-rebuild
+   * - ``top-cts-h``
+     - 0592b27
+     - top, placement of top-place-d, on slice-final-f
+     - clock tree with the budget step (trial)
+     - +26.2
+     - 0
+     - +23.4 SS, +13.4 FF
+     -
+     -
+     - 6,921
+     -
+     - clock-budget
+   * - ``top-place-i``
+     - 66088c9
+     - top, on slice-final-f
+     - placement with port buffers
+     - +0.9
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - clock-budget
+   * - ``top-cts-i``
+     - e83ddd5
+     - top, on slice-final-f
+     - clock tree with taps, budget and balancing over every register
+     - +47.4
+     - 0
+     - +63.8 SS, +24.4 FF
+     -
+     -
+     - 8,617
+     -
+     - clock-budget
+   * - ``top-grt-i``
+     - e83ddd5
+     - top, on slice-final-f
+     - global route, stopped in repair_design after 44 min
+     - -8.8 before repair
+     - -17.1
+     - +67.1 SS, +21.6 FF
+     - 0
+     -
+     - 8,617
+     -
+     - clock-budget
+   * - ``top-grt-j``
+     - 59fff83
+     - top, on slice-final-f
+     - global route, repair to the kit's limits
+     - +6.0
+     - 0
+     - +64.6 SS, +23.0 FF
+     - 0
+     -
+     - 8,641
+     -
+     - clock-budget
