@@ -20,7 +20,17 @@ if {[file exists flow/$design/scan.tcl]} {
 # buffered with its case lifted
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-# every switching port gets a buffer of its own, since repair leaves a short port net unbuffered
+# Every switching port gets a buffer of its own, since repair leaves a short port net unbuffered. A port wired
+# straight to a partition pin is buffered inside the partition and runs over it on the top layer, so its net
+# is kept from every repair of the flow, because any buffer on it could only stand in the strips beside the
+# partitions, where the router left a short (top-route-j).
+set held {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] in $partitions} { lappend held [$net getName] }
+}
+foreach name $held { set_dont_touch [get_nets $name] }
 buffer_ports -inputs -outputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -85,3 +85,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha $(TOP)/5_1_grt_level.sha
 	    $(OPENROAD_TOP) flow/rob_top/route_class.tcl)
 	$(call top_stage,5_1_grt,CTS_ODB=$(TOP)/5_0_core.odb $(OPENROAD_TOP) flow/grt.tcl)
 	$(call top_stage,5_1_class,SOURCE_ODB=$@ OUT_ODB=$@ SLICE_CLASS=BLOCK $(OPENROAD_TOP) flow/rob_top/route_class.tcl)
+
+# A top routed before place.tcl kept the slices' scan ports unbuffered fails detailed routing on a buffer
+# in the strip beside a slice; this takes every buffer off those nets and routes them again.
+.PHONY: route-ports-rob_top
+route-ports-rob_top:
+	$(call top_stage,5_2_route_ports,SOURCE_ODB=$(TOP)/5_2_route_failed.odb OUT_ODB=$(TOP)/5_2_route.odb \
+	    THREADS=$(TOP_THREADS) $(OPENROAD_TOP) flow/rob_top/slice_ports.tcl)
