@@ -438,10 +438,32 @@ against the target of 100 ps, which is open (see `Open items`_).
 Clock budget
 ~~~~~~~~~~~~
 
-The latency and skew that the chip's clock must present at ``clk``, and the
-share of the hierarchy's clock budget held by each level, are those of the
-clock budget in the design specification. That budget has not been released,
-so no figure is given in this section.
+Every core register of both levels aims at one clock arrival at SS, set by
+the top's tree stage (Design specification, Clock budget). The port budgets of
+``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
+the top's registers, so the chip's clock must reach ``clk`` early by that
+mean. On ``top-final-j`` signoff reports it as:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean clock arrival at the top's ``clk`` registers (ns)
+     - 0.527
+     - 0.395
+     - 0.321
+   * - Worst port register from that mean (ns)
+     - 0.028
+     - 0.017
+     - 0.013
+
+These figures rest on the slice's view of ``slice-final-f``. The chip's
+clock at ``clk`` is modelled with a ``BUFx2`` driver, and a slower edge adds
+to every figure above.
 
 Resets
 ------
@@ -649,7 +671,9 @@ Open items
 ----------
 
 The figures below are those of ``signoff/pending`` and the README's status
-table, on ``top-final-g`` with ``slice-final-f``.
+table, on ``top-final-j`` with ``slice-final-f``. The views of ``make views``
+and the tables above them were written from ``top-final-g`` and have not been
+written again from ``top-final-j``.
 
 .. list-table::
    :header-rows: 1
@@ -658,36 +682,29 @@ table, on ``top-final-g`` with ``slice-final-f``.
    * - Item
      - State
    * - Flat timing
-     - Setup at SS in ``func`` misses by 136.8 ps (TNS -2,132.6 ps) from
-       ``u_slice_0/u_formatter.queue_count[0]`` through the slice's
-       completion valid into ``u_cmpl_merge.last_grant[6]``. Hold at FF in
-       ``func`` misses by 10.3 ps from ``scan_in[3]``.
-   * - Clock skew
-     - The core registers' arrivals spread over 168.9 ps at SS and 104.8 ps
-       at FF against 100 ps.
-   * - Top hold at FF
-     - -5.6 ps in both modes on one path from ``u_done_steer.port0_data[1]``.
-   * - Top ports
-     - 62 of 255 port registers lie more than 55.6 ps from the mean clock
-       arrival at SS (worst ``u_issue_steer.issue_ready``, 86.8 ps), and 87
-       ports meet logic with no buffer.
+     - Setup at SS in ``func`` misses by 127.9 ps (TNS -1,879.9 ps) from
+       ``u_slice_4/u_notice.queue_count[0]`` into
+       ``u_notice_merge.last_grant[4]``. Each root gate drives its slice's
+       clock pin with about 137 ps of slew, which the slice's view does not
+       count, so the slice's registers are clocked about 80 ps later than
+       the budget assumes.
+   * - Routing of the top
+     - One short between ``scan_out[28]`` and ``u_slice_7`` at 467.344
+       7.568 um, at a port buffer in the strip beside the slice.
    * - Slew
-     - 18 pins of the top over the 320 ps limit at SS (worst 380 ps), clock
-       pins up to 136 ps at TT against 60 ps on 30 of 1,394, and one net of
-       the slice at 330.9 ps at SS.
+     - Two input buffers of ``scan_in`` ports at the top (344.7 ps at SS
+       against 320 ps) and one net of the slice (330.9 ps at SS).
    * - Slice ports
-     - 13 ports meet logic with no buffer.
+     - 13 ports meet logic with no buffer in ``slice-final-f``.
    * - Reset
      - ``scan_out[4i]`` of every slice is unknown after reset, because each
        slice's chain 0 ends on an issue FIFO data flop without reset. The
        stitching now ends every chain on a flop with a reset, but the routed
        slice predates the change.
    * - Signoff
-     - The whole signoff run of the slice fails on electrical and that of
-       the top is open on slack, clocks, electrical and levels. The mutant
-       bar of the slice is pending (25 of 30 against 26). ``make signoff``
-       has not been run whole from a clean checkout.
+     - The whole signoff run of the slice fails on electrical, and the top
+       has had a run of its timing, clock, electrical and layout checks only.
+       The mutant bar of the slice is pending (25 of 30 against 26).
+       ``make signoff`` has not been run whole from a clean checkout.
    * - IR drop with point feeds
      - Not measured (see `Power and ground`_).
-   * - Clock budget
-     - Not released (see `Clock budget`_).

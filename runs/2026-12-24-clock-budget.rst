@@ -86,6 +86,95 @@ registers lie later than the mean. The margin of 25 ps also adds to every
 such path. The fences reached 89% after the stage, so the fence sizing of the
 floorplan is still open.
 
+Routed top
+----------
+
+``top-grt-i`` stopped in ``repair_design`` with the 20% slew and capacitance
+margins, which had not finished its first pass over 9,486 nets after
+44 minutes, so the top repairs to the kit's limits (``top-grt-j``, +6.0 ps,
+hold +64.6/+23.0 ps, no overflow). The detailed route (``top-route-j``, 7
+threads, 58.5 minutes) ended with one short that 64 passes did not remove:
+
+::
+
+    violation type: Short
+        srcs: inst:u_slice_7 net:scan_out[28]
+        bbox = (467.3170, 8.5120) - (467.3700, 8.5440) on Layer M6
+
+Placement had buffered every port, and the buffer of ``scan_out[28]``, a port
+that runs over ``u_slice_7`` on M7 to the slice's own pin, could only stand in
+the 3.9 um strip east of the slice, where its pin is reached past the slice's
+blockage and a VSS strap. ``flow/place.tcl`` now keeps such port nets
+unbuffered through the flow. ``flow/rob_top/slice_ports.tcl`` takes the
+buffers off a routed top (32 input buffers and 124 buffers on the output
+nets, which repair had added on the long wires) and routes again, but on the
+routed database the router's first pass found 19,887 violations, and after
+three passes (5,371) the run (``top-route-k``) was stopped. The final views
+(``top-final-j``) come from ``top-route-j`` with its one short.
+
+The signoff run on ``top-final-j`` (``--only`` timing, clocks, electrical and
+layout checks, slice views of ``slice-final-f``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``top-final-g``
+     - ``top-final-j``
+   * - Setup at SS, func
+     - +15.3 ps
+     - +17.4 ps
+   * - Hold at SS, TT, FF
+     - +31.7, not read, -5.6 ps
+     - +50.2, +27.7, +14.7 ps
+   * - Port skew at SS (limit 55.6 ps)
+     - 86.8 ps, 62 of 255 over
+     - 28.3 ps, none over
+   * - Clock slew at TT (limit 60 ps)
+     - 136.0 ps, 30 pins over
+     - 36.1 ps, none over
+   * - Data slew at SS (limit 320 ps)
+     - 18 pins over, worst 380 ps
+     - 2 pins over, worst 344.7 ps
+   * - Unbuffered ports
+     - 87
+     - 0
+   * - Routing
+     - 0 violations
+     - 1 short
+   * - Instances, SLVT share
+     - 7,058, 4.9%
+     - 8,641, 2.8%
+
+::
+
+    port_skew/func/SS/clk pass 0.028265 ns (at most 0.05555), u_issue_steer.port_valid$_SDFFE_PN0P_/CLK at 0.4986, mean 0.5268; 0 of 255 port registers over
+    slew/func/TT pass 36.063 ps (at most 60), u_done_steer.gen_slice[0].steer1_valid$_SDFF_PN0_/CLK; 0 of 1394 pins over
+
+Across the hierarchy
+--------------------
+
+Flat timing on ``top-final-j`` with ``slice-final-f`` still misses, by
+about as much as before on setup:
+
+::
+
+    flat_timing: ss func setup wns -127.9 ps tns -1879.9 ps
+    flat_timing: ff func hold wns -5.6 ps tns -47.9 ps
+
+The worst setup path launches at ``u_slice_4/u_notice.queue_count[0]``,
+clocked at 687.9 ps, and is captured at ``u_notice_merge.last_grant[4]``
+at 480.6 ps. The root gate (``ICGx1``) reaches the slice's clock pin at
+409.8 ps with 136.8 ps of slew, and the slice's registers follow 278 ps
+later, where the budget counted 190.9 ps. The abstract takes the slice's
+register arrivals with an ideal edge at the pin, so the slow edge that the
+root gate gives is missing from the budget, and the slices are clocked about
+80 ps later than the top's registers. The FF hold miss is the same offset
+the other way, from a steering register into the slice's issue FIFO. The
+next fix is a strong driver in front of every slice clock pin (the stage
+inserts one today only where the pin breaks the slew limit) and the slice's
+register arrivals taken with the top's edge at the pin.
+
 Not done
 --------
 

@@ -465,6 +465,18 @@ decided something is in this folder, named by date and subject.
      - 26,204
      -
      - slice-rebuild
+   * - ``slice-route-g``
+     - b4bc521
+     - slice, 28
+     - detailed route, stopped in the fifth pass at 104 violations (2 h 25 min)
+     -
+     -
+     -
+     - 0
+     - 104
+     - 26,204
+     -
+     - slice-rebuild
    * - ``top-cts-h``
      - 0592b27
      - top, placement of top-place-d, on slice-final-f
@@ -524,4 +536,40 @@ decided something is in this folder, named by date and subject.
      -
      - 8,641
      -
+     - clock-budget
+   * - ``top-route-j``
+     - 59fff83
+     - top, on slice-final-f
+     - detailed route, 64 passes, 7 threads, 58.5 min
+     -
+     -
+     -
+     - 0
+     - 1 (short, scan_out[28] beside u_slice_7)
+     - 8,641
+     -
+     - clock-budget
+   * - ``top-route-k``
+     - 59fff83
+     - top, on slice-final-f
+     - route-ports ECO: 156 buffers off the slices' scan port nets, reroute stopped after 3 passes
+     -
+     -
+     -
+     -
+     - 5,371
+     - 8,485
+     -
+     - clock-budget
+   * - ``top-final-j``
+     - 59fff83
+     - top, on slice-final-f
+     - final from top-route-j, signoff --only timing, clocks, electrical and layout
+     - +17.4
+     - 0
+     - +50.2 SS, +14.7 FF
+     -
+     - 1
+     - 8,641
+     - 1,225.9
      - clock-budget
