@@ -471,10 +471,11 @@ others. The target is set by the latest registers, because a tree can be
 slowed but not sped up. The top's latest tenth is left out of it, since those
 registers sit at the far ends of the spine behind long subtrees.
 
-On the tree of ``top-cts-h`` the balanced groups of the top lie between 635.6
-and 657.2 ps, and the slices' mean register arrivals between 635.8 and
-654.9 ps, so with the slice's own spread every core register lies within
-about 75 ps at SS. Port budgets are counted from the mean register arrival,
+The slice's share is taken with an ideal edge at its clock pin. The root
+gate gives the pin about 137 ps of slew at SS, and in the flat design of run
+``top-final-j`` the slices' registers sat 646.2 to 708.8 ps against the
+top's 529.3 to 591.2 ps, so the budget does not yet hold across the
+hierarchy (see the run records). Port budgets are counted from the mean register arrival,
 so the chip's clock must reach ``clk`` early by the block's mean insertion
 delay, which signoff reports as the clock arrival at SS, TT and FF.
 

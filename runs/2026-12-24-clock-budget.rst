@@ -110,7 +110,11 @@ buffers off a routed top (32 input buffers and 124 buffers on the output
 nets, which repair had added on the long wires) and routes again, but on the
 routed database the router's first pass found 19,887 violations, and after
 three passes (5,371) the run (``top-route-k``) was stopped. The final views
-(``top-final-j``) come from ``top-route-j`` with its one short.
+(``top-final-j``) come from ``top-route-j`` with its one short. A
+placement with the change (``top-place-l``, 286ef10) inserted 132 input and 105
+output port buffers, against 164 and 137 in ``top-place-i``, and all 64 scan
+ports of the slices run straight to their slice pins (setup +9.9 ps at SS).
+It was not taken further.
 
 The signoff run on ``top-final-j`` (``--only`` timing, clocks, electrical and
 layout checks, slice views of ``slice-final-f``):
@@ -170,8 +174,20 @@ later, where the budget counted 190.9 ps. The abstract takes the slice's
 register arrivals with an ideal edge at the pin, so the slow edge that the
 root gate gives is missing from the budget, and the slices are clocked about
 80 ps later than the top's registers. The FF hold miss is the same offset
-the other way, from a steering register into the slice's issue FIFO. The
-next fix is a strong driver in front of every slice clock pin (the stage
+the other way, from a steering register into the slice's issue FIFO.
+
+``make clock-skew`` shows the same offset in the arrivals at SS. The top's
+own registers now lie within 61.9 ps (157.2 ps in ``top-final-g``) and each
+slice's within 46.0 ps, but the slices' registers sit at 646.2 to 708.8 ps
+against the top's 529.3 to 591.2 ps, a spread of 179.5 ps in all:
+
+::
+
+    rob_top         1319     529.3     591.2      61.9
+    u_slice_4       4429     662.8     708.8      46.0
+    clock_skew: ss spread 179.5 ps over 36751 registers, pair skew setup 355.4 ps hold -236.8 ps, limit 100 ps
+
+The next fix is a strong driver in front of every slice clock pin (the stage
 inserts one today only where the pin breaks the slew limit) and the slice's
 register arrivals taken with the top's edge at the pin.
 

@@ -573,3 +573,15 @@ decided something is in this folder, named by date and subject.
      - 8,641
      - 1,225.9
      - clock-budget
+   * - ``top-place-l``
+     - 286ef10
+     - top, on slice-final-f
+     - placement, the slices' scan ports unbuffered
+     - +9.9
+     - 0
+     -
+     -
+     -
+     -
+     -
+     - clock-budget
