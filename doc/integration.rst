@@ -409,7 +409,7 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-final-g`` with ``slice-final-f``
+``make clock-skew`` on ``top-final-j`` with ``slice-final-f``
 (``build/targets/clock_skew_ss.rpt`` and ``clock_skew_ff.rpt``), is:
 
 .. list-table::
@@ -422,18 +422,18 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 471.3
-     - 628.5
-     - 300.0
-     - 404.8
+     - 529.3
+     - 591.2
+     - 324.1
+     - 354.9
    * - Slices (8 x 4,429)
-     - 548.5
-     - 640.2
-     - 316.4
-     - 388.9
+     - 646.2
+     - 708.8
+     - 372.9
+     - 411.8
 
-The spread over all core registers is 168.9 ps at SS and 104.8 ps at FF
-against the target of 100 ps, which is open (see `Open items`_).
+The spread over all core registers is 179.5 ps at SS against the target of
+100 ps, which is open (see `Open items`_), and 87.7 ps at FF.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -696,6 +696,10 @@ written again from ``top-final-j``.
        against 320 ps) and one net of the slice (330.9 ps at SS).
    * - Slice ports
      - 13 ports meet logic with no buffer in ``slice-final-f``.
+   * - Clock skew
+     - The core registers' arrivals spread over 179.5 ps at SS, because
+       the slices' registers sit about 117 ps after the top's (the same
+       cause as the flat timing miss).
    * - Reset
      - ``scan_out[4i]`` of every slice is unknown after reset, because each
        slice's chain 0 ends on an issue FIFO data flop without reset. The

@@ -10,53 +10,64 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 
 ![rob_top after routing](runs/rob_top_final.png)
 
-The routed top (run `top-final-g`): eight slices in two rows, the north row
+The routed top (run `top-final-j`): eight slices in two rows, the north row
 as placed and the south row mirrored, with the top's logic in the spine
 between them and the clock entry at the north edge of the central channel.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 8a2f7d7. Both levels are
-routed with no router violation and have final views and GDS. A whole
-`signoff run` of the slice passes every check but electrical (one net over
-the slew limit, 13 unbuffered ports) and the mutant bar, which is pending.
-A whole run of the top fails on hold at FF by 5.6 ps, data and clock slew,
-port skew and unbuffered ports. Flat timing across the hierarchy misses
-setup by 136.8 ps on the slice's completion valid into the top's arbiter,
-the core registers spread over 168.9 ps against 100 ps, and the four-state
-reset run finds each slice's first `scan_out` unknown. Idle power, IR drop,
-the cell list and scan shift meet their targets.
-Every miss is listed with its figure in `signoff/pending`. `make signoff`,
-which rebuilds both levels from a clean checkout, has not been run whole;
-the figures below come from the stages run one by one on the same scripts.
+The design is not signed off: no level has had a whole `signoff run` with
+SIGNOFF PASS, and `make signoff` has not been run whole from a clean
+checkout. The RTL is frozen at 8a2f7d7.
+
+The top was rebuilt from placement with a clock budget shared with the
+slices (design specification, Clock budget) on the slice's views of
+`slice-final-f`. Its signoff run on the final database, with every timing,
+clock, electrical and layout check but DRC, LVS, power and IR, passes setup
+and hold in both modes at SS, TT and FF, port skew and clock slew, and fails
+on one router short beside a slice and two slew pins on scan input buffers.
+Across the hierarchy, flat timing still misses setup at SS by 127.9 ps and
+hold at FF by 5.6 ps, and the core registers spread over 179.5 ps at SS. The
+root gate drives each slice's clock pin with about 137 ps of slew, which the
+slice's view does not count, so the slices' registers are clocked about
+117 ps after the top's. The slice was rebuilt with port buffers, output loads
+from the routed top and new routing adjustments, but its detailed route was
+stopped in its fifth pass (104 violations), so the slice's figures are still
+those of `slice-final-f`. Every miss is listed with its figure in
+`signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Setup at SS, slice, final | met | +10.1 ps | `slice-final-f`, e90df54 | met |
 | Hold at SS and FF, slice, final | met | +30.8 ps, +6.5 ps | `slice-final-f`, e90df54 | met |
-| Setup at SS, top, final | met | +15.3 ps | `top-final-g`, bbd10c3 | met |
-| Hold at SS and FF, top, final | met | +31.7 ps, -5.6 ps | `top-final-g`, bbd10c3 | missed at FF |
-| Flat timing, func, SS setup and FF hold | met | -136.8 ps, -10.3 ps | `make flat-timing` on `top-final-g` | missed |
-| Flat timing, shift, SS and FF | met | +470.0/+42.1 ps, +723.7/+17.0 ps | `make flat-timing` on `top-final-g` | met |
-| Router violations, slice and top | 0 | 0 and 0 | `slice-route-c`, `top-route-e` | met |
+| Setup at SS, top, final, both modes | met | +17.4 ps | `top-final-j`, signoff `--only`, 59fff83 | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +50.2, +27.7, +14.7 ps | `top-final-j`, signoff `--only`, 59fff83 | met |
+| Port skew at the top's port registers | 55.6 ps | 28.3 ps at SS | `top-final-j`, signoff `--only` | met |
+| Clock slew at TT, top | 60 ps | 36.1 ps | `top-final-j`, signoff `--only` | met |
+| Data slew, top | 320 ps | 344.7 ps on 2 scan input buffers | `top-final-j`, signoff `--only` | missed |
+| Router violations, slice and top | 0 | 0 (`slice-route-c`), 1 short (`top-route-j`) | | missed at the top |
+| Flat timing, func, SS setup and hold | met | setup -127.9 ps, hold +6.3 ps | `make flat-timing` on `top-final-j` with `slice-final-f` | missed |
+| Flat timing, func, FF setup and hold | met | setup +258.0 ps, hold -5.6 ps | same | missed |
+| Flat timing, shift, SS and FF | met | +458.8/+71.1 ps (SS), +725.9/+25.6 ps (FF) | same | met |
+| Core skew through the hierarchy | 100 ps | spread 179.5 ps at SS, 87.7 ps at FF | `make clock-skew` on `top-final-j` with `slice-final-f` | missed at SS |
 | Whole signoff run, slice | SIGNOFF PASS | FAIL: electrical | `slice-final-f`, 27ef0d6 | open |
-| Whole signoff run, top | SIGNOFF PASS | OPEN: slack, clocks, electrical, levels | `top-final-g`, GDS of 711377e | open |
-| Fence release latency | 9 cycles | 9 | bench, 1df06a2 | met |
-| Completion latency | 11 cycles | 11 | bench, 1df06a2 | met |
-| Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, 1df06a2 | met |
-| Banned cells, each level | 0 | 0 and 0 | `make cell-report-final` | met |
-| SLVT share, each level | 28% | 2.7% (slice), 4.9% (top) | `make cell-report-final` | met |
-| Scan shift, final netlists | every chain shifts | 4 chains (slice), 35 chains and 36,826 flops (top with slices) | `make scan-shift-rob_slice`, `make scan-shift-rob_top` on the final netlists | met |
-| No control output unknown after reset, final netlists | none | `scan_out` of each slice's chain 0 unknown (ends on a data flop) | `make reset-xcheck` on the final netlists | missed |
-| Instances | about 25,000 and 17,000 | 25,810 (slice), 7,058 (top) | `slice-final-f`, `top-final-g` | CONNS = 28 |
-| Idle power against workload | 15% | 10.6% (1.47 mW against 13.89 mW at TT) | `make idle-power` on `top-final-g` | met |
-| Core skew through the hierarchy | 100 ps | spread 168.9 ps at SS, 104.8 ps at FF | `make clock-skew` on `top-final-g` | missed |
-| Static IR drop, summed over the levels | 2.5% | 0.779% (VDD), 0.518% (VSS) | `make ir-sum` on the two whole runs | met |
+| Whole signoff run, top | SIGNOFF PASS | not run whole; the `--only` run fails on routing and electrical | `top-final-j` | open |
+| Fence release latency | 9 cycles | 9 | bench | met |
+| Completion latency | 11 cycles | 11 | bench | met |
+| Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
+| Banned cells, each level | 0 | 0 and 0 | `make cell-report-final` on `slice-final-f`, `top-final-j` | met |
+| SLVT share, each level | 28% | 2.7% (slice), 2.8% (top) | `make cell-report-final` | met |
+| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-j` with `slice-final-f` | met |
+| No control output unknown after reset, final netlists | none | `scan_out[4i]` of every slice unknown (slice chain 0 ends on a data flop) | `make reset-xcheck` on `top-final-j` with `slice-final-f` | missed, the slice predates the fix |
+| Instances | about 25,000 and 17,000 | 25,810 (slice), 8,641 (top) | `slice-final-f`, `top-final-j` | CONNS = 28 |
+| Idle power against workload | 15% | 10.6% | `make idle-power` on `top-final-g` | met, not rerun on `top-final-j` |
+| Static IR drop, summed over the levels | 2.5% | 0.779% (VDD), 0.518% (VSS) | `make ir-sum` on the whole runs of `slice-final-f` and `top-final-g` | met, not rerun on `top-final-j` |
 
-Timing figures are at the SS corner for setup and at SS and FF for hold,
-with 5% derates and the stated uncertainty, on extracted parasitics, from
-each level's final stage. The bench figures come from `signoff run --only
-bench` on both levels. Run records are in `runs/`.
+Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
+with 5% derates and the stated uncertainty, on extracted parasitics. The bench
+figures come from `signoff run --only bench` on both levels in CI. Run records
+are in `runs/`. The top's DRC, LVS, power and IR checks were not run on
+`top-final-j`; they passed on `top-final-g`.
 
 ## Layout of the repository
 
@@ -78,7 +89,8 @@ The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus
 Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off:
 only its SIGNOFF PASS counts as signed off. `make model` also needs rumur
-(Debian package `rumur`).
+(Debian package `rumur`), and `make fifo-bound` needs SymbiYosys
+(`sby`).
 
 ## Commands
 
