@@ -187,7 +187,8 @@ error on the slice's 190.9 ps) and the idle cost of the added buffers (about
      - The ungated registers get taps of their own (at most 20 um across)
        before the tree, so they are balanced by tap. The tail above the
        target is not yet bounded by a check of its own.
-     - ``make clock-skew``, signoff's port skew on the final top
+     - signoff's port skew on ``top-final-j`` (28.3 ps at SS, none of 255
+       over); ``make clock-skew`` (the top's own registers within 61.9 ps)
    * - K3
      - A gate's clock pin leads its registers by the gate and its subtree
        (about 100 ps), and the ICG's setup is 72 to 79 ps at SS, so enable
@@ -206,7 +207,8 @@ error on the slice's 190.9 ps) and the idle cost of the added buffers (about
      - Taps for the ungated registers (K2). No ``set_max_transition
        -clock_path`` is in the SDC yet, so the tree is not built to 60 ps
        at SS by a constraint.
-     - signoff's clock slew check at TT on the final top
+     - signoff's clock slew check at TT on ``top-final-j`` (36.1 ps, none
+       of 1,394 pins over)
    * - K5
      - ``make clock-skew`` failed on the pair skew of ``report_clock_skew``,
        which counts clock-gating checks, whose capture is a root gate's
