@@ -191,6 +191,15 @@ The next fix is a strong driver in front of every slice clock pin (the stage
 inserts one today only where the pin breaks the slew limit) and the slice's
 register arrivals taken with the top's edge at the pin.
 
+Idle power on ``top-final-j`` with ``slice-final-f`` rose from 10.6% to
+13.2% of the workload's (limit 15%), since the delay chains, taps and
+balancing buffers ahead of the gates run at idle:
+
+::
+
+    idle_power: idle window 2277 ns, standard cells 1.9028 mW, clock 1.6756 mW, macros 4.1248 mW (not counted)
+    idle_power: idle 1.9028 mW over workload 14.4429 mW is 13.2%, limit 15%
+
 Not done
 --------
 

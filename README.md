@@ -60,7 +60,7 @@ those of `slice-final-f`. Every miss is listed with its figure in
 | Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-j` with `slice-final-f` | met |
 | No control output unknown after reset, final netlists | none | `scan_out[4i]` of every slice unknown (slice chain 0 ends on a data flop) | `make reset-xcheck` on `top-final-j` with `slice-final-f` | missed, the slice predates the fix |
 | Instances | about 25,000 and 17,000 | 25,810 (slice), 8,641 (top) | `slice-final-f`, `top-final-j` | CONNS = 28 |
-| Idle power against workload | 15% | 10.6% | `make idle-power` on `top-final-g` | met, not rerun on `top-final-j` |
+| Idle power against workload | 15% | 13.2% (1.90 mW against 14.44 mW at TT) | `make idle-power` on `top-final-j` with `slice-final-f` | met |
 | Static IR drop, summed over the levels | 2.5% | 0.779% (VDD), 0.518% (VSS) | `make ir-sum` on the whole runs of `slice-final-f` and `top-final-g` | met, not rerun on `top-final-j` |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
