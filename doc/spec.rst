@@ -471,11 +471,15 @@ others. The target is set by the latest registers, because a tree can be
 slowed but not sped up. The top's latest tenth is left out of it, since those
 registers sit at the far ends of the spine behind long subtrees.
 
-The slice's share is taken with an ideal edge at its clock pin. The root
-gate gives the pin about 137 ps of slew at SS, and in the flat design of run
-``top-final-j`` the slices' registers sat 646.2 to 708.8 ps against the
-top's 529.3 to 591.2 ps, so the budget does not yet hold across the
-hierarchy (see the run records). Port budgets are counted from the mean register arrival,
+Each slice clock pin is driven by a ``BUFx16f`` placed 1 um in front of it,
+behind the root gate, so that the pin sees a sharp edge whatever the gate's
+drive. The slice's share is taken with 20 ps of slew at the pin, which the
+abstract sets on the clock port before it reads the register arrivals. On
+``slice-final-f`` the mean arrival behind the pin rises by about 6 ps for every
+20 ps of slew there (190.9 ps with an ideal edge, 197.0 ps at 20 ps and
+220.7 ps at 137 ps). Driven straight from the ``ICGx1`` root gate, the pin had
+137 ps of slew in run ``top-final-j``, and the slices sat about 117 ps after
+the top's registers in the flat design. Port budgets are counted from the mean register arrival,
 so the chip's clock must reach ``clk`` early by the block's mean insertion
 delay, which signoff reports as the clock arrival at SS, TT and FF.
 

@@ -50,7 +50,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out/${des
 puts "abstract: timing model ${design}_$corner.lib from [file tail $::env(SOURCE_ODB)]"
 
 # The model keeps only the earliest and latest clock tree paths, which include the macros' early clock, so
-# the registers' own arrivals behind the clock pin go beside it for the top's clock budget.
+# the registers' own arrivals behind the clock pin go beside it for the top's clock budget. They are taken
+# with the edge that the top's driver gives the pin, not the model's ideal one.
+set_input_transition $clock_pin_slew [get_ports clk]
 set arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
@@ -60,8 +62,8 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 if {![llength $arrivals]} { error "abstract: no register clock arrivals" }
 set arrivals [lsort -real $arrivals]
 set handle [open $out/${design}_clock_$corner.txt w]
-puts $handle [format "registers %d\nmin_ps %.1f\nmean_ps %.1f\nmax_ps %.1f" [llength $arrivals] [lindex $arrivals 0] \
-    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+puts $handle [format "pin_slew_ps %.1f\nregisters %d\nmin_ps %.1f\nmean_ps %.1f\nmax_ps %.1f" $clock_pin_slew \
+    [llength $arrivals] [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
 close $handle
 if {$corner ne "ss"} { exit }
 

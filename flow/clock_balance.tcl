@@ -16,7 +16,8 @@ proc clock_arrival {pin corner} {
 # Register clock pins go to the group of the gate above them, or to "ungated". The walk passes every buffer,
 # since the tree builder's long-wire repair adds sizes that are not in its list. Where a net's loads clock
 # different groups, each load that clocks one group alone is that group's entry, where its delay goes.
-# Macros keep their early clock, and the tree's dummy loads belong to no group.
+# Macros keep their early clock, and the tree's dummy loads belong to no group. With clock_balance_taps set,
+# ungated registers form one group for each buffer that drives them.
 proc clock_cone {net group} {
     set cones {}
     foreach iterm [$net getITerms] {
@@ -29,8 +30,14 @@ proc clock_cone {net group} {
         } elseif {[$master isBlock]} {
             set cone macro
         } elseif {[$master isSequential]} {
-            dict lappend ::balance_registers $group $pin
-            set cone [list $group]
+            set own $group
+            if {$group eq "ungated" && $::clock_balance_taps} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} { set own "ungated [[$driver getInst] getName]" }
+                }
+            }
+            dict lappend ::balance_registers $own $pin
+            set cone [list $own]
         } elseif {[string match BUF* [$master getName]]} {
             set cone {}
             foreach out [$inst getITerms] {

@@ -74,6 +74,10 @@ set synth_flavors {R L}
 set synth_corner ss
 set abc_load_ff 3.898
 
+# floorplan checks
+# a fence may hold cells up to the specification's starting utilization for top logic
+set max_fence_utilization 0.58
+
 # placement and repair
 set place_flavors {R L SL}
 set signal_layers M2-M6
@@ -100,6 +104,7 @@ set hold_margin 15
 set clock_balance_target median
 set clock_balance_tolerance 12
 set clock_balance_passes 8
+set clock_balance_taps 0
 
 # routing
 # Crowded M2 and M3 tracks near the pins left 5,247 end-of-line violations on M2 in the slice's first

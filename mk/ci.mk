@@ -42,7 +42,8 @@ FLOORPLAN_FAULTS := macro.*is R0 \
 	'signal pins off' \
 	'supply pins unconnected' \
 	'reaches no flop|ends before' \
-	'inside a macro halo'
+	'inside a macro halo' \
+	'fence .* full'
 
 check-floorplan-fails: $(BUILD)/rob_slice/3_place.odb
 	@out=$(BUILD)/rob_slice/reports/floorplan_faults.rpt; \

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -63,6 +63,33 @@ set utilization [expr {$cell_area / $die_free}]
 result [expr {$utilization <= $max_placed_utilization}] \
     [format "utilization %.1f%% (%.0f um2 of cells in %.0f um2 outside the macros), at most %.0f%%" \
         [expr {100 * $utilization}] $cell_area $die_free [expr {100 * $max_placed_utilization}]]
+
+# fences: every cell inside a fence's rows, members or not, against the top logic's utilization
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set rows_area 0
+        foreach row [$block getRows] {
+            set rowbox [$row getBBox]
+            set low [expr {max([$rowbox xMin], [$box xMin])}]
+            set high [expr {min([$rowbox xMax], [$box xMax])}]
+            if {[$rowbox yMin] < [$box yMin] || [$rowbox yMax] > [$box yMax] || $high <= $low} continue
+            set rows_area [expr {$rows_area + [microns [expr {$high - $low}]] * [microns [$rowbox dy]]}]
+        }
+        set inside 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+            set cell [$inst getBBox]
+            if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin]
+                && [$cell yMax] <= [$box yMax]} {
+                set inside [expr {$inside + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            }
+        }
+        set filled [expr {$rows_area > 0 ? $inside / $rows_area : 1.0}]
+        result [expr {$filled <= $max_fence_utilization}] [format "fence %s %.1f%% full (%.1f of %.1f um2), at most %.0f%%" \
+            [$region getName] [expr {100 * $filled}] $inside $rows_area [expr {100 * $max_fence_utilization}]]
+    }
+}
 
 # macros: placed, firm, inside the die, on the site grid, apart, with the planned orientation
 set site_width [microns [[$site_row getSite] getWidth]]

@@ -22,3 +22,8 @@ set max_placed_utilization 0.66
 set macro_orientations {{gen_bank\\\[[01]\\\]} MY {gen_bank\\\[[23]\\\]} R0}
 set macro_edges {MY north R0 north}
 set pin_edges {{.*} south}
+
+# abstract
+# The top drives the clock pin from a BUFx16f beside it, so the register arrivals written beside the view
+# are taken with that edge at the pin. On slice-final-f each 20 ps of slew there made them 6 ps later.
+set clock_pin_slew 20

@@ -9,15 +9,13 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# the slice's own insertion delay, the late rise of its view's clock tree path
+# the slice's mean register arrival behind its clock pin, written beside its view
 proc slice_insertion {corner} {
-    set handle [open [lindex [partition_files lib $corner] 0]]
+    set lib [lindex [partition_files lib $corner] 0]
+    set handle [open [file dirname $lib]/[lindex $::partitions 0]_clock_$corner.txt]
     set text [read $handle]
     close $handle
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([-\d.]+)"} \
-            $text -> value]} {
-        error "no max_clock_tree_path in the view of $corner"
-    }
+    if {![regexp -line {^mean_ps (\S+)$} $text -> value]} { error "no mean_ps in the slice's clock file of $corner" }
     return $value
 }
 

@@ -9,20 +9,15 @@ set slices [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] in $partitions ? [$inst getName] : [continue]}
 }]]
 
-# A slice's view from placement gives its clock pin the whole unbuffered clock net (470 fF at ss), far
-# beyond what the root gate can drive, while a view from the slice's clock tree gives the pin of its root
-# buffer. A pin whose slew breaks the limit gets a driver of its own right in front of it, so that the root
-# gate drives only the short net to that driver. The driver joins no fence, since adding it to the
-# fence's group crashed the session.
+# Every slice clock pin gets a strong driver of its own right in front of it, so that the root gate drives
+# only the short net to that driver and the pin sees a sharp edge. Driven straight from the ICGx1 root gate,
+# the pin had 137 ps of slew at SS on the routed top, and the slice's registers followed 87 ps later than
+# the budget, which takes their latency with a sharp edge. The driver is kept from repair, which may resize
+# or remove buffers, and joins no fence, since adding it to the fence's group crashed the session.
 estimate_parasitics -placement
-set violators [capture report_check_types -max_slew -violators]
 set driven 0
 foreach name $slices {
     set slew [get_property [get_pins $name/$slice_clock_pin] slew_max]
-    if {![regexp -line "^\\s*$name/$slice_clock_pin\\s" $violators]} {
-        puts [format "clock: %s/%s driven by its root gate, slew %.1f ps" $name $slice_clock_pin $slew]
-        continue
-    }
     set inst [$block findInst $name]
     set pin [$inst findITerm $slice_clock_pin]
     lassign [$pin getAvgXY] found x y
@@ -31,7 +26,10 @@ foreach name $slices {
     insert_buffer -buffer_cell $slice_clock_driver -load_pins [get_pins $name/$slice_clock_pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${name}_clock_driver -net_name ${name}_clock
-    puts [format "clock: %s/%s slew %.1f ps, driver %s inserted" $name $slice_clock_pin $slew $slice_clock_driver]
+    set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+        [get_pins $name/$slice_clock_pin]] -filter "direction == output"]]
+    puts [format "clock: %s/%s slew %.1f ps from its root gate, driver %s inserted" $name $slice_clock_pin $slew \
+        $slice_clock_driver]
     incr driven
 }
 puts "clock: $driven of [llength $slices] slice clock pins with a driver"

@@ -62,8 +62,10 @@ set target [tcl::mathfunc::max $top_late {*}[dict values $slices_before]]
 set dbu [$block getDbUnitsPerMicron]
 set chains {}
 foreach name $slices {
-    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/$slice_clock_pin]] \
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/$slice_clock_pin]] \
         -filter "direction == output"]]
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver \
+        -filter "direction == input"]] -filter "direction == output"]]
     set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
     set count 0
     while {$target - [dict get [slice_arrivals] $name] > $clock_balance_tolerance} {

@@ -74,6 +74,9 @@ set cts_options {-sink_clustering_max_diameter 25 -distance_between_buffers 50}
 set slice_clock_pin clk
 set tap_buffer BUFx4_ASAP7_75t_L
 set tap_span 20.0
+# The taps hang at different points of the trunk, 504 to 624 ps at SS in top-cts-m, so each is balanced on
+# its own.
+set clock_balance_taps 1
 set slice_clock_driver BUFx16f_ASAP7_75t_L
 set slice_driver_offset 1.0
 # Repair aims 30 ps above zero. With the flow's margin of 0 the top came out of global routing 37 ps short,

@@ -42,3 +42,14 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# fence drawn tight around one flop
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        set fence [odb::dbRegion_create $block fence_fault]
+        $fence setRegionType INCLUSIVE
+        odb::dbBox_create $fence [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        break
+    }
+}
