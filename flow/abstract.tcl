@@ -40,8 +40,13 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 set_parasitics
+# Extracted wires go through SPEF, as they do for signoff. Used straight from the extractor in this session,
+# they left out the coupling capacitance, and the slice's clock tree read 27 ps faster than signoff reads it.
 if {$routed} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/${design}_$corner.spef
+    read_spef $out/${design}_$corner.spef
 } else {
     estimate_parasitics -placement
 }

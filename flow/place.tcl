@@ -21,15 +21,29 @@ if {[file exists flow/$design/scan.tcl]} {
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 # Every switching port gets a buffer of its own, since repair leaves a short port net unbuffered. A port wired
-# straight to a partition pin is buffered inside the partition and runs over it on the top layer, so its net
-# is kept from every repair of the flow, because any buffer on it could only stand in the strips beside the
-# partitions, where the router left a short (top-route-j).
+# straight to a partition pin runs over the partition on the top layer, and its buffer is placed in front of
+# that pin, because a buffer left to the placer stood in the strips beside the partitions, where the router
+# left a short (top-route-j). Both halves of such a net are then kept from repair.
 set held {}
-foreach bterm [[ord::get_db_block] getBTerms] {
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-    if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] in $partitions} { lappend held [$net getName] }
+    set pin [lindex [$net getITerms] 0]
+    set inst [$pin getInst]
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    lassign [$pin getAvgXY] found x y
+    set step [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+    set y [expr {$y + $step * round($partition_port_offset * $dbu)}]
+    set name [$net getName]
+    set index [llength $held]
+    insert_buffer -net [get_nets $name] -buffer_cell $partition_port_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name partition_port_$index -net_name partition_port_net_$index
+    foreach part [list [$bterm getNet] [$pin getNet]] { lappend held [$part getName] }
 }
+puts "place: [expr {[llength $held] / 2}] ports wired to a partition pin, each buffered in front of the pin"
 foreach name $held { set_dont_touch [get_nets $name] }
 buffer_ports -inputs -outputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -89,6 +89,9 @@ set scan_chains 4
 set repair_slew_margin 20
 set repair_cap_margin 20
 set max_fanout 24
+# buffer of a top port wired to a partition pin, and its distance in front of that pin in um
+set partition_port_buffer BUFx4_ASAP7_75t_L
+set partition_port_offset 1.0
 
 # clock tree
 # The platform's clock wire estimate is 51 ohm/um, against 19 on M5 where the tree runs.

@@ -1,7 +1,7 @@
 # rob_top on the slice's abstract
 
 # the top's sessions leave room for the slice flow beside them
-TOP_THREADS := 4
+TOP_THREADS := 8
 OPENROAD_TOP = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 # the abstract comes from the slice's latest database, one session a corner

@@ -11,9 +11,9 @@ set slices [lsort -dictionary [lmap inst [$block getInsts] {
 
 # Every slice clock pin gets a strong driver of its own right in front of it, so that the root gate drives
 # only the short net to that driver and the pin sees a sharp edge. Driven straight from the ICGx1 root gate,
-# the pin had 137 ps of slew at SS on the routed top, and the slice's registers followed 87 ps later than
-# the budget, which takes their latency with a sharp edge. The driver is kept from repair, which may resize
-# or remove buffers, and joins no fence, since adding it to the fence's group crashed the session.
+# the pin had 137 ps of slew at SS on the routed top, which put the slice's registers 30 ps later than
+# their latency in the budget. The driver joins no fence, since adding it to the fence's group crashed the
+# session.
 estimate_parasitics -placement
 set driven 0
 foreach name $slices {
@@ -26,8 +26,6 @@ foreach name $slices {
     insert_buffer -buffer_cell $slice_clock_driver -load_pins [get_pins $name/$slice_clock_pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${name}_clock_driver -net_name ${name}_clock
-    set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
-        [get_pins $name/$slice_clock_pin]] -filter "direction == output"]]
     puts [format "clock: %s/%s slew %.1f ps from its root gate, driver %s inserted" $name $slice_clock_pin $slew \
         $slice_clock_driver]
     incr driven
