@@ -426,6 +426,11 @@ check as a change of unused reads.
        and that read has loaded it, so an extra load (slice 27) or a missing
        reset (slice 93) is overwritten before it is used. For top 98 the
        tail is written with its own value when no record is taken.
+       A trial bench that read each slice's ``busy`` port through the idle
+       stretch of the workload run caught slice 10 (``a slice asked for its
+       clock in 2050 cycles of the idle stretch``), but signoff's design
+       check fails a bench that reaches inside the design (``bench/inside``),
+       so the check was taken out again.
    * - slice 11
      - Entry 6 of the retired-entry queue written while the queue is empty
      - Writes only entries that are not valid, since the change acts

@@ -25,5 +25,4 @@ interface rob_bus;
   logic        scan_en;
   logic [34:0] scan_in;
   logic [34:0] scan_out;
-  logic [7:0]  slice_busy;
 endinterface

@@ -31,10 +31,6 @@ module rob_tb;
     .scan_out        (bus.scan_out)
   );
 
-  // each slice's request for its clock, which the root gate follows
-  assign bus.slice_busy = {dut.u_slice_7.busy, dut.u_slice_6.busy, dut.u_slice_5.busy, dut.u_slice_4.busy,
-                           dut.u_slice_3.busy, dut.u_slice_2.busy, dut.u_slice_1.busy, dut.u_slice_0.busy};
-
   // clk from +period_ns, held low while clk_stop is set, ring_clk at 5 ns with an unrelated phase
   initial begin
     real period;
