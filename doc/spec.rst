@@ -429,8 +429,7 @@ Every ``clk`` register of both levels aims at one clock arrival at SS, the
 target, counted from the ``clk`` pin. A slice's registers lie a fixed latency
 behind its clock pin, so the top delivers each slice pin that much ahead of
 the target and its own registers at the target. The figures below are from the
-tree stage of run ``top-cts-h`` on the view of ``slice-final-f``, and are
-estimates until the final views of both levels are timed flat.
+tree stage of run ``top-final-n`` on the view of ``slice-final-h``.
 
 .. list-table::
    :header-rows: 1
@@ -440,20 +439,20 @@ estimates until the final views of both levels are timed flat.
      - Figure at SS
      - Source
    * - Slice, clock pin to its registers
-     - 178.6 to 229.8 ps, mean 190.9 ps
+     - 227.2 to 266.9 ps, mean 244.4 ps
      - the slice's final database, written beside its view
        (``rob_slice_clock_ss.txt``)
    * - Slice, clock tree paths of its view
-     - 99.2 ps early, 218.9 ps late
+     - 137.6 ps early, 248.2 ps late
      - the view, which counts the macros' early clock
    * - Top, ``clk`` to each slice pin
-     - target less 190.9 ps
+     - target less 244.4 ps
      - the tree, then a chain of ``BUFx4`` ahead of each root gate
    * - Top, ``clk`` to its registers
      - target
      - the tree, then buffers ahead of each early clock gate
    * - Target
-     - 646.7 ps
+     - 629.5 ps
      - the later of the slices' mean and the top registers' 90th
        percentile after the tree
 
@@ -479,9 +478,13 @@ abstract sets on the clock port before it reads the register arrivals. On
 20 ps of slew there (190.9 ps with an ideal edge, 197.0 ps at 20 ps and
 220.7 ps at 137 ps). Driven straight from the ``ICGx1`` root gate, the pin had
 137 ps of slew in run ``top-final-j``, and the slices sat about 117 ps after
-the top's registers in the flat design. Port budgets are counted from the mean register arrival,
-so the chip's clock must reach ``clk`` early by the block's mean insertion
-delay, which signoff reports as the clock arrival at SS, TT and FF.
+the top's registers in the flat design. The view and the register arrivals are
+taken from the slice's SPEF, because parasitics used straight from the
+extractor leave out the coupling capacitance (195.8 ps against 244.4 ps on
+``slice-final-h``). On the final levels of ``top-final-n`` and
+``slice-final-h`` the core registers spread over 72.6 ps at SS. Port
+budgets are counted from the mean register arrival, so the chip's clock must
+reach ``clk`` early by the block's mean insertion delay, which signoff reports as the clock arrival at SS, TT and FF.
 
 Protocol rules settled by the models
 ------------------------------------

@@ -585,3 +585,63 @@ decided something is in this folder, named by date and subject.
      -
      -
      - clock-budget
+   * - ``top-cts-m``
+     - 8df7a85
+     - top, on slice-final-f
+     - tree with a driver at each slice clock pin and the taps balanced one by one
+     - +46.4
+     - 0
+     - +39.5 SS, +17.4 FF
+     -
+     -
+     - 8,209
+     -
+     - hierarchy-clock
+   * - ``top-final-m``
+     - 8df7a85
+     - top, on slice-final-f
+     - routed in 90 min on 4 threads, final, signoff --only timing, clocks, electrical and layout
+     - +32.7
+     - 0
+     - +20.6 SS, +4.2 FF
+     -
+     - 0
+     - 8,236
+     - 1,157.1
+     - hierarchy-clock
+   * - ``slice-route-h``
+     - b4bc521
+     - slice, 28
+     - detailed route from slice-grt-g, 2 h 14 min on 8 threads
+     - -11.8
+     - -628.4
+     - +4.7 FF
+     - 0
+     - 0
+     - 26,204
+     -
+     - hierarchy-clock
+   * - ``slice-final-h``
+     - 695dc20
+     - slice, 28
+     - ECO (75 swaps), final, view from SPEF, whole signoff run: OPEN on mutants only
+     - +7.0
+     - 0
+     - +29.7 SS, +4.7 FF
+     - 0
+     - 0
+     - 26,204
+     - 3,914.1
+     - hierarchy-clock
+   * - ``top-final-n``
+     - b21c668
+     - top, on slice-final-h
+     - placement to final (route 68 min on 8 threads), signoff --only timing, clocks, electrical and layout
+     - +51.9
+     - 0
+     - +54.5 SS, +15.6 FF
+     - 0
+     - 0
+     - 8,126
+     - 1,165.4
+     - hierarchy-clock

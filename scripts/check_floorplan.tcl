@@ -215,11 +215,11 @@ proc clock_root {net} {
     return ""
 }
 
-# The next scan input or the chain's output port behind a net, through the buffers and
+# The next scan input or the chain's output port behind a net, through the buffers, hold buffers and
 # inverters that repair may have put on the chain
 proc chain_step {net port} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             if {$port in [lmap term [$net getBTerms] {$term getName}]} { return port }

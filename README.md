@@ -10,7 +10,7 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 
 ![rob_top after routing](runs/rob_top_final.png)
 
-The routed top (run `top-final-j`): eight slices in two rows, the north row
+The routed top (run `top-final-n`): eight slices in two rows, the north row
 as placed and the south row mirrored, with the top's logic in the spine
 between them and the clock entry at the north edge of the central channel.
 
@@ -20,54 +20,55 @@ The design is not signed off: no level has had a whole `signoff run` with
 SIGNOFF PASS, and `make signoff` has not been run whole from a clean
 checkout. The RTL is frozen at 8a2f7d7.
 
-The top was rebuilt from placement with a clock budget shared with the
-slices (design specification, Clock budget) on the slice's views of
-`slice-final-f`. Its signoff run on the final database, with every timing,
-clock, electrical and layout check but DRC, LVS, power and IR, passes setup
-and hold in both modes at SS, TT and FF, port skew and clock slew, and fails
-on one router short beside a slice and two slew pins on scan input buffers.
-Across the hierarchy, flat timing still misses setup at SS by 127.9 ps and
-hold at FF by 5.6 ps, and the core registers spread over 179.5 ps at SS. The
-root gate drives each slice's clock pin with about 137 ps of slew, which the
-slice's view does not count, so the slices' registers are clocked about
-117 ps after the top's. The slice was rebuilt with port buffers, output loads
-from the routed top and new routing adjustments, but its detailed route was
-stopped in its fifth pass (104 violations), so the slice's figures are still
-those of `slice-final-f`. Every miss is listed with its figure in
-`signoff/pending`.
+The slice was routed again (`slice-final-h`, from the placement of
+`slice-place-g`) with port buffers, the top's output loads and chains that end
+on a reset flop. Its whole signoff run passes every check but the mutant
+draw, which catches 25 of 30 against a bar of 26 (the survivors are
+explained in the verification notes). The slice's view is now written from
+its SPEF, since the view taken straight from the extractor left out coupling
+capacitance and made the slice's clock tree 49 ps too fast. The top was
+rebuilt on that view (`top-final-n`) with a strong driver at every slice
+clock pin and its scan ports buffered in front of the slice pins. It routes
+with no violation, and its signoff run of the timing, clock, electrical and
+layout checks passes setup, hold, clocks, grid and routing, and fails on 20
+data slew pins and on the static drop of VDD (2.22% against the top's share of
+2%), which now counts the slices' current. Across the hierarchy, flat setup at
+SS misses by 3.7 ps (was 127.9 ps) on the completion grant into a slice.
+Every miss is listed with its figure in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup at SS, slice, final | met | +10.1 ps | `slice-final-f`, e90df54 | met |
-| Hold at SS and FF, slice, final | met | +30.8 ps, +6.5 ps | `slice-final-f`, e90df54 | met |
-| Setup at SS, top, final, both modes | met | +17.4 ps | `top-final-j`, signoff `--only`, 59fff83 | met |
-| Hold at SS, TT and FF, top, final, both modes | met | +50.2, +27.7, +14.7 ps | `top-final-j`, signoff `--only`, 59fff83 | met |
-| Port skew at the top's port registers | 55.6 ps | 28.3 ps at SS | `top-final-j`, signoff `--only` | met |
-| Clock slew at TT, top | 60 ps | 36.1 ps | `top-final-j`, signoff `--only` | met |
-| Data slew, top | 320 ps | 344.7 ps on 2 scan input buffers | `top-final-j`, signoff `--only` | missed |
-| Router violations, slice and top | 0 | 0 (`slice-route-c`), 1 short (`top-route-j`) | | missed at the top |
-| Flat timing, func, SS setup and hold | met | setup -127.9 ps, hold +6.3 ps | `make flat-timing` on `top-final-j` with `slice-final-f` | missed |
-| Flat timing, func, FF setup and hold | met | setup +258.0 ps, hold -5.6 ps | same | missed |
-| Flat timing, shift, SS and FF | met | +458.8/+71.1 ps (SS), +725.9/+25.6 ps (FF) | same | met |
-| Core skew through the hierarchy | 100 ps | spread 179.5 ps at SS, 87.7 ps at FF | `make clock-skew` on `top-final-j` with `slice-final-f` | missed at SS |
-| Whole signoff run, slice | SIGNOFF PASS | FAIL: electrical | `slice-final-f`, 27ef0d6 | open |
-| Whole signoff run, top | SIGNOFF PASS | not run whole; the `--only` run fails on routing and electrical | `top-final-j` | open |
+| Whole signoff run, slice | SIGNOFF PASS | OPEN: mutants 25 of 30 (bar 26), 28 checks passed | `slice-final-h`, 695dc20 | open |
+| Whole signoff run, top | SIGNOFF PASS | not run whole; `--only` timing, clocks, electrical, layout fails on slew and IR | `top-final-n`, b21c668 | open |
+| Setup at SS, slice, final | met | +7.0 ps | `slice-final-h`, whole run | met |
+| Hold at SS and FF, slice, final | met | +29.7 ps, +4.7 ps | `slice-final-h`, whole run | met |
+| Setup at SS, top, final, both modes | met | +51.9 ps | `top-final-n`, signoff `--only` | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +15.6 ps worst | `top-final-n`, signoff `--only` | met |
+| Clocks at the top (port skew, clock slew) | 55.6 ps, 60 ps | all 16 items pass | `top-final-n`, signoff `--only` | met |
+| Data slew, top | 320 ps | 386.5 ps, 20 pins at SS | `top-final-n`, signoff `--only` | missed |
+| Router violations, slice and top | 0 | 0 (`slice-route-h`), 0 (`top-route-n`) | | met |
+| Flat timing, func, SS setup and hold | met | setup -3.7 ps, hold +29.8 ps | `make flat-timing` on `top-final-n` with `slice-final-h` | missed |
+| Flat timing, func, FF setup and hold | met | setup +339.8 ps, hold +4.7 ps | same | met |
+| Flat timing, shift, SS and FF | met | +394.4/+65.7 ps (SS), +684.2/+24.5 ps (FF) | same | met |
+| Core skew through the hierarchy | 100 ps | spread 72.6 ps at SS, 49.9 ps at FF | `make clock-skew` on `top-final-n` with `slice-final-h` | met |
 | Fence release latency | 9 cycles | 9 | bench | met |
 | Completion latency | 11 cycles | 11 | bench | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
-| Banned cells, each level | 0 | 0 and 0 | `make cell-report-final` on `slice-final-f`, `top-final-j` | met |
-| SLVT share, each level | 28% | 2.7% (slice), 2.8% (top) | `make cell-report-final` | met |
-| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-j` with `slice-final-f` | met |
-| No control output unknown after reset, final netlists | none | `scan_out[4i]` of every slice unknown (slice chain 0 ends on a data flop) | `make reset-xcheck` on `top-final-j` with `slice-final-f` | missed, the slice predates the fix |
-| Instances | about 25,000 and 17,000 | 25,810 (slice), 8,641 (top) | `slice-final-f`, `top-final-j` | CONNS = 28 |
-| Idle power against workload | 15% | 13.2% (1.90 mW against 14.44 mW at TT) | `make idle-power` on `top-final-j` with `slice-final-f` | met |
-| Static IR drop, summed over the levels | 2.5% | 0.779% (VDD), 0.518% (VSS) | `make ir-sum` on the whole runs of `slice-final-f` and `top-final-g` | met, not rerun on `top-final-j` |
+| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-final-h` and `top-final-n` | met |
+| SLVT share, each level | 28% | 2.3% (slice), 5.3% (top) | same | met |
+| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-n` with `slice-final-h` | met |
+| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-n` with `slice-final-h` | met |
+| Instances | about 25,000 and 17,000 | 26,204 (slice), 8,126 (top) | `slice-final-h`, `top-final-n` | CONNS = 28 |
+| Idle power against workload | 15% | 14.98% (2.246 mW against 14.988 mW at TT) | `make idle-power` on `top-final-n` with `slice-final-h` | met, with no margin |
+| Static IR drop, top's share | 2.0% | 2.22% (VDD), with the slices' current | `top-final-n`, signoff `--only` | missed |
+| Static IR drop, summed over the levels | 2.5% | 0.779% (VDD), 0.518% (VSS) | `make ir-sum` on `slice-final-f` and `top-final-g` | not rerun; the top's run then left out the slices' current |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
 with 5% derates and the stated uncertainty, on extracted parasitics. The bench
 figures come from `signoff run --only bench` on both levels in CI. Run records
-are in `runs/`. The top's DRC, LVS, power and IR checks were not run on
-`top-final-j`; they passed on `top-final-g`.
+are in `runs/`. The top's DRC and LVS were not run on `top-final-n`; they
+passed on `top-final-g`. The hand-off views of `make views` were built from
+`top-final-g` and `slice-final-f` and have not been rebuilt.
 
 ## Layout of the repository
 
