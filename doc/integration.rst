@@ -409,8 +409,7 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-final-j`` with ``slice-final-f``
-(``build/targets/clock_skew_ss.rpt`` and ``clock_skew_ff.rpt``), is:
+``make clock-skew`` on ``top-final-n`` with ``slice-final-h``, is:
 
 .. list-table::
    :header-rows: 1
@@ -422,18 +421,18 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 529.3
-     - 591.2
-     - 324.1
-     - 354.9
+     - 611.5
+     - 649.4
+     - 366.0
+     - 396.8
    * - Slices (8 x 4,429)
-     - 646.2
-     - 708.8
-     - 372.9
-     - 411.8
+     - 590.5
+     - 663.1
+     - 346.9
+     - 395.4
 
-The spread over all core registers is 179.5 ps at SS against the target of
-100 ps, which is open (see `Open items`_), and 87.7 ps at FF.
+The spread over all core registers is 72.6 ps at SS and 49.9 ps at FF,
+within the target of 100 ps.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -442,7 +441,7 @@ Every core register of both levels aims at one clock arrival at SS, set by
 the top's tree stage (Design specification, Clock budget). The port budgets of
 ``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
 the top's registers, so the chip's clock must reach ``clk`` early by that
-mean. On ``top-final-j`` signoff reports it as:
+mean. On ``top-final-n`` signoff reports it as:
 
 .. list-table::
    :header-rows: 1
@@ -453,15 +452,15 @@ mean. On ``top-final-j`` signoff reports it as:
      - TT
      - FF
    * - Mean clock arrival at the top's ``clk`` registers (ns)
-     - 0.527
-     - 0.395
-     - 0.321
+     - 0.590
+     - 0.441
+     - 0.359
    * - Worst port register from that mean (ns)
-     - 0.028
-     - 0.017
-     - 0.013
+     - 0.020
+     - not read
+     - not read
 
-These figures rest on the slice's view of ``slice-final-f``. The chip's
+These figures rest on the slice's view of ``slice-final-h``. The chip's
 clock at ``clk`` is modelled with a ``BUFx2`` driver, and a slower edge adds
 to every figure above.
 
@@ -664,16 +663,16 @@ itself and the views keep the scan arcs of both modes.
        slice's SDC.
    * - Paths inside the block between the slices and the top
      - Not in the views. The top was timed on the slice's abstract
-       (``top-final-g``, setup +15.3 ps at SS), while the flat design misses
-       setup by 136.8 ps at SS (``make flat-timing``).
+       (``top-final-n``, setup +51.9 ps at SS), while the flat design misses
+       setup by 3.7 ps at SS (``make flat-timing``).
 
 Open items
 ----------
 
 The figures below are those of ``signoff/pending`` and the README's status
-table, on ``top-final-j`` with ``slice-final-f``. The views of ``make views``
+table, on ``top-final-n`` with ``slice-final-h``. The views of ``make views``
 and the tables above them were written from ``top-final-g`` and have not been
-written again from ``top-final-j``.
+written again from ``top-final-n``.
 
 .. list-table::
    :header-rows: 1
@@ -682,33 +681,20 @@ written again from ``top-final-j``.
    * - Item
      - State
    * - Flat timing
-     - Setup at SS in ``func`` misses by 127.9 ps (TNS -1,879.9 ps) from
-       ``u_slice_4/u_notice.queue_count[0]`` into
-       ``u_notice_merge.last_grant[4]``. Each root gate drives its slice's
-       clock pin with about 137 ps of slew, which the slice's view does not
-       count, so the slice's registers are clocked about 80 ps later than
-       the budget assumes.
-   * - Routing of the top
-     - One short between ``scan_out[28]`` and ``u_slice_7`` at 467.344
-       7.568 um, at a port buffer in the strip beside the slice.
+     - Setup at SS in ``func`` misses by 3.7 ps (TNS -6.0 ps) from
+       ``u_cmpl_merge.slice_grant[2]`` into the formatter of ``u_slice_2``.
+       The top drives the slice's grant pins from an ``INVx1`` with a fanout
+       of 14, and the top's own timing against the slice's view passes the
+       path.
    * - Slew
-     - Two input buffers of ``scan_in`` ports at the top (344.7 ps at SS
-       against 320 ps) and one net of the slice (330.9 ps at SS).
-   * - Slice ports
-     - 13 ports meet logic with no buffer in ``slice-final-f``.
-   * - Clock skew
-     - The core registers' arrivals spread over 179.5 ps at SS, because
-       the slices' registers sit about 117 ps after the top's (the same
-       cause as the flat timing miss).
-   * - Reset
-     - ``scan_out[4i]`` of every slice is unknown after reset, because each
-       slice's chain 0 ends on an issue FIFO data flop without reset. The
-       stitching now ends every chain on a flop with a reset, but the routed
-       slice predates the change.
+     - 20 pins of the top over 320 ps at SS (worst 386.5 ps).
+   * - IR drop of the top
+     - 2.22% on VDD against the top's share of 2%, with the slices' current
+       on the top's grid.
    * - Signoff
-     - The whole signoff run of the slice fails on electrical, and the top
-       has had a run of its timing, clock, electrical and layout checks only.
-       The mutant bar of the slice is pending (25 of 30 against 26).
-       ``make signoff`` has not been run whole from a clean checkout.
+     - The whole signoff run of the slice is open on its mutant bar alone
+       (25 of 30 against 26), and the top has had a run of its timing,
+       clock, electrical and layout checks only. ``make signoff`` has not
+       been run whole from a clean checkout.
    * - IR drop with point feeds
      - Not measured (see `Power and ground`_).
