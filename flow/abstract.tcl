@@ -34,6 +34,14 @@ foreach line [split $text "\n"] {
 close $handle
 read_sdc $model_sdc
 
+# Data inputs are timed with the slowest edge that the top may give them, which the view then sets as their
+# limit. With ideal edges the view passed a grant that an INVx1 of the top gave 153 ps of slew, and the flat
+# path lost 39 ps in the slice's first buffer. The fast view keeps ideal edges, since hold is worst with the
+# sharpest one.
+if {$corner ne "ff"} {
+    set_input_transition $partition_input_slew [all_inputs -no_clocks]
+}
+
 # placed wires are estimated, routed ones extracted
 set routed 0
 foreach net [$block getNets] {
@@ -52,6 +60,32 @@ if {$routed} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+# the slew limit goes on every data input of the view
+set handle [open $out/${design}_$corner.lib]
+set text [read $handle]
+close $handle
+set clock_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_pins [get_property $source name] }
+}
+set limited 0
+set lines {}
+set pin ""
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*bus\(} $line]} { set pin "" }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    lappend lines $line
+    if {[regexp {^\s*direction : input;} $line] && $pin ne "" && $pin ni $clock_pins} {
+        lappend lines [format "      max_transition : %.1f;" $partition_input_slew]
+        incr limited
+        set pin ""
+    }
+}
+set handle [open $out/${design}_$corner.lib w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle
+if {!$limited} { error "abstract: no input pin of ${design}_$corner.lib took a slew limit" }
 puts "abstract: timing model ${design}_$corner.lib from [file tail $::env(SOURCE_ODB)]"
 
 # The model keeps only the earliest and latest clock tree paths, which include the macros' early clock, so

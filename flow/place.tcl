@@ -46,7 +46,7 @@ foreach bterm [$block getBTerms] {
 puts "place: [expr {[llength $held] / 2}] ports wired to a partition pin, each buffered in front of the pin"
 foreach name $held { set_dont_touch [get_nets $name] }
 buffer_ports -inputs -outputs
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $place_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 write_stage 3_2_repair

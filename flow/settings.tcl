@@ -88,6 +88,7 @@ set scan_chains 4
 # driving about 50 loads passed repair at placement and reached 330.9 ps at SS against 320 once routed.
 set repair_slew_margin 20
 set repair_cap_margin 20
+set place_slew_margin $repair_slew_margin
 set max_fanout 24
 # buffer of a top port wired to a partition pin, and its distance in front of that pin in um
 set partition_port_buffer BUFx4_ASAP7_75t_L

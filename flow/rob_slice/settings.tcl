@@ -27,3 +27,6 @@ set pin_edges {{.*} south}
 # The top drives the clock pin from a BUFx16f beside it, so the register arrivals written beside the view
 # are taken with that edge at the pin. On slice-final-f each 20 ps of slew there made them 6 ps later.
 set clock_pin_slew 20
+# The view's data inputs are timed with 80 ps of slew and hold the top to it. At SS the top's drivers gave
+# 40 ps or less at 824 of the 896 slice pins in top-final-n; the rest were control nets of wide fanout.
+set partition_input_slew 80

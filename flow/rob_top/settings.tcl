@@ -29,7 +29,10 @@ set scan_pin_layer M7
 # power grid
 set supply_pin_layer M9
 set m7_strap {width 0.544 spacing 2.156 pitch 5.4 offset 1.35}
-set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+# M8 carries the slices' current across to the M9 straps, with both supplies within 3 um of each edge. At a
+# pitch of 10.8 um the last VDD strap lay 9.6 um below the north edge, and the port cells there dropped
+# 15.5 mV (2.22%) through the M7 straps and rails (top-final-n).
+set m8_strap {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
 set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
 
 # placement and repair
@@ -90,6 +93,9 @@ set grt_repair_rounds 3
 # the kit's limits.
 set repair_slew_margin 0
 set repair_cap_margin 0
+# Placement repair aims well below the slew limit. The select chain's 118 um hops read 253 ps at placement
+# and 386.5 ps after extraction (top-final-n), so a margin of 20% left them in place and 40% buffers them.
+set place_slew_margin 40
 # Hold at FF read +14.8 ps at global route (top-grt-f) and -5.6 ps on the extracted final (top-final-g), so
 # repair aims 10 ps more than the flow's margin. The whole gap of 20.4 ps ran the crowded fences out of room
 # for hold buffers in the tree stage.
