@@ -587,9 +587,10 @@ Power). The chip connects to the M9 straps, which are the block's supply pins.
    * - M8
      - horizontal
      - 1.6
-     - 10.8
-     - 2.0
-     - Top grid, no pins
+     - 5.4
+     - 1.0
+     - Top grid, no pins; VDD and VSS alternate every 2.7 um (the first
+       VSS strap from y = 0.2, the first VDD strap from y = 2.9)
    * - M7
      - vertical
      - 0.544

@@ -646,6 +646,15 @@ the top's clock budget puts at the same time as the top's own registers, so
 the outside share in the table above holds at the top within the budget's
 tolerance of 12 ps.
 
+Every data input may see up to 80 ps of slew at SS. The slice's view is
+timed with that edge at each data input and carries it as the pin's slew
+limit, so the top's repair drives every slice pin within it. The fast view
+is timed with ideal edges, since a sharp edge is the worst case for hold. On
+``top-final-n``, 824 of the 896 slice inputs saw 40 ps or less. The rest were
+grants, valids, resets and ``scan_en`` of wide fanout, up to 286 ps, and the
+view's ideal edges had hidden the 39 ps that the completion grant lost in
+the slice's first buffer.
+
 Floorplan
 ---------
 
@@ -670,7 +679,9 @@ Power
 -----
 
 M8 and M9 carry the top's grid, which joins each slice's M6 straps through
-M7. The static drop budget of 2.5% of the supply is shared: 2.0% for the top
+M7. The M8 straps alternate between VDD and VSS every 2.7 um, so that each
+supply has a strap within 3 um of the north and south edges, where the
+ports' cells stand. The static drop budget of 2.5% of the supply is shared: 2.0% for the top
 and 0.5% inside a slice. Supply is fed at points on the M9 straps at a 50 um
 pitch. Each ring macro counts 1.2 mW.
 
