@@ -430,7 +430,9 @@ check as a change of unused reads.
        stretch of the workload run caught slice 10 (``a slice asked for its
        clock in 2050 cycles of the idle stretch``), but signoff's design
        check fails a bench that reaches inside the design (``bench/inside``),
-       so the check was taken out again.
+       so the check was taken out again. The slice bench (see Slice bench)
+       reads ``busy`` at the slice's own port and catches slice 10 in its
+       ``idle`` run.
    * - slice 11
      - Entry 6 of the retired-entry queue written while the queue is empty
      - Writes only entries that are not valid, since the change acts
@@ -500,11 +502,14 @@ fails at the first transfer in cycle 3.
 Misses
 ------
 
-The slice's mutant check fails its ``all`` draw with 25 of 30 against a
-bar of 26, and stays listed in ``signoff/pending``. All five survivors of that
-draw (8, 10, 11, 25 and 27) change only clock enables or logic that no legal
-input reaches (see Results and Issue FIFO bound), so no test at the top ports
-can catch them.
+With the top's bench alone the slice's mutant check catches 25 of 30 in its
+``all`` draw, against a bar of 26. All five survivors of that draw (8, 10,
+11, 25 and 27) change only clock enables or logic that no legal input
+reaches (see Results and Issue FIFO bound), so no test at the top ports can
+catch them. With the slice bench the draw catches 26 of 30 and meets the bar,
+and the control draw catches 17 of 20 (``signoff run signoff/rob_slice.toml
+--only mutants -j 3``, 710 s). A release run leaves extra benches out, so
+there the ``all`` draw stays at 25 of 30.
 
 Weaknesses
 ----------
@@ -530,3 +535,115 @@ Weaknesses
 * Issue FIFO stages 4 and 5 and the last write-queue bypass stages are never
   reached by any traffic that the interface allows, so their faults survive
   every bench.
+
+Slice bench
+-----------
+
+The bench ``rob_slice_tb`` (``tb/rob_slice_tb.sv``) holds one ``rob_slice``
+as ``dut`` and drives its ports the way the top does. It is listed in
+``signoff/rob_slice.toml`` as an extra bench, so it counts for the slice's
+coverage and mutant checks. The sign-off bench and gate-level checks do not
+run it. Inputs are driven at the falling edge of ``clk`` and outputs are
+sampled a quarter period later, so ``busy`` and the two ``more`` outputs are
+seen with the inputs of their own cycle. Issue records are sent only against
+six credits, and a credit pulse can be spent from the cycle after it, as in
+the top's counter. A grant follows a cycle in which the output was valid, and
+a second grant in a row follows only if ``more`` was high. A done event is sent
+only after the credit of its record has come back, so that its outcome is
+certain.
+
+The bench keeps each connection's head, tail, pending fence and owed
+completions as they are seen at the ports. In every cycle after reset it
+checks the following:
+
+* a completion record carries the oldest owed signaled entry of its
+  connection and that entry's ring word, and every entry up to it has
+  finished,
+* a notice slot is valid exactly when it carries credit or a release, slot 0
+  is always valid and an empty slot is zero, credits cover finished entries
+  in order without passing a pending fence, and a release comes only when
+  every entry ahead of the fence has finished,
+* an offered completion record stays unchanged until it is granted, an
+  offered notice keeps its valid slots (an empty slot 1 may be filled),
+  ``more`` is never high without valid, and a grant with ``more`` high is
+  followed by another record or notice,
+* each record returns one credit pulse, no pulse comes without a record, and
+  no drop is reported that the test did not cause,
+* ``busy`` is high while a record or notice is offered, while a credit or
+  drop pulse is out, while a record waits for its credit, and two cycles
+  after a done event that finishes an entry, when its done flop has just been
+  set,
+* ``busy`` is low within 16 cycles once the slice has nothing left to do, that
+  is with no record waiting for its credit, no record or notice offered or
+  owed, no finished entry at a head and no fence that can be released.
+
+No bound is specified for ``busy`` to fall. The bench allows 16 cycles, well
+over the six edges from the slice's input registers to its output registers.
+At the end of each run every entry has been credited, every fence released,
+every owed record sent and every credit returned.
+
+.. list-table:: Slice bench runs
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``idle``
+     - 400 idle cycles after reset, one entry, then four entries on one
+       connection with entries 1 to 3 finished before entry 0
+     - ``busy`` low in every idle cycle from the fourth after reset, high
+       after the record and after the done event, and low again after the
+       drain. Nothing is credited behind the unfinished head, and entry 0
+       then retires all four in one slot with credit 4.
+   * - ``directed``
+     - One entry, a fence on a drained connection, a fence behind three
+       entries with two entries behind it, four connections in lock step
+       finished in reverse, drops of every kind, a full window finished in
+       reverse, completions held for 120 cycles and then notices, and a reset
+       in mid-traffic
+     - Completion within 7 cycles of the done event and release within 5
+       cycles of the later of the fence's transfer and the last done event
+       ahead of it (6 and 5 measured). Exact drop counts, held outputs
+       unchanged, outputs quiet in reset, ``busy`` low after it and ``seq`` 0
+       accepted again.
+   * - ``traffic`` (seeds 1 and 2)
+     - Twelve phases of 240 cycles of random traffic on all connections, on
+       one and on four, with fences, unsignaled entries, done events on both
+       ports (some on both for one entry) and grant rates from 0 to 100%
+     - The full set of checks above, and ``busy`` low at a pause after each
+       phase on one connection
+
+The drops of the ``directed`` run are a record with the wrong ``seq``, a
+record for local connection 29, a second fence while one is pending, a 33rd
+outstanding record, a stale and an early done event in one cycle, and done
+events for local connections 30 and 31 in one cycle.
+
+The four runs take 0.28 s of simulation together (1,041, 946, 3,264 and
+3,341 cycles). On a copy of the RTL in which the ``~rst_n`` term of the
+slice's ``busy`` is inverted (slice mutant 10), every run fails. The ``idle``
+run stops with ``busy is high in cycle 1 of 400 of the idle stretch after
+reset``, and the others with ``busy is still high 16 cycles after the slice
+ran out of work``.
+
+With this bench added, ``signoff run signoff/rob_slice.toml --only mutants
+-j 3 --out build/tb_slice/mutants`` (710 s) catches 26 of 30 mutants in the
+``all`` draw and 17 of 20 in the control draw. Mutant 10 is caught by the
+``idle`` run. The survivors are 8, 11, 25 and 27 in the ``all`` draw and 93,
+100 and 111 in the control draw, all explained under Results. The check
+still fails its item ``pending/*``, because the row ``rob_slice:mutants`` in
+``signoff/pending`` no longer covers a failure. The coverage check passes with
+the bench in place.
+
+The bench does not check the following.
+
+* The scan ports, and ``scan_en`` at 1.
+* ``seq`` wrap, duplicate done events that meet their entry's retirement, and
+  late done events from before a reset.
+* More than four records in the issue FIFO. Credits are spent as the top
+  spends them, so FIFO stages 4 and 5 are not reached.
+* ``busy`` in the cycle after a done event, while the event stands in the
+  input register, and during reset.
+* Whether ``more`` is high whenever another record stands behind. A low
+  ``more`` only costs rate, and rate is not measured.
+* Latency bounds outside the isolated cases of the ``directed`` run.
