@@ -71,9 +71,20 @@ lappend placed {*}$north
 
 # The channel's pins on M5 leave no room for a supply via stack on the VDD rail of the two rows at the north
 # edge, which then reached its strap only through 5 um of rail. The port cells there dropped 24.9 mV
-# (3.55%) in top-final-o, so those two rows take no cells.
-set edge_rows [expr {round(2 * $row_height * $dbu)}]
-odb::dbBlockage_create $block [$left xMax] [expr {[$die yMax] - $edge_rows}] [$right xMin] [$die yMax]
+# (3.55%) in top-final-o, so those two rows go, with their end caps.
+set edge_low [expr {[$die yMax] - round(2 * $row_height * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $edge_low || [$box xMin] < [$left xMax] || [$box xMax] > [$right xMin]} continue
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] && [$cell xMin] >= [$box xMin]
+                && [$cell xMax] <= [$box xMax]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbRow_destroy $row
+}
 
 # Each slice's chains run over the slice on M7, in the middle of the gaps between the supply straps,
 # because no layer over the slice can take a jog around a strap. They turn to the slice's own pins in
