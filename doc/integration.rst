@@ -7,9 +7,9 @@ The reorder engine is delivered as one hard block, ``rob_top``, of
 macros, so the block contains 32 SRAM macros. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the register ring clock ``ring_clk`` at 200 MHz
 (5.0 ns). Outline, layers and pins below are read from the views written by
-``make views`` from the final databases: ``top-final-g`` (commit bbd10c3) for
-the top, on ``slice-final-f`` (commit e90df54) for the slice. The block is not
-signed off, and the items still open are listed in `Open items`_.
+``make views`` from the final databases: ``top-final-p`` (commit 40c1142) for
+the top, on ``slice-final-h`` (commit 695dc20) for the slice. The block is not
+signed off as a whole, and the items still open are listed in `Open items`_.
 
 Views
 -----
@@ -409,7 +409,7 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-final-n`` with ``slice-final-h``, is:
+``make clock-skew`` on ``top-final-p`` with ``slice-final-h``, is:
 
 .. list-table::
    :header-rows: 1
@@ -421,17 +421,17 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 611.5
-     - 649.4
-     - 366.0
-     - 396.8
+     - 611.1
+     - 654.4
+     - 364.2
+     - 397.3
    * - Slices (8 x 4,429)
-     - 590.5
-     - 663.1
-     - 346.9
-     - 395.4
+     - 596.0
+     - 658.3
+     - 350.1
+     - 397.4
 
-The spread over all core registers is 72.6 ps at SS and 49.9 ps at FF,
+The spread over all core registers is 62.3 ps at SS and 47.3 ps at FF,
 within the target of 100 ps.
 
 Clock budget
@@ -441,7 +441,7 @@ Every core register of both levels aims at one clock arrival at SS, set by
 the top's tree stage (Design specification, Clock budget). The port budgets of
 ``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
 the top's registers, so the chip's clock must reach ``clk`` early by that
-mean. On ``top-final-n`` signoff reports it as:
+mean. On ``top-final-p`` signoff reports it as:
 
 .. list-table::
    :header-rows: 1
@@ -451,14 +451,14 @@ mean. On ``top-final-n`` signoff reports it as:
      - SS
      - TT
      - FF
-   * - Mean clock arrival at the top's ``clk`` registers (ns)
-     - 0.590
-     - 0.441
+   * - Mean clock arrival at the top's ``clk`` port registers (ns)
+     - 0.591
+     - 0.442
      - 0.359
    * - Worst port register from that mean (ns)
-     - 0.020
-     - not read
-     - not read
+     - 0.024
+     - 0.012
+     - 0.011
 
 These figures rest on the slice's view of ``slice-final-h``. The chip's
 clock at ``clk`` is modelled with a ``BUFx2`` driver, and a slower edge adds
@@ -511,7 +511,7 @@ The block has 35 chains holding 36,826 scan flops. Bits 4i to 4i+3 of
 ``scan_in`` and ``scan_out`` belong to slice i, bits 32 and 33 to the top's
 ``clk`` registers and bit 34 to its ``ring_clk`` registers. The lengths below
 were traced on the final netlists by ``sim/scan_chains.py`` (top ``6_final.v``
-of ``top-final-g`` with slice ``6_final.v`` of ``slice-final-f``). Every scan
+of ``top-final-p`` with slice ``6_final.v`` of ``slice-final-h``). Every scan
 flop passes its data inverted, so a chain of odd length delivers the
 complement of what was shifted in.
 
@@ -540,13 +540,13 @@ complement of what was shifted in.
    * - 32
      - top
      - ``clk``
-     - 636
+     - 633 (odd)
      - north
      - M5
    * - 33
      - top
      - ``clk``
-     - 683 (odd)
+     - 686
      - north
      - M5
    * - 34
@@ -557,8 +557,9 @@ complement of what was shifted in.
      - M5
 
 ``make scan-shift-rob_top`` with the final netlists shifts every chain
-(README, status table). The first ``scan_out`` of each slice (bits 4i) is
-unknown after reset in the four-state reset run, which is open.
+(README, status table). Every chain ends on a flop with a reset, so no
+``scan_out`` is unknown after reset in the four-state reset run
+(``make reset-xcheck`` on the same netlists).
 
 Power and ground
 ----------------
@@ -618,24 +619,27 @@ must be budgeted by the chip.
      - ``rob_slice`` (limit 0.5%)
      - Sum (limit 2.5%)
    * - VDD
-     - 0.593%
+     - 0.868%
      - 0.186%
-     - 0.779%
+     - 1.054%
    * - VSS
-     - 0.324%
+     - 0.575%
      - 0.195%
-     - 0.518%
+     - 0.769%
 
 The figures come from ``make ir-sum`` on the whole signoff runs of both
-levels (``build/signoff/rob_top/report.json``,
-``build/signoff/rob_slice/report.json``), at TT and 0.7 V. That analysis
+levels (``build/signoff/rob_top/report.json`` of ``top-final-p``,
+``build/signoff/rob_slice/report.json`` of ``slice-final-h``), at TT and
+0.7 V. The top's run counts the slices' current (about 8.5 mW each) on the
+top's grid. That analysis
 holds every M9 strap at the supply over its full length
 (``build/signoff/rob_top/ir/VDD.tcl``), not at points 50 um apart, so the
 drop with the chip's feed points has not been measured.
 
-Standard-cell power at TT is 13.89 mW in the workload window and 1.47 mW
-idle (10.6%, ``make idle-power`` on ``top-final-g``). Each ring macro counts
-1.2 mW (Design specification, Power).
+Standard-cell power at TT is 15.14 mW in the workload window and 2.29 mW
+idle (15.09%, ``make idle-power`` on ``top-final-p`` with ``slice-final-h``),
+just over the specification's 15%. Each ring macro counts 1.2 mW (Design
+specification, Power).
 
 Timing views
 ------------
@@ -658,22 +662,24 @@ itself and the views keep the scan arcs of both modes.
      - The top's final extraction, with the slice seen through its own
        views. The TT views were timed on ``6_final_ss.spef``, since no TT
        extraction exists and the RC is the same at every corner.
+   * - Data inputs of ``rob_slice``
+     - Timed with 80 ps of slew at SS and TT, which is also each pin's slew
+       limit in the view, and with ideal edges at FF (Design specification,
+       Slice port budgets)
    * - Arcs through the SRAM macros at SS and FF
      - Estimates. ``fakeram7_256x32`` has a typical-only model (0.7 V,
        25 C), which is used at every corner with a cell derate of 10% in the
        slice's SDC.
    * - Paths inside the block between the slices and the top
      - Not in the views. The top was timed on the slice's abstract
-       (``top-final-n``, setup +51.9 ps at SS), while the flat design misses
-       setup by 3.7 ps at SS (``make flat-timing``).
+       (``top-final-p``, setup +29.4 ps at SS), and the flat design passes
+       with +2.5 ps at SS (``make flat-timing``).
 
 Open items
 ----------
 
 The figures below are those of ``signoff/pending`` and the README's status
-table, on ``top-final-n`` with ``slice-final-h``. The views of ``make views``
-and the tables above them were written from ``top-final-g`` and have not been
-written again from ``top-final-n``.
+table, on ``top-final-p`` with ``slice-final-h``.
 
 .. list-table::
    :header-rows: 1
@@ -681,21 +687,17 @@ written again from ``top-final-n``.
 
    * - Item
      - State
-   * - Flat timing
-     - Setup at SS in ``func`` misses by 3.7 ps (TNS -6.0 ps) from
-       ``u_cmpl_merge.slice_grant[2]`` into the formatter of ``u_slice_2``.
-       The top drives the slice's grant pins from an ``INVx1`` with a fanout
-       of 14, and the top's own timing against the slice's view passes the
-       path.
-   * - Slew
-     - 20 pins of the top over 320 ps at SS (worst 386.5 ps).
-   * - IR drop of the top
-     - 2.22% on VDD against the top's share of 2%, with the slices' current
-       on the top's grid.
+   * - Idle power
+     - 15.09% of the workload's standard-cell power against 15%. Most of
+       the idle power is the top's clock, and about 0.7 mW of it (an
+       estimate) is in the 252 BUFx12 delay buffers ahead of the top's clock
+       gates.
    * - Signoff
-     - The whole signoff run of the slice is open on its mutant bar alone
-       (25 of 30 against 26), and the top has had a run of its timing,
-       clock, electrical and layout checks only. ``make signoff`` has not
-       been run whole from a clean checkout.
+     - Both levels give SIGNOFF PASS in their whole runs (``slice-final-h``
+       at 771c661, ``top-final-p`` at 36978a1). The slice's release run
+       fails its mutant bar (25 of 30 against 26), since a release run leaves
+       out the slice bench that catches the 26th. ``make signoff`` has not
+       been run whole from a clean checkout, and no release run of the top
+       was made.
    * - IR drop with point feeds
      - Not measured (see `Power and ground`_).

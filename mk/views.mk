@@ -13,8 +13,8 @@ TOP_VIEWS_DIR = $(VIEWS_DIR)/rob_top
 
 # runs of the final databases, by content: level, run, commit, sha256 of 6_final.odb
 VIEWS_RUNS := \
-	rob_slice:slice-final-f:e90df54:6a0cb280265a02d765f06e780342cbd8763fcc129f149daf62c1321c33c602b6 \
-	rob_top:top-final-g:bbd10c3:2b23932580d4abc8a3b896b02a3c9d45d964bec8566dcc4138a281cd5bdcabe3
+	rob_slice:slice-final-h:695dc20:e97962167a4a8a3e3a2bbb45004f6788b1deb3b0f9a6cb7ea5907c6628efa2c1 \
+	rob_top:top-final-p:40c1142:cec79effea555fa7131afab69ea5c01fddde6ada888f20aaae6b00be462d80fa
 
 .PHONY: views
 

@@ -645,3 +645,27 @@ decided something is in this folder, named by date and subject.
      - 8,126
      - 1,165.4
      - hierarchy-clock
+   * - ``top-final-o``
+     - 1bd82e4
+     - top, on slice-final-h with the 80 ps input views
+     - placement to final (route 49.5 min on 8 threads), signoff --only timing, clocks, electrical, layout and ir
+     - +30.2
+     - 0
+     - +42.1 SS, +12.1 FF
+     - 0
+     - 0
+     - 8,718
+     - 1,256.9
+     - top-slew-ir-grant
+   * - ``top-final-p``
+     - 40c1142
+     - top, on slice-final-h with the 80 ps input views
+     - placement to final (route 57 min on 8 threads beside other runs), whole signoff run
+     - +29.4
+     - 0
+     - +41.5 SS, +13.8 FF
+     - 0
+     - 0
+     - 8,746
+     - 1,259.9
+     - top-slew-ir-grant

@@ -9,18 +9,18 @@ rob_slice,bench_issue_per_kcycle,1000
 rob_slice,bench_issue_per_kcycle_grouped,1000
 rob_slice,bench_workload_end_ns,7479
 rob_slice,bench_workload_start_ns,411
-rob_slice,cell_area_um2,3924.12
+rob_slice,cell_area_um2,3914.13
 rob_slice,core_area_um2,7521.44
 rob_slice,die_area_um2,7521.44
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
-rob_slice,hold_slack_ns,0.006488
+rob_slice,hold_slack_ns,0.004692
 rob_slice,period_ns,1.111
-rob_slice,power_mw,8.52236
-rob_slice,setup_slack_ns,0.010063
+rob_slice,power_mw,8.53865
+rob_slice,setup_slack_ns,0.00698
 rob_slice,synth_cells,23248
 rob_slice,timed_endpoints,18560
-rob_slice,wire_length_um,189527
+rob_slice,wire_length_um,189995
 rob_top,bench_completion_latency_max,11
 rob_top,bench_completion_per_kcycle,1000
 rob_top,bench_cycles,12672
@@ -31,16 +31,16 @@ rob_top,bench_issue_per_kcycle,1000
 rob_top,bench_issue_per_kcycle_grouped,1000
 rob_top,bench_workload_end_ns,7479
 rob_top,bench_workload_start_ns,411
-rob_top,cell_area_um2,1074.58
+rob_top,cell_area_um2,1259.93
 rob_top,core_area_um2,69472.9
 rob_top,die_area_um2,69472.9
 rob_top,excepted_endpoints,296
 rob_top,exceptions,22
-rob_top,hold_slack_ns,-0.005611
+rob_top,hold_slack_ns,0.013792
 rob_top,max_delays_ns,1.111
 rob_top,period_ns,1.111
-rob_top,power_mw,2.8193
-rob_top,setup_slack_ns,0.015263
+rob_top,power_mw,72.1178
+rob_top,setup_slack_ns,0.029389
 rob_top,synth_cells,4601
 rob_top,timed_endpoints,7646
-rob_top,wire_length_um,119879
+rob_top,wire_length_um,123793

@@ -1,0 +1,159 @@
+Slice detailed route time
+=========================
+
+The detailed route of ``slice-route-h`` took 2 h 14 min on 8 threads
+(16.0 CPU hours), plus 3 min of pin access, for a block of 26,204
+instances. Its violation counts by iteration were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations
+     - 12,213
+     - 2,516
+     - 2,198
+     - 104
+     - 0
+   * - Elapsed
+     - 30:13
+     - 36:46
+     - 37:07
+     - 21:12
+     - 8:24
+
+The database of ``slice-grt-g`` was read again without changing it: the
+global route's gcell map, the cell and pin density in 5 x 5 um bins, and
+the violations left after iteration 1 (2,516, of them 789 M2 end-of-line
+keep-out, 361 M3 metal spacing, 229 M4 end-of-line keep-out and 153 M2
+end-of-line). A repeat of the route on 2 threads from the same database
+gave the same counts after iterations 0 and 1.
+
+Causes
+------
+
+Wire demand on M2 to M4 comes first. Outside the macros M2 to M4 carry 79%
+of the global route's demand, and M5 and M6 are three quarters free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Demand over resource
+     - In x 35 to 55, y 10 to 30 um
+   * - M2
+     - 0.69
+     - 0.77 to 0.91
+   * - M3
+     - 0.56
+     - 0.66 to 0.83
+   * - M4
+     - 0.56
+     - 0.68 to 0.91
+   * - M5
+     - 0.23
+     -
+   * - M6
+     - 0.29
+     -
+
+The hot area is the south centre, where the 476 nets of ``u_context`` over
+10 um long cross the block. Bins at a demand of 0.6 or more have 2.7 times
+the violations of the others.
+
+The clock tree stage comes second. It adds 341 um2 (9.6%) after global
+placement: 1,841 hold buffers, 1,610 of them on scan inputs between
+flops of different clock-gate groups (188 ps apart), and 789 BUFx12
+buffers, the only size in ``cts_buffers``. The south band went from a
+density of 0.662 to 0.752, and the bins above 0.80 from 1 to 43. A bin
+that is both dense and in demand has eight times the violations of one
+that is neither.
+
+The supply via stacks from M2 to M5 under every M5 strap (4,201 of them at
+a 5.4 um pitch) hold 16% of the violations left after iteration 1, most of
+the M3 metal spacing.
+
+Neither the macro pin channels (M3 at 0.31 to 0.38) nor pin density alone
+nor the router's options were found to be a cause. The router runs on its
+defaults.
+
+Trial: layers and chain order
+-----------------------------
+
+One trial took the first two causes together, from the floorplan of
+``slice-final-h``, on 6 threads beside the top's runs (the machine's load
+stood at 14 to 20 on 15 cores, so its times run long). It was made on a
+copy of the tree with two changes, which were not committed:
+
+* the slice's global route adjustments ``M2 0.5 M3 0.45 M4 0.35 M5-M6 0.1``
+  (the flow's are ``M2 0.5 M3 0.35 M4-M6 0.2``),
+* scan chains ordered so that the flops of one clock-gate group form one
+  stretch of each band's path. In the old order 1,718 hold buffers sat on the
+  3,597 links between groups and 35 on the 828 links within one. The trial
+  has 270 links between groups, and its scan wiring grew from 17.5 to
+  25.7 mm.
+
+An M5 strap pitch of 10.8 um was not tried. At offset 0.3 um banks 1 and 2
+get no M5 strap (PDN-0233), and at 5.7 um an ``analyze_power_grid``
+estimate on the placed slice put the worst VDD drop at 4.64% against 0.88%
+for today's grid, about 1% of the supply once scaled to the signoff figure,
+against the slice's share of 0.5%. Smaller buffers in ``cts_buffers`` left
+every tree buffer a BUFx12, and BUFx4f as the leaf buffer changed 42 of them,
+added 50 ps of latency and more hold buffers, so neither was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - ``slice-grt-g``
+     - Trial
+   * - Hold buffers at the tree stage
+     - 1,841
+     - 374
+   * - Cell area
+     - 3,914 um2
+     - 3,792 um2
+   * - Density bins above 0.80 (above 0.90)
+     - 43 (10)
+     - 25 (5)
+   * - Demand over all tracks, M3 and M4, hot area
+     - 0.44, 0.61
+     - 0.39, 0.50
+   * - Demand, M5 and M6, die
+     - 36.5k, 32.3k
+     - 56.9k, 48.0k
+   * - Setup at global route
+     - +2.2 ps
+     - -2.8 ps (TNS -3.7 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - ``slice-route-h`` (8 threads)
+     - Trial (6 threads, loaded machine)
+   * - 0
+     - 12,213 in 30:13
+     - 11,571 in 36:05
+   * - 1
+     - 2,516 in 36:46
+     - 2,025 in 58:45
+   * - 2
+     - 2,198 in 37:07
+     - 1,755 in 43:23
+   * - 3
+     - 104 in 21:12
+     - stopped at 60% with 907
+
+The trial lowered every pass's count by 5 to 20% and freed the south band,
+but M2 end-of-line keep-out, the largest class, stayed at 3,861 markers
+after the first pass (3,843 before), and the route was not faster. The
+remaining cause is read as pin access on M2 along the dense rows, which
+neither change touches. A violation map after the first pass
+(``-drc_report_iter_step 1``) and padding on the pin-dense masters are the
+next steps. The slice of the release stays ``slice-final-h``.

@@ -10,65 +10,66 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 
 ![rob_top after routing](runs/rob_top_final.png)
 
-The routed top (run `top-final-n`): eight slices in two rows, the north row
+The routed top (run `top-final-p`): eight slices in two rows, the north row
 as placed and the south row mirrored, with the top's logic in the spine
 between them and the clock entry at the north edge of the central channel.
 
 ## Status
 
-The design is not signed off: no level has had a whole `signoff run` with
-SIGNOFF PASS, and `make signoff` has not been run whole from a clean
-checkout. The RTL is frozen at 8a2f7d7.
+The slice is signed off: its whole `signoff run` at 771c661 on
+`slice-final-h` gives SIGNOFF PASS, with the slice bench added to its mutant
+check. The top (`top-final-p`, built at 40c1142 on the slice's views)
+gives SIGNOFF PASS in its whole run at 36978a1, and so does the
+project's level check of the slice within it. The design is not signed
+off as a whole: the idle power is 15.09% against 15%, the slice's release
+run fails its mutant bar without the slice bench, which release runs leave
+out, no release run of the top was made, and `make signoff` has not been
+run whole from a clean checkout (the levels were built stage by stage on the
+committed scripts). The RTL is frozen at 8a2f7d7.
 
-The slice was routed again (`slice-final-h`, from the placement of
-`slice-place-g`) with port buffers, the top's output loads and chains that end
-on a reset flop. Its whole signoff run passes every check but the mutant
-draw, which catches 25 of 30 against a bar of 26 (the survivors are
-explained in the verification notes). The slice's view is now written from
-its SPEF, since the view taken straight from the extractor left out coupling
-capacitance and made the slice's clock tree 49 ps too fast. The top was
-rebuilt on that view (`top-final-n`) with a strong driver at every slice
-clock pin and its scan ports buffered in front of the slice pins. It routes
-with no violation, and its signoff run of the timing, clock, electrical and
-layout checks passes setup, hold, clocks, grid and routing, and fails on 20
-data slew pins and on the static drop of VDD (2.22% against the top's share of
-2%), which now counts the slices' current. Across the hierarchy, flat setup at
-SS misses by 3.7 ps (was 127.9 ps) on the completion grant into a slice.
-Every miss is listed with its figure in `signoff/pending`.
+Since the last release of figures the top was rebuilt twice. Its placement
+repair now aims 40% under the slew limit, which buffers the long hops of the
+completion select chain (20 slew pins before, none now). The slice's view is
+timed with 80 ps of slew at its data inputs and holds the top to that edge,
+which upsized the weak driver of the completion grant and turned the flat
+setup miss of 3.7 ps into a pass. The two rows under the north pins of the
+central channel were taken out, since their supply rail had no via stack and
+the port cells there dropped 3.55% of VDD. Every open item is in
+`signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Whole signoff run, slice | SIGNOFF PASS | OPEN: mutants 25 of 30 (bar 26), 28 checks passed | `slice-final-h`, 695dc20 | open |
-| Whole signoff run, top | SIGNOFF PASS | not run whole; `--only` timing, clocks, electrical, layout fails on slew and IR | `top-final-n`, b21c668 | open |
+| Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `slice-final-h`, 771c661 | met |
+| Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-final-p`, 36978a1 | met |
+| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF FAIL: mutants 25 of 30 (bar 26) without the slice bench | `slice-final-h`, 771c661 | missed |
 | Setup at SS, slice, final | met | +7.0 ps | `slice-final-h`, whole run | met |
 | Hold at SS and FF, slice, final | met | +29.7 ps, +4.7 ps | `slice-final-h`, whole run | met |
-| Setup at SS, top, final, both modes | met | +51.9 ps | `top-final-n`, signoff `--only` | met |
-| Hold at SS, TT and FF, top, final, both modes | met | +15.6 ps worst | `top-final-n`, signoff `--only` | met |
-| Clocks at the top (port skew, clock slew) | 55.6 ps, 60 ps | all 16 items pass | `top-final-n`, signoff `--only` | met |
-| Data slew, top | 320 ps | 386.5 ps, 20 pins at SS | `top-final-n`, signoff `--only` | missed |
-| Router violations, slice and top | 0 | 0 (`slice-route-h`), 0 (`top-route-n`) | | met |
-| Flat timing, func, SS setup and hold | met | setup -3.7 ps, hold +29.8 ps | `make flat-timing` on `top-final-n` with `slice-final-h` | missed |
-| Flat timing, func, FF setup and hold | met | setup +339.8 ps, hold +4.7 ps | same | met |
-| Flat timing, shift, SS and FF | met | +394.4/+65.7 ps (SS), +684.2/+24.5 ps (FF) | same | met |
-| Core skew through the hierarchy | 100 ps | spread 72.6 ps at SS, 49.9 ps at FF | `make clock-skew` on `top-final-n` with `slice-final-h` | met |
+| Setup at SS, top, final, both modes | met | +29.4 ps | `top-final-p`, whole run | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +13.8 ps worst | `top-final-p`, whole run | met |
+| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass | `top-final-p`, whole run | met |
+| Router violations, slice and top | 0 | 0 (`slice-route-h`), 0 (`top-route-p`) | | met |
+| Flat timing, func, SS setup and hold | met | +2.5 ps, +29.8 ps | `make flat-timing` on `top-final-p` with `slice-final-h` | met |
+| Flat timing, func, FF setup and hold | met | +341.1 ps, +4.7 ps | same | met |
+| Flat timing, shift, SS and FF | met | +393.3/+68.2 ps (SS), +685.2/+26.1 ps (FF) | same | met |
+| Core skew through the hierarchy | 100 ps | spread 62.3 ps at SS, 47.3 ps at FF | `make clock-skew` on `top-final-p` with `slice-final-h` | met |
 | Fence release latency | 9 cycles | 9 | bench | met |
 | Completion latency | 11 cycles | 11 | bench | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
-| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-final-h` and `top-final-n` | met |
-| SLVT share, each level | 28% | 2.3% (slice), 5.3% (top) | same | met |
-| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-n` with `slice-final-h` | met |
-| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-n` with `slice-final-h` | met |
-| Instances | about 25,000 and 17,000 | 26,204 (slice), 8,126 (top) | `slice-final-h`, `top-final-n` | CONNS = 28 |
-| Idle power against workload | 15% | 14.98% (2.246 mW against 14.988 mW at TT) | `make idle-power` on `top-final-n` with `slice-final-h` | met, with no margin |
-| Static IR drop, top's share | 2.0% | 2.22% (VDD), with the slices' current | `top-final-n`, signoff `--only` | missed |
-| Static IR drop, summed over the levels | 2.5% | 0.779% (VDD), 0.518% (VSS) | `make ir-sum` on `slice-final-f` and `top-final-g` | not rerun; the top's run then left out the slices' current |
+| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-final-h` and `top-final-p` | met |
+| SLVT share, each level | 28% | 2.3% (slice), 2.7% (top) | same | met |
+| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-p` with `slice-final-h` | met |
+| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-p` with `slice-final-h` | met |
+| Instances | about 25,000 and 17,000 | 26,204 (slice), 8,746 (top) | `slice-final-h`, `top-final-p` | CONNS = 28 |
+| Idle power against workload | 15% | 15.09% (2.285 mW against 15.144 mW at TT) | `make idle-power` on `top-final-p` with `slice-final-h` | missed |
+| Static IR drop, slice's share | 0.5% | 0.186% (VDD), 0.195% (VSS) | `slice-final-h`, whole run | met |
+| Static IR drop, top's share | 2.0% | 0.868% (VDD), 0.575% (VSS) | `top-final-p`, whole run | met |
+| Static IR drop, summed over the levels | 2.5% | 1.054% (VDD), 0.769% (VSS) | `make ir-sum` on the two whole runs | met |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
 with 5% derates and the stated uncertainty, on extracted parasitics. The bench
-figures come from `signoff run --only bench` on both levels in CI. Run records
-are in `runs/`. The top's DRC and LVS were not run on `top-final-n`; they
-passed on `top-final-g`. The hand-off views of `make views` were built from
-`top-final-g` and `slice-final-f` and have not been rebuilt.
+figures come from `signoff run --only bench` on both levels in CI. Figures
+that pass through the SRAM macros rest on their typical-only model and are
+estimates. Run records are in `runs/`.
 
 ## Layout of the repository
 
