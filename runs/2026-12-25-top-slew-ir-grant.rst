@@ -36,7 +36,8 @@ inputs, so the top's own timing passed the path with 43 ps to spare, and its
 repair never upsized the inverter.
 
 The view is now timed at SS and TT with 80 ps of slew at every data input,
-and carries 80 ps as those pins' slew limit, which the top's repair meets. The
+and carries 80 ps as those pins' slew limit, which the top's repair meets. In ``top-final-p`` a BUFx2 stands
+between the inverter and the pin of ``u_slice_2``. The
 fast view keeps ideal edges, which are the worst case for hold. The setup
 constraint of ``cmpl_grant`` at SS went from 495.6 to 520.6 ps (rise) and its
 hold constraint from 105.0 to 79.9 ps.

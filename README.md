@@ -16,26 +16,27 @@ between them and the clock entry at the north edge of the central channel.
 
 ## Status
 
-The slice is signed off: its whole `signoff run` at 771c661 on
-`slice-final-h` gives SIGNOFF PASS, with the slice bench added to its mutant
-check. The top (`top-final-p`, built at 40c1142 on the slice's views)
-gives SIGNOFF PASS in its whole run at 36978a1, and so does the
-project's level check of the slice within it. The design is not signed
-off as a whole: the idle power is 15.09% against 15%, the slice's release
-run fails its mutant bar without the slice bench, which release runs leave
-out, no release run of the top was made, and `make signoff` has not been
-run whole from a clean checkout (the levels were built stage by stage on the
+Both levels give SIGNOFF PASS in their whole `signoff run`: the slice
+(`slice-final-h`) at 771c661, with the slice bench added to its mutant check,
+and the top (`top-final-p`, built at 40c1142 on the slice's views) at
+36978a1, whose level check takes the slice's passing run. The design is still
+not signed off as a whole. The idle power is 15.09% against 15%, the slice's
+release run fails its mutant bar because release runs leave the slice bench
+out, no release run of the top was made, and `make signoff` has not been run
+whole from a clean checkout (the levels were built stage by stage on the
 committed scripts). The RTL is frozen at 8a2f7d7.
 
-Since the last release of figures the top was rebuilt twice. Its placement
+Since the previous figures the top was rebuilt twice. Its placement
 repair now aims 40% under the slew limit, which buffers the long hops of the
 completion select chain (20 slew pins before, none now). The slice's view is
 timed with 80 ps of slew at its data inputs and holds the top to that edge,
-which upsized the weak driver of the completion grant and turned the flat
-setup miss of 3.7 ps into a pass. The two rows under the north pins of the
+so the top's repair now puts a buffer between the slice pins and the weak
+inverter that drives the completion grant, and the flat setup miss of 3.7 ps
+became a pass. The two rows under the north pins of the
 central channel were taken out, since their supply rail had no via stack and
-the port cells there dropped 3.55% of VDD. Every open item is in
-`signoff/pending` with its figure.
+the port cells there dropped 3.55% of VDD. The open items are in
+`signoff/pending` with their figures, except the slice's release miss, whose
+row would fail the whole run (see `runs/2026-12-25-release.rst`).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
