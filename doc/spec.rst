@@ -671,7 +671,9 @@ with the spine of top logic between the rows. The north row (``u_slice_0`` to
 ``u_slice_7``) MX, so every pin edge faces the spine. Issue and done ports
 sit at the west end of the spine, completion and retire ports at its east
 end, and the ring, clocks, resets, ``scan_en`` and the top's own scan ports at
-the north edge above the central channel. A slice's scan ports stand on the
+the north edge above the central channel. Their M5 pins leave no room for a
+supply via stack on the VDD rail of the two rows beneath them, so those two
+rows of the central channel are removed. A slice's scan ports stand on the
 die edge beside it and reach it over the slice on M7. Top routing uses M1 to
 M7, and M8 and M9 carry the top's supply grid.
 
@@ -680,8 +682,7 @@ Power
 
 M8 and M9 carry the top's grid, which joins each slice's M6 straps through
 M7. The M8 straps alternate between VDD and VSS every 2.7 um, so that each
-supply has a strap within 3 um of the north and south edges, where the
-ports' cells stand. The static drop budget of 2.5% of the supply is shared: 2.0% for the top
+supply has a strap within 3 um of the north and south edges. The static drop budget of 2.5% of the supply is shared: 2.0% for the top
 and 0.5% inside a slice. Supply is fed at points on the M9 straps at a 50 um
 pitch. Each ring macro counts 1.2 mW.
 
