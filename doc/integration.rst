@@ -696,8 +696,8 @@ table, on ``top-final-p`` with ``slice-final-h``.
      - Both levels give SIGNOFF PASS in their whole runs (``slice-final-h``
        at 771c661, ``top-final-p`` at 36978a1). The slice's release run
        fails its mutant bar (25 of 30 against 26), since a release run leaves
-       out the slice bench that catches the 26th. ``make signoff`` has not
-       been run whole from a clean checkout, and no release run of the top
-       was made.
+       out the slice bench that catches the 26th, and the top's release run
+       fails its level check on that run alone. ``make signoff`` has not been
+       run whole from a clean checkout.
    * - IR drop with point feeds
      - Not measured (see `Power and ground`_).

@@ -33,12 +33,18 @@ Whole signoff runs
      - 36978a1
      - 61 min, beside the slice's release run
      - SIGNOFF PASS
+   * - ``rob_top``
+     - ``signoff run signoff/rob_top.toml --release -j 6``
+     - a6158e8
+     - 52 min
+     - SIGNOFF FAIL on levels
 
 ::
 
    SIGNOFF PASS rob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF FAIL rob_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rob_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL rob_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
 
 The slice's release run leaves its extra bench out, as the release bars
 require, so the ``all`` mutant draw catches 25 of 30 against a bar of 26
@@ -49,7 +55,11 @@ there, while the whole run with the slice bench catches 26::
 The survivor that the slice bench catches, number 10, holds ``busy`` high,
 which only the slice's own ports show (doc/verification.rst). A pending row
 for the release miss would fail the whole run, which has nothing under it,
-so none is listed. No release run of the top was made.
+so none is listed. The top's release run passes every check of its own,
+the five goals among them, and fails its level check on the slice's release
+run::
+
+   fail rob_slice: /var/cache/rob-build/release/rob_slice/report.json says FAIL
 
 Target scripts
 --------------

@@ -22,7 +22,8 @@ and the top (`top-final-p`, built at 40c1142 on the slice's views) at
 36978a1, whose level check takes the slice's passing run. The design is still
 not signed off as a whole. The idle power is 15.09% against 15%, the slice's
 release run fails its mutant bar because release runs leave the slice bench
-out, no release run of the top was made, and `make signoff` has not been run
+out, which fails the top's release run through its level check, and
+`make signoff` has not been run
 whole from a clean checkout (the levels were built stage by stage on the
 committed scripts). The RTL is frozen at 8a2f7d7.
 
@@ -43,6 +44,7 @@ row would fail the whole run (see `runs/2026-12-25-release.rst`).
 | Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `slice-final-h`, 771c661 | met |
 | Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-final-p`, 36978a1 | met |
 | Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF FAIL: mutants 25 of 30 (bar 26) without the slice bench | `slice-final-h`, 771c661 | missed |
+| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF FAIL on its level check alone (the slice's release run), 29 checks passed | `top-final-p`, a6158e8 | missed |
 | Setup at SS, slice, final | met | +7.0 ps | `slice-final-h`, whole run | met |
 | Hold at SS and FF, slice, final | met | +29.7 ps, +4.7 ps | `slice-final-h`, whole run | met |
 | Setup at SS, top, final, both modes | met | +29.4 ps | `top-final-p`, whole run | met |
