@@ -69,6 +69,10 @@ set budget_percentile 0.9
 set slice_delay_cell BUFx4_ASAP7_75t_L
 set slice_delay_limit 12
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree builder also takes the root buffer for the delay it puts ahead of the top's clock gates to reach
+# the slices' insertion delay. Those buffers toggle in every cycle at idle, and as BUFx12 they drew about
+# 0.7 mW of the top's 2.29 mW idle power (top-final-p), so the root buffer is the small one.
+set cts_root_buffer BUFx4_ASAP7_75t_L
 set clock_balance_passes 16
 # The top's ungated registers (reset pipelines, root gate stages) lie beside every slice along the spine. In
 # one cluster they hung on a 100 um wire with 116 ps of slew at SS, so clusters stay small and long wires
