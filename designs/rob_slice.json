@@ -27,41 +27,20 @@
     "sync": true
   },
   "bench": {
-    "top": "rob_tb",
+    "top": "rob_slice_tb",
     "files": [
-      "rtl/rob_sync.v",
-      "rtl/rob_clock_ctrl.v",
-      "rtl/rob_issue_steer.v",
-      "rtl/rob_done_steer.v",
-      "rtl/rob_cmpl_merge.v",
-      "rtl/rob_notice_merge.v",
-      "rtl/rob_ring_node.v",
-      "rtl/rob_core_regs.v",
-      "rtl/rob_regs.v",
-      "rtl/rob_top.v",
       "tb/models/fakeram7_256x32.v",
-      "model/rob_ref.sv",
-      "tb/rob_bus.sv",
-      "tb/rob_env.sv",
-      "tb/rob_tb.sv"
+      "tb/rob_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=errors",
-      "+test=ready",
-      "+test=gaps",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=registers",
-      "+test=wrap"
+      "+test=idle",
+      "+test=directed",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,11 +9,11 @@ response is checked against the reference model ``rob_ref``
 knows nothing of the pipeline. A run stops at the first mismatch with
 ``BENCH FAIL`` and ends with ``BENCH PASS`` only after a final drain in which
 every entry has retired, every record has left and every fence is released.
-Each run has a watchdog. The slice level uses the same bench, with the slice
-under test standing as ``dut.u_slice_0``.
+Each run has a watchdog. Every copy of the slice runs as RTL inside this
+bench. The slice's own sign-off bench is ``rob_slice_tb`` (see Slice bench).
 
-The runs are listed under ``bench.plusargs`` in ``designs/rob_top.json`` and
-``designs/rob_slice.json``. Twelve runs are allowed, and all twelve are used.
+The runs are listed under ``bench.plusargs`` in ``designs/rob_top.json``.
+Twelve runs are allowed, and all twelve are used.
 
 Connection count
 ----------------
@@ -321,15 +321,18 @@ Results
    * - Figure
      - ``rob_top``
      - ``rob_slice``
+   * - Bench
+     - ``rob_tb``
+     - ``rob_slice_tb``
    * - Runs passing
      - 12 of 12
-     - 12 of 12
+     - 5 of 5
    * - ``rtl_simulation_s``
      - 24.5 s
-     - 24.5 s
+     - 0.5 s
    * - Bench check, wall time
      - 86 s
-     - 80 s
+     - 78 s
    * - Line coverage
      - 100 % (483 of 483)
      - 100 % (191 of 191)
@@ -337,16 +340,18 @@ Results
      - 98.98 % (194 of 196)
      - 100 % (83 of 83)
 
-The bench figures come from ``signoff run signoff/rob_top.toml --only
-lock,design,bench --out build/signoff_tb3_top`` and the same with
-``signoff/rob_slice.toml`` and ``--out build/signoff_tb3_slice``, run side by
-side. Both pass their lock, design and bench checks, and both report
-``bench_fence_release_latency_max`` 9 and ``bench_completion_latency_max`` 11.
-The coverage figures come from the same commands with ``--only
-lock,design,bench,coverage`` and ``--out build/signoff_tb2_final_top`` and
-``build/signoff_tb2_final_slice``. That bench did not yet have the fence at
+The top's bench figures come from ``signoff run signoff/rob_top.toml --only
+lock,design,bench --out build/signoff_tb3_top``, which passes its lock,
+design and bench checks and reports ``bench_fence_release_latency_max`` 9 and
+``bench_completion_latency_max`` 11. Its coverage figures come from the same
+command with ``--only lock,design,bench,coverage`` and ``--out
+build/signoff_tb2_final_top``. That bench did not yet have the fence at
 the repick, and two later changes touch only a printed count and the layout
-of the ``errors`` code.
+of the ``errors`` code. The slice's figures come from ``signoff run
+signoff/rob_slice.toml --only design,bench,gatesim,coverage,mutants --out
+build/slice_bench_check``, which passed all five checks, gate-level
+simulation of the synthesized and final netlists of ``slice-final-h``
+included.
 The longest run is ``wrap`` with 67,789 cycles and the shortest
 ``registers`` with 3,410. The fence at the repick raised ``latency`` from
 3,388 to 6,268 cycles.
@@ -374,14 +379,17 @@ node 0 is open.
      - ``signoff run signoff/rob_top.toml --only mutants -j 4 --out
        build/tbmut/mut_top``
    * - slice
-     - 545 s
-     - 25 of 30
+     - 225 s
+     - 26 of 30
      - 17 of 20
-     - ``signoff run signoff/rob_slice.toml --only mutants -j 4 --out
-       build/tbmut/mut_slice``
+     - ``signoff run signoff/rob_slice.toml --only
+       design,bench,gatesim,coverage,mutants --out build/slice_bench_check``
 
-The two were run one after the other, on the bench of the bench figures
-above, and find the same survivors as the runs before them
+The slice's row is from its own bench (see Slice bench). The top's bench,
+which served the slice until then, caught 25 of 30 and 17 of 20 at the
+slice level in 545 s (``--out build/tbmut/mut_slice``). The two runs with
+the top's bench were run one after the other, on the bench of the bench
+figures above, and find the same survivors as the runs before them
 (``build/signoff_tb2_mut2_top`` in 1,178 s and
 ``build/signoff_tb2_mut2_slice`` in 414 s, side by side). With the bench
 before the completion check and the bank rounds (``--out
@@ -502,14 +510,13 @@ fails at the first transfer in cycle 3.
 Misses
 ------
 
-With the top's bench alone the slice's mutant check catches 25 of 30 in its
+With the top's bench alone the slice's mutant check caught 25 of 30 in its
 ``all`` draw, against a bar of 26. All five survivors of that draw (8, 10,
 11, 25 and 27) change only clock enables or logic that no legal input
 reaches (see Results and Issue FIFO bound), so no test at the top ports can
-catch them. With the slice bench the draw catches 26 of 30 and meets the bar,
-and the control draw catches 17 of 20 (``signoff run signoff/rob_slice.toml
---only mutants -j 3``, 710 s). A release run leaves extra benches out, so
-there the ``all`` draw stays at 25 of 30.
+catch them. A release run leaves extra benches out, so while the slice bench
+was an extra bench the slice's release run failed its mutant check. The
+slice bench is now the slice's sign-off bench and catches 26 of 30 alone.
 
 Weaknesses
 ----------
@@ -540,10 +547,10 @@ Slice bench
 -----------
 
 The bench ``rob_slice_tb`` (``tb/rob_slice_tb.sv``) holds one ``rob_slice``
-as ``dut`` and drives its ports the way the top does. It is listed in
-``signoff/rob_slice.toml`` as an extra bench, so it counts for the slice's
-coverage and mutant checks. The sign-off bench and gate-level checks do not
-run it. Inputs are driven at the falling edge of ``clk`` and outputs are
+as ``dut`` and drives its ports the way the top does. It is the slice's
+bench in ``designs/rob_slice.json``, so signoff runs it for the slice's
+bench, gate-level, coverage and mutant checks, and takes the slice's power
+from its ``workload`` run. Inputs are driven at the falling edge of ``clk`` and outputs are
 sampled a quarter period later, so ``busy`` and the two ``more`` outputs are
 seen with the inputs of their own cycle. Issue records are sent only against
 six credits, and a credit pulse can be spent from the cycle after it, as in
@@ -589,6 +596,13 @@ every owed record sent and every credit returned.
    * - Run
      - Drives
      - Checks
+   * - ``workload``
+     - 3,000 cycles in which a record for a random connection is sent
+       whenever a credit is free and the window allows, one done event on
+       each port in every cycle for a random finished-to-be entry, 75% of
+       entries signaled, and every grant given at once
+     - The full set of checks above. Prints ``FIGURE issue_per_kcycle``, the
+       records sent over the last 2,000 cycles (996).
    * - ``idle``
      - 400 idle cycles after reset, one entry, then four entries on one
        connection with entries 1 to 3 finished before entry 0
@@ -600,8 +614,8 @@ every owed record sent and every credit returned.
      - One entry, a fence on a drained connection, a fence behind three
        entries with two entries behind it, four connections in lock step
        finished in reverse, drops of every kind, a full window finished in
-       reverse, completions held for 120 cycles and then notices, and a reset
-       in mid-traffic
+       reverse, completions held for 120 cycles and then notices, a reset
+       in mid-traffic, and a fence on each drained connection in turn
      - Completion within 7 cycles of the done event and release within 5
        cycles of the later of the fence's transfer and the last done event
        ahead of it (6 and 5 measured). Exact drop counts, held outputs
@@ -619,21 +633,22 @@ record for local connection 29, a second fence while one is pending, a 33rd
 outstanding record, a stale and an early done event in one cycle, and done
 events for local connections 30 and 31 in one cycle.
 
-The four runs take 0.28 s of simulation together (1,041, 946, 3,264 and
-3,341 cycles). On a copy of the RTL in which the ``~rst_n`` term of the
+The five runs take 0.5 s of simulation together (3,109 cycles for
+``workload``, 1,041 for ``idle``, 1,394 for ``directed``, and 3,264 and 3,341
+for ``traffic``). On a copy of the RTL in which the ``~rst_n`` term of the
 slice's ``busy`` is inverted (slice mutant 10), every run fails. The ``idle``
 run stops with ``busy is high in cycle 1 of 400 of the idle stretch after
 reset``, and the others with ``busy is still high 16 cycles after the slice
 ran out of work``.
 
-With this bench added, ``signoff run signoff/rob_slice.toml --only mutants
--j 3 --out build/tb_slice/mutants`` (710 s) catches 26 of 30 mutants in the
-``all`` draw and 17 of 20 in the control draw. Mutant 10 is caught by the
-``idle`` run. The survivors are 8, 11, 25 and 27 in the ``all`` draw and 93,
-100 and 111 in the control draw, all explained under Results. The check
-still fails its item ``pending/*``, because the row ``rob_slice:mutants`` in
-``signoff/pending`` no longer covers a failure. The coverage check passes with
-the bench in place.
+Alone, the bench catches 26 of 30 mutants in the ``all`` draw and 17 of 20
+in the control draw (``--out build/slice_bench_check``, 225 s). Mutant 10 is
+caught by the ``idle`` run. Before the fence on each drained connection was
+added, mutants 2 (the fence check flag of connection 7 never set) and 16
+(connection 0 never eligible on its check flag alone) survived, because the
+only fence on a drained connection was on connection 4, and the draw stood
+at 24 of 30. The survivors are 8, 11, 25 and 27 in the ``all`` draw and 93,
+100 and 111 in the control draw, all explained under Results.
 
 The bench does not check the following.
 

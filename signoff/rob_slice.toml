@@ -92,9 +92,3 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-[[extra_bench]]
-top = "rob_slice_tb"
-files = ["tb/models/fakeram7_256x32.v", "tb/rob_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=idle", "+test=directed", "+test=traffic +seed=1", "+test=traffic +seed=2"]

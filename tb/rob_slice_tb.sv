@@ -912,6 +912,14 @@ module rob_slice_tb;
     done(0, 2, 0);
     check_completion(2, 0, cycle);
     settle(100);
+
+    // a fence on every drained connection
+    for (int conn = 0; conn < CONNS; conn++) begin
+      issue(conn, 1, 1);
+      check_release(conn, cycle, "its transfer on a drained connection");
+      done(conn % 2, conn, tail[conn] - 16'd1);
+      settle(100);
+    end
   endtask
 
   // random traffic
@@ -964,6 +972,36 @@ module rob_slice_tb;
     finish_pool();
   endtask
 
+  // sustained traffic over every connection, with every grant given
+  task automatic test_workload();
+    int conn;
+    int index;
+    int window_start;
+    cmpl_rate = 100;
+    notice_rate = 100;
+    window_start = 0;
+    for (int tick = 0; tick < 3000; tick++) begin
+      if (tick == 1000)
+        window_start = records_sent;
+      if (credits > 0) begin
+        conn = random_below(CONNS);
+        if (has_room(conn))
+          send_record(conn, tail[conn], 0, (random_word() & 32'hffff_fffe) | (chance(75) ? 1 : 0), 1);
+      end
+      if (pool_count > 0) begin
+        index = random_below(pool_count);
+        send_done(0, pool_conn[index], pool_seq[index], 0);
+      end
+      if (pool_count > 0) begin
+        index = random_below(pool_count);
+        send_done(1, pool_conn[index], pool_seq[index], 0);
+      end
+      step();
+    end
+    $display("FIGURE issue_per_kcycle %0d", (records_sent - window_start) / 2);
+    finish_pool();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -977,6 +1015,7 @@ module rob_slice_tb;
       "idle": test_idle();
       "directed": test_directed();
       "traffic": test_traffic();
+      "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
