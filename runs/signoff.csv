@@ -1,14 +1,5 @@
 name,figure,value
-rob_slice,bench_completion_latency_max,11
-rob_slice,bench_completion_per_kcycle,1000
-rob_slice,bench_cycles,12672
-rob_slice,bench_fence_release_latency_max,9
-rob_slice,bench_idle_end_ns,14067
-rob_slice,bench_idle_start_ns,11790
-rob_slice,bench_issue_per_kcycle,1000
-rob_slice,bench_issue_per_kcycle_grouped,1000
-rob_slice,bench_workload_end_ns,7479
-rob_slice,bench_workload_start_ns,411
+rob_slice,bench_issue_per_kcycle,996
 rob_slice,cell_area_um2,3914.13
 rob_slice,core_area_um2,7521.44
 rob_slice,die_area_um2,7521.44
@@ -16,7 +7,7 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,2
 rob_slice,hold_slack_ns,0.004692
 rob_slice,period_ns,1.111
-rob_slice,power_mw,8.53865
+rob_slice,power_mw,20.3612
 rob_slice,setup_slack_ns,0.00698
 rob_slice,synth_cells,23248
 rob_slice,timed_endpoints,18560
