@@ -42,8 +42,7 @@ takes about 5 minutes on 4 threads.
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - ``write_timing_model``, one corner a session, from ``model_func.sdc``
-       beside them. The input checks are then moved by the level's derates,
-       which ``write_timing_model`` leaves out (``flow/model_derates.tcl``).
+       beside them
    * - Netlist
      - ``rob_top.v``, ``rob_slice.v``
      - The ``6_final.v`` of each level (logic cells, no supply pins)

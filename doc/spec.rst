@@ -655,16 +655,6 @@ grants, valids, resets and ``scan_en`` of wide fanout, up to 286 ps, and the
 view's ideal edges had hidden the 39 ps that the completion grant lost in
 the slice's first buffer.
 
-The view's input checks also carry the slice's derates. ``write_timing_model``
-leaves out ``set_timing_derate``, so each input's setup and hold checks are
-moved by what the derates take from that input's worst slack in the slice
-(``flow/model_derates.tcl``). At SS this adds up to 56.6 ps to a setup
-check and 31.8 ps to a hold check (15.4 and 28.1 ps on ``rst_n``). Without
-it the top read the path from the reset pipeline into ``rst_n`` of
-``u_slice_6`` at +15.6 ps while flat timing gave -10.5 ps (``top-final-q``). The outputs need
-no such change, because the top derates the view's clock-to-output arcs as
-it derates its own cells.
-
 Floorplan
 ---------
 

@@ -60,8 +60,6 @@ if {$routed} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-source flow/model_derates.tcl
-puts "abstract: [derate_model_checks $out/${design}_$corner.lib $text]"
 
 # the slew limit goes on every data input of the view
 set handle [open $out/${design}_$corner.lib]

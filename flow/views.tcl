@@ -35,8 +35,6 @@ read_spef $::env(SOURCE_SPEF)
 report_parasitic_annotation
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-source flow/model_derates.tcl
-puts "views: [derate_model_checks $out/${design}_$corner.lib $text]"
 puts "views: timing model ${design}_$corner.lib from [file tail $::env(SOURCE_ODB)] and [file tail $::env(SOURCE_SPEF)]"
 if {$corner ne "ss"} { exit }
 

@@ -15,7 +15,7 @@ ABSTRACT_VIEWS := $(ABSTRACT)/rob_slice.lef $(foreach corner,$(ABSTRACT_CORNERS)
 abstract-rob_slice: $(ABSTRACT_VIEWS) ;
 
 $(ABSTRACT)/abstract.sha: FORCE $(BUILD)/rob_slice/$(SLICE_STAGE).odb
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/abstract.tcl flow/model_derates.tcl flow/openroad.tcl flow/settings.tcl \
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/abstract.tcl flow/openroad.tcl flow/settings.tcl \
 	    flow/rob_slice/settings.tcl constraints/rob_slice_func.sdc $(BUILD)/rob_slice/$(SLICE_STAGE).odb
 
 # the ss session also writes and checks the LEF

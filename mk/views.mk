@@ -61,7 +61,7 @@ SLICE_SS_VIEWS = $(SLICE_VIEWS_DIR)/rob_slice_ss.lib $(SLICE_VIEWS_DIR)/rob_slic
 
 $(VIEWS_LOGS)/rob_slice.sha: FORCE
 	@$(call views_inputs,$(VIEWS_SLICE_BUILD)/6_final.odb)
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/abstract.tcl flow/model_derates.tcl flow/openroad.tcl flow/settings.tcl \
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/abstract.tcl flow/openroad.tcl flow/settings.tcl \
 	    flow/rob_slice/settings.tcl constraints/rob_slice_func.sdc $(VIEWS_SLICE_BUILD)/6_final.odb
 
 slice_model = DESIGN=rob_slice BUILD_DIR=$(VIEWS_SLICE_BUILD) CELLLIST_DIR=$(CELLLIST) \
@@ -85,7 +85,7 @@ SLICE_LIBS = $(filter %.lib,$(SLICE_MODELS))
 
 $(VIEWS_LOGS)/rob_top.sha: FORCE $(SLICE_LIBS)
 	@$(call views_inputs,$(VIEWS_TOP_BUILD)/6_final.odb $(TOP_SPEFS))
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/views.tcl flow/model_derates.tcl flow/openroad.tcl flow/settings.tcl \
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/views.tcl flow/openroad.tcl flow/settings.tcl \
 	    flow/rob_top/settings.tcl constraints/rob_top_func.sdc $(SLICE_LIBS) $(VIEWS_TOP_BUILD)/6_final.odb $(TOP_SPEFS)
 
 top_model = DESIGN=rob_top BUILD_DIR=$(VIEWS_TOP_BUILD) CELLLIST_DIR=$(CELLLIST) \
