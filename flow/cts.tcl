@@ -80,6 +80,29 @@ estimate_parasitics -placement
 read_clocked_mode func
 detailed_placement
 estimate_parasitics -placement
+
+# The tree builder gives every tree buffer the root buffer's size. A buffer whose net loads it beyond
+# clock_buffer_load fF for each unit of drive takes the next size in cts_buffers.
+set resized 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    set index [lsearch -exact $cts_buffers $master]
+    if {$index < 0 || $index == [llength $cts_buffers] - 1} continue
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} continue
+    if {![regexp {Total capacitance: \S+-(\S+)} [capture report_net -corner ss [get_full_name $net]] -> load]} {
+        error "cts: no load for [get_full_name $net]"
+    }
+    regexp {x(\d+)} $master -> drive
+    if {$load > $clock_buffer_load * $drive} {
+        replace_cell [get_full_name $cell] [lindex $cts_buffers [expr {$index + 1}]]
+        incr resized
+    }
+}
+puts "cts: $resized tree buffers upsized for their load"
+estimate_parasitics -placement
 report_stage 4_1_tree
 
 # repair

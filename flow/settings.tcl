@@ -100,6 +100,9 @@ set clock_wire_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L}
 set cts_options {}
+# A BUFx4 leaf buffer with 21.6 fF of routed load gave its registers 62.7 ps of clock slew at TT against the
+# limit of 60 (top-final-q), so a tree buffer carries at most 3 fF for each unit of drive.
+set clock_buffer_load 3.0
 set macro_clock_pin clk
 set setup_margin 0
 # hold margin in ps over the SDC's uncertainty, for the few ps that flat timing at the top loses
