@@ -7,7 +7,7 @@ The reorder engine is delivered as one hard block, ``rob_top``, of
 macros, so the block contains 32 SRAM macros. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the register ring clock ``ring_clk`` at 200 MHz
 (5.0 ns). Outline, layers and pins below are read from the views written by
-``make views`` from the final databases: ``top-final-p`` (commit 40c1142) for
+``make views`` from the final databases: ``top-final-s`` (commit baad80c) for
 the top, on ``slice-final-h`` (commit 695dc20) for the slice. The block is not
 signed off as a whole, and the items still open are listed in `Open items`_.
 
@@ -409,7 +409,7 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-final-p`` with ``slice-final-h``, is:
+``make clock-skew`` on ``top-final-s`` with ``slice-final-h``, is:
 
 .. list-table::
    :header-rows: 1
@@ -421,17 +421,17 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 611.1
-     - 654.4
-     - 364.2
-     - 397.3
+     - 613.5
+     - 668.2
+     - 355.8
+     - 391.9
    * - Slices (8 x 4,429)
-     - 596.0
-     - 658.3
-     - 350.1
-     - 397.4
+     - 597.4
+     - 659.0
+     - 350.7
+     - 392.2
 
-The spread over all core registers is 62.3 ps at SS and 47.3 ps at FF,
+The spread over all core registers is 70.8 ps at SS and 41.5 ps at FF,
 within the target of 100 ps.
 
 Clock budget
@@ -441,7 +441,7 @@ Every core register of both levels aims at one clock arrival at SS, set by
 the top's tree stage (Design specification, Clock budget). The port budgets of
 ``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
 the top's registers, so the chip's clock must reach ``clk`` early by that
-mean. On ``top-final-p`` signoff reports it as:
+mean. On ``top-final-s`` signoff reports it as:
 
 .. list-table::
    :header-rows: 1
@@ -452,13 +452,13 @@ mean. On ``top-final-p`` signoff reports it as:
      - TT
      - FF
    * - Mean clock arrival at the top's ``clk`` port registers (ns)
-     - 0.591
-     - 0.442
-     - 0.359
+     - 0.592
+     - 0.440
+     - 0.351
    * - Worst port register from that mean (ns)
+     - 0.037
      - 0.024
-     - 0.012
-     - 0.011
+     - 0.018
 
 These figures rest on the slice's view of ``slice-final-h``. The chip's
 clock at ``clk`` is modelled with a ``BUFx2`` driver, and a slower edge adds
@@ -511,7 +511,7 @@ The block has 35 chains holding 36,826 scan flops. Bits 4i to 4i+3 of
 ``scan_in`` and ``scan_out`` belong to slice i, bits 32 and 33 to the top's
 ``clk`` registers and bit 34 to its ``ring_clk`` registers. The lengths below
 were traced on the final netlists by ``sim/scan_chains.py`` (top ``6_final.v``
-of ``top-final-p`` with slice ``6_final.v`` of ``slice-final-h``). Every scan
+of ``top-final-s`` with slice ``6_final.v`` of ``slice-final-h``). Every scan
 flop passes its data inverted, so a chain of odd length delivers the
 complement of what was shifted in.
 
@@ -619,26 +619,27 @@ must be budgeted by the chip.
      - ``rob_slice`` (limit 0.5%)
      - Sum (limit 2.5%)
    * - VDD
-     - 0.868%
-     - 0.186%
-     - 1.054%
+     - 0.377%
+     - 0.376%
+     - 0.753%
    * - VSS
-     - 0.575%
-     - 0.195%
-     - 0.769%
+     - 0.424%
+     - 0.369%
+     - 0.793%
 
 The figures come from ``make ir-sum`` on the whole signoff runs of both
-levels (``build/signoff/rob_top/report.json`` of ``top-final-p``,
+levels (``build/signoff/rob_top/report.json`` of ``top-final-s``,
 ``build/signoff/rob_slice/report.json`` of ``slice-final-h``), at TT and
-0.7 V. The top's run counts the slices' current (about 8.5 mW each) on the
-top's grid. That analysis
+0.7 V. Each slice counts with the power of its own bench's workload run,
+20.4 mW at one record a cycle, so the top's run puts eight slices at full
+rate on the top's grid, which is more than the NIC's sustained rate. That analysis
 holds every M9 strap at the supply over its full length
 (``build/signoff/rob_top/ir/VDD.tcl``), not at points 50 um apart, so the
 drop with the chip's feed points has not been measured.
 
-Standard-cell power at TT is 15.14 mW in the workload window and 2.29 mW
-idle (15.09%, ``make idle-power`` on ``top-final-p`` with ``slice-final-h``),
-just over the specification's 15%. Each ring macro counts 1.2 mW (Design
+Standard-cell power at TT is 13.96 mW in the workload window and 1.25 mW
+idle (8.9%, ``make idle-power`` on ``top-final-s`` with ``slice-final-h``),
+within the specification's 15%. Each ring macro counts 1.2 mW (Design
 specification, Power).
 
 Timing views
@@ -672,14 +673,15 @@ itself and the views keep the scan arcs of both modes.
        slice's SDC.
    * - Paths inside the block between the slices and the top
      - Not in the views. The top was timed on the slice's abstract
-       (``top-final-p``, setup +29.4 ps at SS), and the flat design passes
-       with +2.5 ps at SS (``make flat-timing``).
+       (``top-final-s``, setup +19.2 ps at SS), and the flat design
+       misses by 6.4 ps at SS on one reset path (``make flat-timing``, see
+       `Open items`_).
 
 Open items
 ----------
 
 The figures below are those of ``signoff/pending`` and the README's status
-table, on ``top-final-p`` with ``slice-final-h``.
+table, on ``top-final-s`` with ``slice-final-h``.
 
 .. list-table::
    :header-rows: 1
@@ -687,17 +689,17 @@ table, on ``top-final-p`` with ``slice-final-h``.
 
    * - Item
      - State
-   * - Idle power
-     - 15.09% of the workload's standard-cell power against 15%. Most of
-       the idle power is the top's clock, and about 0.7 mW of it (an
-       estimate) is in the 252 BUFx12 delay buffers ahead of the top's clock
-       gates.
+   * - Flat timing
+     - -6.4 ps at SS in ``func`` (TNS -8.5 ps), from the top's reset stage
+       for ``u_slice_6`` into ``rst_n`` and through the slice's reset
+       buffers to a clock gate's enable. The top reads the path through the
+       slice's view at +19.2 ps, because ``write_timing_model`` leaves the
+       slice's derates out of the view's checks.
    * - Signoff
-     - Both levels give SIGNOFF PASS in their whole runs (``slice-final-h``
-       at 771c661, ``top-final-p`` at 36978a1). The slice's release run
-       fails its mutant bar (25 of 30 against 26), since a release run leaves
-       out the slice bench that catches the 26th, and the top's release run
-       fails its level check on that run alone. ``make signoff`` has not been
-       run whole from a clean checkout.
+     - The slice gives SIGNOFF PASS in its whole run and in its release
+       run (``slice-final-h``, daae46a and 30e4f7a), and the top in its whole
+       run (``top-final-s`` at baad80c). The top's release run has not been
+       run on ``top-final-s``, and ``make signoff`` has not yet been run to
+       its end from a clean checkout.
    * - IR drop with point feeds
      - Not measured (see `Power and ground`_).

@@ -14,7 +14,7 @@ TOP_VIEWS_DIR = $(VIEWS_DIR)/rob_top
 # runs of the final databases, by content: level, run, commit, sha256 of 6_final.odb
 VIEWS_RUNS := \
 	rob_slice:slice-final-h:695dc20:e97962167a4a8a3e3a2bbb45004f6788b1deb3b0f9a6cb7ea5907c6628efa2c1 \
-	rob_top:top-final-p:40c1142:cec79effea555fa7131afab69ea5c01fddde6ada888f20aaae6b00be462d80fa
+	rob_top:top-final-s:baad80c:989e7e441c087026c3b26d9b7e10eeb96e9c499408fede73fbd5bbd1030614df
 
 .PHONY: views
 

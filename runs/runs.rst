@@ -669,3 +669,39 @@ decided something is in this folder, named by date and subject.
      - 8,746
      - 1,259.9
      - top-slew-ir-grant
+   * - ``top-final-q``
+     - 9b06a1f
+     - top, on slice-final-h with the 80 ps input views
+     - tree stage to final from the placement of top-final-p, BUFx4 root buffer (route 61 min on 4 threads), whole signoff run: FAIL on clock slew
+     - +15.6
+     - 0
+     - +55.0 SS, +16.4 FF
+     - 0
+     - 0
+     - 8,861
+     - 1,209.4
+     - top-idle-power
+   * - ``top-grt-r``
+     - 77305a4
+     - top, on slice-final-h with views carrying the derates
+     - floorplan to global route, stopped by the route's setup allowance
+     - -66.6
+     - -68.1
+     - +50.5 SS, +25.1 FF
+     -
+     -
+     - 8,804
+     -
+     - top-idle-power
+   * - ``top-final-s``
+     - baad80c
+     - top, on slice-final-h with the 80 ps input views
+     - tree stage to final from the placement of top-final-q, leaf buffers upsized for clock slew (route 44 min on 6 threads), whole signoff run: PASS
+     - +19.2
+     - 0
+     - +54.2 SS, +15.2 FF
+     - 0
+     - 0
+     - 8,860
+     - 1,212.2
+     - top-idle-power

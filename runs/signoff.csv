@@ -22,16 +22,16 @@ rob_top,bench_issue_per_kcycle,1000
 rob_top,bench_issue_per_kcycle_grouped,1000
 rob_top,bench_workload_end_ns,7479
 rob_top,bench_workload_start_ns,411
-rob_top,cell_area_um2,1259.93
+rob_top,cell_area_um2,1212.24
 rob_top,core_area_um2,69472.9
 rob_top,die_area_um2,69472.9
 rob_top,excepted_endpoints,296
 rob_top,exceptions,22
-rob_top,hold_slack_ns,0.013792
+rob_top,hold_slack_ns,0.015177
 rob_top,max_delays_ns,1.111
 rob_top,period_ns,1.111
-rob_top,power_mw,72.1178
-rob_top,setup_slack_ns,0.029389
+rob_top,power_mw,165.579
+rob_top,setup_slack_ns,0.019177
 rob_top,synth_cells,4601
 rob_top,timed_endpoints,7646
-rob_top,wire_length_um,123793
+rob_top,wire_length_um,123555

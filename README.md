@@ -10,63 +10,53 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 
 ![rob_top after routing](runs/rob_top_final.png)
 
-The routed top (run `top-final-p`): eight slices in two rows, the north row
+The routed top (run `top-final-s`): eight slices in two rows, the north row
 as placed and the south row mirrored, with the top's logic in the spine
 between them and the clock entry at the north edge of the central channel.
 
 ## Status
 
-Both levels give SIGNOFF PASS in their whole `signoff run`: the slice
-(`slice-final-h`) at 771c661, with the slice bench added to its mutant check,
-and the top (`top-final-p`, built at 40c1142 on the slice's views) at
-36978a1, whose level check takes the slice's passing run. The design is still
-not signed off as a whole. The idle power is 15.09% against 15%, the slice's
-release run fails its mutant bar because release runs leave the slice bench
-out, which fails the top's release run through its level check, and
-`make signoff` has not been run
-whole from a clean checkout (the levels were built stage by stage on the
-committed scripts). The RTL is frozen at 8a2f7d7.
+The slice (`slice-final-h`) gives SIGNOFF PASS in its whole run and in its
+release run, now that its own bench is its sign-off bench (30e4f7a). The top
+was rebuilt with small clock buffers ahead of its clock gates, which brings
+the idle power from 15.09% to 8.9%, and with its loaded leaf buffers upsized
+for clock slew (`top-final-s`, baad80c). Its whole signoff run gives SIGNOFF PASS with 29 checks passed.
 
-Since the previous figures the top was rebuilt twice. Its placement
-repair now aims 40% under the slew limit, which buffers the long hops of the
-completion select chain (20 slew pins before, none now). The slice's view is
-timed with 80 ps of slew at its data inputs and holds the top to that edge,
-so the top's repair now puts a buffer between the slice pins and the weak
-inverter that drives the completion grant, and the flat setup miss of 3.7 ps
-became a pass. The two rows under the north pins of the
-central channel were taken out, since their supply rail had no via stack and
-the port cells there dropped 3.55% of VDD. The open items are in
-`signoff/pending` with their figures, except the slice's release miss, whose
-row would fail the whole run (see `runs/2026-12-25-release.rst`).
+The design is not signed off as a whole. Flat timing misses by 6.4 ps at SS
+on one reset path into `u_slice_6`, which the top reads through the slice's
+view at +19.2 ps, because `write_timing_model` leaves the slice's derates
+out of the view. `make signoff` was started from a clean checkout at 9b06a1f
+and had not ended when these figures were taken. The open items are in
+`signoff/pending` with their figures. The RTL is frozen at 8a2f7d7.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `slice-final-h`, 771c661 | met |
-| Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-final-p`, 36978a1 | met |
-| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF FAIL: mutants 25 of 30 (bar 26) without the slice bench | `slice-final-h`, 771c661 | missed |
-| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF FAIL on its level check alone (the slice's release run), 29 checks passed | `top-final-p`, a6158e8 | missed |
+| Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `slice-final-h`, daae46a | met |
+| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-final-h`, 30e4f7a | met |
+| Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-final-s`, baad80c | met |
+| Release run (`--release`), top | SIGNOFF PASS | not yet run on `top-final-s` | | open |
 | Setup at SS, slice, final | met | +7.0 ps | `slice-final-h`, whole run | met |
 | Hold at SS and FF, slice, final | met | +29.7 ps, +4.7 ps | `slice-final-h`, whole run | met |
-| Setup at SS, top, final, both modes | met | +29.4 ps | `top-final-p`, whole run | met |
-| Hold at SS, TT and FF, top, final, both modes | met | +13.8 ps worst | `top-final-p`, whole run | met |
-| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass | `top-final-p`, whole run | met |
-| Router violations, slice and top | 0 | 0 (`slice-route-h`), 0 (`top-route-p`) | | met |
-| Flat timing, func, SS setup and hold | met | +2.5 ps, +29.8 ps | `make flat-timing` on `top-final-p` with `slice-final-h` | met |
-| Flat timing, func, FF setup and hold | met | +341.1 ps, +4.7 ps | same | met |
-| Flat timing, shift, SS and FF | met | +393.3/+68.2 ps (SS), +685.2/+26.1 ps (FF) | same | met |
-| Core skew through the hierarchy | 100 ps | spread 62.3 ps at SS, 47.3 ps at FF | `make clock-skew` on `top-final-p` with `slice-final-h` | met |
+| Setup at SS, top, final, both modes | met | +19.2 ps | `top-final-s`, whole run | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +15.2 ps worst (FF) | `top-final-s`, whole run | met |
+| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 44.2 ps at TT, port skew 37.0 ps at SS | `top-final-s`, whole run | met |
+| Router violations, slice and top | 0 | 0 (`slice-route-h`), 0 (`top-final-s`) | | met |
+| Flat timing, func, SS setup and hold | met | -6.4 ps (TNS -8.5 ps), +29.8 ps | `make flat-timing` on `top-final-s` with `slice-final-h` | missed |
+| Flat timing, func, FF setup and hold | met | +335.9 ps, +4.7 ps | same | met |
+| Flat timing, shift, SS and FF | met | +387.2/+53.3 ps (SS), +693.3/+23.8 ps (FF) | same | met |
+| Core skew through the hierarchy | 100 ps | spread 70.8 ps at SS, 41.5 ps at FF | `make clock-skew` on `top-final-s` with `slice-final-h` | met |
 | Fence release latency | 9 cycles | 9 | bench | met |
 | Completion latency | 11 cycles | 11 | bench | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
-| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-final-h` and `top-final-p` | met |
-| SLVT share, each level | 28% | 2.3% (slice), 2.7% (top) | same | met |
-| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-p` with `slice-final-h` | met |
-| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-p` with `slice-final-h` | met |
-| Instances | about 25,000 and 17,000 | 26,204 (slice), 8,746 (top) | `slice-final-h`, `top-final-p` | CONNS = 28 |
-| Idle power against workload | 15% | 15.09% (2.285 mW against 15.144 mW at TT) | `make idle-power` on `top-final-p` with `slice-final-h` | missed |
-| Static IR drop, slice's share | 0.5% | 0.186% (VDD), 0.195% (VSS) | `slice-final-h`, whole run | met |
-| Static IR drop, top's share | 2.0% | 0.868% (VDD), 0.575% (VSS) | `top-final-p`, whole run | met |
-| Static IR drop, summed over the levels | 2.5% | 1.054% (VDD), 0.769% (VSS) | `make ir-sum` on the two whole runs | met |
+| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-final-h` and `top-final-s` | met |
+| SLVT share, each level | 28% | 2.3% (slice), 3.0% (top) | same | met |
+| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-s` with `slice-final-h` | met |
+| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-s` with `slice-final-h` | met |
+| Instances | about 25,000 and 17,000 | 26,204 (slice), 8,860 (top) | `slice-final-h`, `top-final-s` | CONNS = 28 |
+| Idle power against workload | 15% | 8.9% (1.249 mW against 13.962 mW at TT) | `make idle-power` on `top-final-s` with `slice-final-h` | met |
+| Static IR drop, slice's share | 0.5% | 0.376% (VDD), 0.369% (VSS) | `slice-final-h`, whole run at daae46a | met |
+| Static IR drop, top's share | 2.0% | 0.377% (VDD), 0.424% (VSS) | `top-final-s`, whole run | met |
+| Static IR drop, summed over the levels | 2.5% | 0.753% (VDD), 0.793% (VSS) | `make ir-sum` on the two whole runs | met |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
 with 5% derates and the stated uncertainty, on extracted parasitics. The bench
