@@ -699,7 +699,13 @@ table, on ``top-final-s`` with ``slice-final-h``.
      - The slice gives SIGNOFF PASS in its whole run and in its release
        run (``slice-final-h``, daae46a and 30e4f7a), and the top in its whole
        run (``top-final-s`` at baad80c). The top's release run has not been
-       run on ``top-final-s``, and ``make signoff`` has not yet been run to
-       its end from a clean checkout.
+       run on ``top-final-s``. ``make signoff`` ran once from a clean
+       checkout at 9b06a1f: the slice passed, the top failed only on its
+       record, which has been renewed since.
+   * - Clock skew after a clean rebuild
+     - The rebuilt slice of that run clocks its registers up to 690.1 ps at
+       SS, and the spread through the hierarchy reached 106.2 ps against
+       the limit of 100 ps. On ``top-final-s`` with ``slice-final-h`` it is
+       70.8 ps.
    * - IR drop with point feeds
      - Not measured (see `Power and ground`_).

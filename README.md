@@ -25,8 +25,10 @@ for clock slew (`top-final-s`, baad80c). Its whole signoff run gives SIGNOFF PAS
 The design is not signed off as a whole. Flat timing misses by 6.4 ps at SS
 on one reset path into `u_slice_6`, which the top reads through the slice's
 view at +19.2 ps, because `write_timing_model` leaves the slice's derates
-out of the view. `make signoff` was started from a clean checkout at 9b06a1f
-and had not ended when these figures were taken. The open items are in
+out of the view. `make signoff` was run once from a clean checkout at
+9b06a1f (5 h 25 min, `runs/2026-12-25-make-signoff.rst`): the slice passed,
+the top failed only on its record, which has been renewed since, and its
+rebuilt slice put the clock spread through the hierarchy at 106.2 ps. The open items are in
 `signoff/pending` with their figures. The RTL is frozen at 8a2f7d7.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -35,6 +37,7 @@ and had not ended when these figures were taken. The open items are in
 | Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-final-h`, 30e4f7a | met |
 | Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-final-s`, baad80c | met |
 | Release run (`--release`), top | SIGNOFF PASS | not yet run on `top-final-s` | | open |
+| `make signoff` from a clean checkout | SIGNOFF PASS at each level, scripts pass | slice SIGNOFF PASS; top SIGNOFF FAIL on its record alone; flat setup -3.2 ps; clock spread 106.2 ps at SS | clean clone of 9b06a1f, 5 h 25 min | missed |
 | Setup at SS, slice, final | met | +7.0 ps | `slice-final-h`, whole run | met |
 | Hold at SS and FF, slice, final | met | +29.7 ps, +4.7 ps | `slice-final-h`, whole run | met |
 | Setup at SS, top, final, both modes | met | +19.2 ps | `top-final-s`, whole run | met |
