@@ -698,8 +698,8 @@ table, on ``top-final-s`` with ``slice-final-h``.
    * - Signoff
      - The slice gives SIGNOFF PASS in its whole run and in its release
        run (``slice-final-h``, daae46a and 30e4f7a), and the top in its whole
-       run (``top-final-s`` at baad80c). The top's release run has not been
-       run on ``top-final-s``. ``make signoff`` ran once from a clean
+       run (``top-final-s`` at baad80c) and in its release run (0a4dbaa).
+       ``make signoff`` ran once from a clean
        checkout at 9b06a1f: the slice passed, the top failed only on its
        record, which has been renewed since.
    * - Clock skew after a clean rebuild

@@ -123,3 +123,16 @@ corrections together are too pessimistic for the grant, so the change was
 reverted (afd0a0a). A view that takes each input's slew from the placed top
 and adds the derates is the next attempt. The flat miss is listed in
 ``signoff/pending``.
+
+Release run
+-----------
+
+``signoff run signoff/rob_top.toml --release -j 6`` on ``top-final-s`` at
+0a4dbaa took 56 minutes and passed, its record and its level check on the
+slice's release run (``2026-12-25-slice-bench-release.rst``) included::
+
+   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing and the clock spread after a clean rebuild are the project's
+own targets, which signoff does not judge, and they stay open in
+``signoff/pending``.

@@ -20,7 +20,9 @@ The slice (`slice-final-h`) gives SIGNOFF PASS in its whole run and in its
 release run, now that its own bench is its sign-off bench (30e4f7a). The top
 was rebuilt with small clock buffers ahead of its clock gates, which brings
 the idle power from 15.09% to 8.9%, and with its loaded leaf buffers upsized
-for clock slew (`top-final-s`, baad80c). Its whole signoff run gives SIGNOFF PASS with 29 checks passed.
+for clock slew (`top-final-s`, baad80c). Its whole signoff run gives SIGNOFF PASS with 29 checks passed, and its
+release run SIGNOFF PASS with 30, its level check on the slice's release run
+among them.
 
 The design is not signed off as a whole. Flat timing misses by 6.4 ps at SS
 on one reset path into `u_slice_6`, which the top reads through the slice's
@@ -36,7 +38,7 @@ rebuilt slice put the clock spread through the hierarchy at 106.2 ps. The open i
 | Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `slice-final-h`, daae46a | met |
 | Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-final-h`, 30e4f7a | met |
 | Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-final-s`, baad80c | met |
-| Release run (`--release`), top | SIGNOFF PASS | not yet run on `top-final-s` | | open |
+| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the level check on the slice's release run among them | `top-final-s`, 0a4dbaa | met |
 | `make signoff` from a clean checkout | SIGNOFF PASS at each level, scripts pass | slice SIGNOFF PASS; top SIGNOFF FAIL on its record alone; flat setup -3.2 ps; clock spread 106.2 ps at SS | clean clone of 9b06a1f, 5 h 25 min | missed |
 | Setup at SS, slice, final | met | +7.0 ps | `slice-final-h`, whole run | met |
 | Hold at SS and FF, slice, final | met | +29.7 ps, +4.7 ps | `slice-final-h`, whole run | met |
