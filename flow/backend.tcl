@@ -88,3 +88,53 @@ proc report_stage {name} {
     close $handle
     puts "$name: [join [lmap {key value} $summary {format %s=%s $key $value}] { }]"
 }
+
+# Repairs leave the built clock tree as the tree stage balanced it. On the top of a clean rebuild, setup
+# repair at global route swapped the delay buffers and root gate of u_slice_6 to the fastest flavor, which
+# clocked that slice's registers about 50 ps ahead of the other slices on the routed top. Every cell from a
+# clock source to the registers' clock pins is marked dont_touch in the database, so the mark stays with
+# the later stages too.
+proc protect_clock_network {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set name [get_full_name $source]
+            set port [$block findBTerm $name]
+            if {$port ne "NULL"} {
+                set net [$port getNet]
+            } else {
+                set net [[sta::sta_to_db_pin $source] getNet]
+            }
+            if {$net eq "NULL"} { error "clock [get_name $clock] has no net at $name" }
+            lappend nets $net
+        }
+    }
+    if {![llength $nets]} { error "no clock to protect" }
+    set seen {}
+    set count 0
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[string match ICG* [$master getName]]} {
+                if {[[$pin getMTerm] getName] ne "CLK"} continue
+            } elseif {[$master isSequential]} {
+                continue
+            }
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            $inst setDoNotTouch 1
+            incr count
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    puts "clock network: $count cells kept from repair"
+    return $count
+}

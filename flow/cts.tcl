@@ -105,7 +105,8 @@ puts "cts: $resized tree buffers upsized for their load"
 estimate_parasitics -placement
 report_stage 4_1_tree
 
-# repair
+# repair, around the balanced tree
+protect_clock_network
 free_scan_enable
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 hold_scan_enable

@@ -42,6 +42,7 @@ proc placed_masters {} {
 }
 
 set before [placed_masters]
+protect_clock_network
 
 # The global router follows every master swap and crashes unless its incremental mode is open.
 global_route -start_incremental
@@ -70,6 +71,7 @@ foreach corner {ss ff} {
     }
 }
 foreach name [dict keys $drivers] {
+    if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
     set inst [get_cells $name]
     set fastest [regsub {_(R|L)$} [get_property $inst ref_name] _SL]
     set cell [get_lib_cells -quiet */$fastest]
@@ -105,6 +107,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     foreach name $path_cells {
         if {[dict exists $drivers $name]} continue
+        if {[[sta::sta_to_db_inst [get_cells $name]] isDoNotTouch]} continue
         set inst [get_cells $name]
         set current [get_property $inst ref_name]
         set slowest [get_lib_cells -quiet */[regsub {_(SL|L)$} $current _R]]

@@ -17,7 +17,8 @@ global_route -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# repair on routed estimates; the cells that moved are routed again
+# repair on routed estimates, around the clock tree; the cells that moved are routed again
+protect_clock_network
 free_scan_enable
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 hold_scan_enable
