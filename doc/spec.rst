@@ -470,6 +470,13 @@ others. The target is set by the latest registers, because a tree can be
 slowed but not sped up. The top's latest tenth is left out of it, since those
 registers sit at the far ends of the spine behind long subtrees.
 
+Once the tree is balanced, every cell between a clock source and the
+registers' clock pins is marked dont_touch, so that the repairs of the later
+stages never size or swap it. A slice's view starts every path out of the
+slice at its clock pin, so without the mark setup repair can mend such a path
+by speeding up the clock ahead of the pin, which moves every register of that
+slice in the flat design.
+
 Each slice clock pin is driven by a ``BUFx16f`` placed 1 um in front of it,
 behind the root gate, so that the pin sees a sharp edge whatever the gate's
 drive. The slice's share is taken with 20 ps of slew at the pin, which the
@@ -654,6 +661,16 @@ is timed with ideal edges, since a sharp edge is the worst case for hold. On
 grants, valids, resets and ``scan_en`` of wide fanout, up to 286 ps, and the
 view's ideal edges had hidden the 39 ps that the completion grant lost in
 the slice's first buffer.
+
+The view leaves out the slice's 5% derates, because ``write_timing_model``
+ignores them, so a path across the slice boundary can pass at the top and
+miss by a few ps in the flat design. The routed top is therefore repaired
+against the flat design in a stage of its own (``flow/flat_eco.tcl``). At SS
+in ``func``, the top's data-path cells on each flat path with less than 5 ps
+of slack take the next faster threshold-voltage flavor. A swap is taken back
+where it leaves a path's hold below 10 ps at SS or FF in either mode, unless
+that path's hold was already lower. The slice and the clock tree are never
+changed.
 
 Floorplan
 ---------

@@ -20,10 +20,14 @@ proc pin_shapes {master} {
 }
 
 # swaps before any timing or routing command, whose callbacks would touch the swapped cells' wires
+# A list holds the instance and its new master, after its old master where that is given.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "5_3_eco"}]
+set swap_list [expr {[info exists ::env(SWAPS)] ? $::env(SWAPS) : "$build/5_3_eco_swaps.txt"}]
 set swaps 0
-set handle [open $build/5_3_eco_swaps.txt]
+set handle [open $swap_list]
 while {[gets $handle line] >= 0} {
-    lassign $line name master_name
+    set name [lindex $line 0]
+    set master_name [lindex $line end]
     set inst [$block findInst $name]
     set master [$db findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} { error "eco_swap: no instance $name or master $master_name" }
@@ -34,15 +38,16 @@ while {[gets $handle line] >= 0} {
     incr swaps
 }
 close $handle
-write_stage 5_3_eco
+write_stage $stage
+write_verilog $build/$stage.v
 
 set_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 foreach corner {ss ff} {
-    write_spef $build/5_3_eco_$corner.spef
-    read_spef -corner $corner $build/5_3_eco_$corner.spef
+    write_spef $build/${stage}_$corner.spef
+    read_spef -corner $corner $build/${stage}_$corner.spef
 }
 read_clocked_mode func
-report_stage 5_3_eco
+report_stage $stage
 puts "eco_swap: $swaps swaps on the routed database"

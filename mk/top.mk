@@ -92,3 +92,48 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sha $(TOP)/5_1_grt_level.sha
 route-ports-rob_top:
 	$(call top_stage,5_2_route_ports,SOURCE_ODB=$(TOP)/5_2_route_failed.odb OUT_ODB=$(TOP)/5_2_route.odb \
 	    THREADS=$(TOP_THREADS) $(OPENROAD_TOP) flow/rob_top/slice_ports.tcl)
+
+# flat repair of the routed top, between its own repair and the final stage
+# Swaps are proposed at SS in func on the flat design and checked for hold in each other session.
+SLICE_FINAL := $(BUILD)/rob_slice/6_final
+FLAT_ECO_CHECKS := ss:shift ff:func ff:shift
+flat_eco_env = TOP_NETLIST=$(TOP)/5_3_eco.v TOP_SPEF=$(TOP)/5_3_eco_$(1).spef SLICE_NETLIST=$(SLICE_FINAL).v \
+	SLICE_SPEF=$(SLICE_FINAL)_$(1).spef CORNER=$(1) MODE=$(2) SDC=constraints/rob_top_$(2).sdc \
+	SWAPS=$(TOP)/5_4_flat_proposed.txt
+
+$(TOP)/5_4_flat.sha: FORCE $(TOP)/5_3_eco.odb $(SLICE_FINAL).v $(SLICE_FINAL)_ss.spef $(SLICE_FINAL)_ff.spef
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/flat_eco.tcl flow/eco_swap.tcl scripts/flat_timing.tcl \
+	    flow/rob_top/settings.tcl constraints/rob_top_func.sdc constraints/rob_top_shift.sdc $(TOP)/5_3_eco.odb \
+	    $(SLICE_FINAL).v $(SLICE_FINAL)_ss.spef $(SLICE_FINAL)_ff.spef
+
+$(TOP)/5_4_flat.odb: $(TOP)/5_4_flat.sha
+	@rm -f $(TOP)/5_4_flat_rejected_*.txt
+	$(call top_stage,5_4_flat_propose,$(call flat_eco_env,ss,func) STEP=propose $(STA) flow/flat_eco.tcl)
+	@status=0; [ -s $(TOP)/5_4_flat_proposed.txt ] || exit 0; for check in $(FLAT_ECO_CHECKS); do \
+	    corner=$${check%:*}; mode=$${check#*:}; \
+	    log=$(TOP)/logs/5_4_flat_check_$${corner}_$$mode.log; \
+	    env $(call flat_eco_env,$$corner,$$mode) STEP=check REJECTED=$(TOP)/5_4_flat_rejected_$${corner}_$$mode.txt \
+	        $(STA) flow/flat_eco.tcl > $$log 2>&1 & \
+	done; wait; \
+	for check in $(FLAT_ECO_CHECKS); do \
+	    corner=$${check%:*}; mode=$${check#*:}; log=$(TOP)/logs/5_4_flat_check_$${corner}_$$mode.log; \
+	    grep -q '^flat_eco: .* swaps cost hold' $$log || { tail -n 20 $$log; status=1; }; \
+	    grep -h '^flat_eco: .* swaps cost hold' $$log; \
+	done; exit $$status
+	@touch $(foreach check,$(FLAT_ECO_CHECKS),$(TOP)/5_4_flat_rejected_$(subst :,_,$(check)).txt)
+	@cat $(TOP)/5_4_flat_rejected_*.txt | awk 'BEGIN { while ((getline line < "/dev/stdin") > 0) { \
+	    split(line, field, " "); rejected[field[1]] = 1 } } !($$1 in rejected)' $(TOP)/5_4_flat_proposed.txt \
+	    > $(TOP)/5_4_flat_swaps.txt
+	$(call top_stage,5_4_flat,ROUTE_ODB=$(TOP)/5_3_eco.odb SWAPS=$(TOP)/5_4_flat_swaps.txt STAGE=5_4_flat \
+	    $(OPENROAD_TOP) flow/eco_swap.tcl)
+	@grep -h '^flat_eco: .* proposed' $(TOP)/logs/5_4_flat_propose.log
+	@grep -h '^eco_swap:' $(TOP)/logs/5_4_flat.log
+
+# final stage of the top, from the flat repair
+$(TOP)/6_final.sha: FORCE $(TOP)/5_4_flat.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/final.tcl flow/backend.tcl $(OPENROAD_COMMON) \
+	    $(CELLLIST)/banned.txt constraints/rob_top_func.sdc $(TOP)/5_4_flat.odb
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_pg.v $(TOP)/6_final_ss.spef \
+        $(TOP)/6_final_ff.spef &: $(TOP)/6_final.sha
+	$(call top_stage,6_final,ROUTE_ODB=$(TOP)/5_4_flat.odb $(OPENROAD_TOP) flow/final.tcl)

@@ -105,6 +105,12 @@ set place_slew_margin 40
 # for hold buffers in the tree stage.
 set hold_margin 25
 
+# flat repair
+# Swaps on the routed top aim a little above zero on the flat paths, and none may take a path's hold at
+# another corner or mode below the floor.
+set flat_eco_setup_margin 5
+set flat_eco_hold_floor 10
+
 # routing
 # The spine's horizontal tracks carry the buses (60% of M4 and M6) and every slice pin's escape, so the
 # top derates them less than the slice does.
