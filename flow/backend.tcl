@@ -92,8 +92,8 @@ proc report_stage {name} {
 # Repairs leave the built clock tree as the tree stage balanced it. On the top of a clean rebuild, setup
 # repair at global route swapped the delay buffers and root gate of u_slice_6 to the fastest flavor, which
 # clocked that slice's registers about 50 ps ahead of the other slices on the routed top. Every cell from a
-# clock source to the registers' clock pins is marked dont_touch in the database, so the mark stays with
-# the later stages too.
+# clock source to the registers' clock pins is marked dont_touch for the repairs, and the marks come off
+# after them, since global_connect skips a dont_touch cell and left 638 tree cells of the top unpowered.
 proc protect_clock_network {} {
     set block [ord::get_db_block]
     set nets {}
@@ -137,4 +137,10 @@ proc protect_clock_network {} {
     }
     puts "clock network: $count cells kept from repair"
     return $count
+}
+
+proc release_clock_network {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+    }
 }

@@ -118,6 +118,7 @@ sta::set_crpr_enabled 1
 free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
 hold_scan_enable
+release_clock_network
 detailed_placement
 optimize_mirroring
 check_placement -verbose

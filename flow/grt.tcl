@@ -51,6 +51,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
     check_placement -verbose
 }
+release_clock_network
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there
 if {[check_antennas -report_file $reports/5_1_grt_antennas.rpt]} {
