@@ -7,8 +7,8 @@ The reorder engine is delivered as one hard block, ``rob_top``, of
 macros, so the block contains 32 SRAM macros. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the register ring clock ``ring_clk`` at 200 MHz
 (5.0 ns). Outline, layers and pins below are read from the views written by
-``make views`` from the final databases: ``top-final-s`` (commit baad80c) for
-the top, on ``slice-final-h`` (commit 695dc20) for the slice. The block is not
+``make views`` from the final databases: ``top-final-t`` (commit 58b8138) for
+the top, on ``slice-signoff-a`` (commit 9b06a1f) for the slice. The block is not
 signed off as a whole, and the items still open are listed in `Open items`_.
 
 Views
@@ -409,7 +409,7 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-final-s`` with ``slice-final-h``, is:
+``make clock-skew`` on ``top-final-t`` with ``slice-signoff-a``, is:
 
 .. list-table::
    :header-rows: 1
@@ -421,18 +421,18 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 613.5
-     - 668.2
-     - 355.8
-     - 391.9
+     - 617.2
+     - 663.2
+     - 359.5
+     - 397.0
    * - Slices (8 x 4,429)
-     - 597.4
-     - 659.0
-     - 350.7
-     - 392.2
+     - 611.2
+     - 691.6
+     - 354.2
+     - 413.5
 
-The spread over all core registers is 70.8 ps at SS and 41.5 ps at FF,
-within the target of 100 ps.
+The spread over all core registers is 80.4 ps at SS and 59.3 ps at FF,
+within the target of 100 ps. 56.9 ps of it at SS lies inside each slice.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -441,7 +441,7 @@ Every core register of both levels aims at one clock arrival at SS, set by
 the top's tree stage (Design specification, Clock budget). The port budgets of
 ``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
 the top's registers, so the chip's clock must reach ``clk`` early by that
-mean. On ``top-final-s`` signoff reports it as:
+mean. On ``top-final-t`` signoff reports it as:
 
 .. list-table::
    :header-rows: 1
@@ -452,15 +452,15 @@ mean. On ``top-final-s`` signoff reports it as:
      - TT
      - FF
    * - Mean clock arrival at the top's ``clk`` port registers (ns)
-     - 0.592
-     - 0.440
-     - 0.351
+     - 0.603
+     - 0.447
+     - 0.357
    * - Worst port register from that mean (ns)
-     - 0.037
-     - 0.024
+     - 0.023
+     - 0.016
      - 0.018
 
-These figures rest on the slice's view of ``slice-final-h``. The chip's
+These figures rest on the slice's view of ``slice-signoff-a``. The chip's
 clock at ``clk`` is modelled with a ``BUFx2`` driver, and a slower edge adds
 to every figure above.
 
@@ -511,7 +511,7 @@ The block has 35 chains holding 36,826 scan flops. Bits 4i to 4i+3 of
 ``scan_in`` and ``scan_out`` belong to slice i, bits 32 and 33 to the top's
 ``clk`` registers and bit 34 to its ``ring_clk`` registers. The lengths below
 were traced on the final netlists by ``sim/scan_chains.py`` (top ``6_final.v``
-of ``top-final-s`` with slice ``6_final.v`` of ``slice-final-h``). Every scan
+of ``top-final-t`` with slice ``6_final.v`` of ``slice-signoff-a``). Every scan
 flop passes its data inverted, so a chain of odd length delivers the
 complement of what was shifted in.
 
@@ -540,13 +540,13 @@ complement of what was shifted in.
    * - 32
      - top
      - ``clk``
-     - 633 (odd)
+     - 635 (odd)
      - north
      - M5
    * - 33
      - top
      - ``clk``
-     - 686
+     - 684
      - north
      - M5
    * - 34
@@ -619,26 +619,25 @@ must be budgeted by the chip.
      - ``rob_slice`` (limit 0.5%)
      - Sum (limit 2.5%)
    * - VDD
-     - 0.377%
-     - 0.376%
-     - 0.753%
+     - 0.372%
+     - 0.353%
+     - 0.725%
    * - VSS
-     - 0.424%
+     - 0.418%
      - 0.369%
-     - 0.793%
+     - 0.787%
 
-The figures come from ``make ir-sum`` on the whole signoff runs of both
-levels (``build/signoff/rob_top/report.json`` of ``top-final-s``,
-``build/signoff/rob_slice/report.json`` of ``slice-final-h``), at TT and
-0.7 V. Each slice counts with the power of its own bench's workload run,
-20.4 mW at one record a cycle, so the top's run puts eight slices at full
+The figures come from ``make ir-sum`` on the signoff runs of both levels
+(the top's release run on ``top-final-t``, the slice's whole run on
+``slice-signoff-a``), at TT and 0.7 V. Each slice counts with the power of
+its own bench's workload run, 20.1 mW at one record a cycle, so the top's run puts eight slices at full
 rate on the top's grid, which is more than the NIC's sustained rate. That analysis
 holds every M9 strap at the supply over its full length
 (``build/signoff/rob_top/ir/VDD.tcl``), not at points 50 um apart, so the
 drop with the chip's feed points has not been measured.
 
-Standard-cell power at TT is 13.96 mW in the workload window and 1.25 mW
-idle (8.9%, ``make idle-power`` on ``top-final-s`` with ``slice-final-h``),
+Standard-cell power at TT is 12.86 mW in the workload window and 1.27 mW
+idle (9.8%, ``make idle-power`` on ``top-final-t`` with ``slice-signoff-a``),
 within the specification's 15%. Each ring macro counts 1.2 mW (Design
 specification, Power).
 
@@ -672,16 +671,15 @@ itself and the views keep the scan arcs of both modes.
        25 C), which is used at every corner with a cell derate of 10% in the
        slice's SDC.
    * - Paths inside the block between the slices and the top
-     - Not in the views. The top was timed on the slice's abstract
-       (``top-final-s``, setup +19.2 ps at SS), and the flat design
-       misses by 6.4 ps at SS on one reset path (``make flat-timing``, see
-       `Open items`_).
+     - Not in the views. The top was timed on the slice's abstract and
+       repaired against the flat design, which passes at +2.8 ps at SS
+       (``make flat-timing`` on ``top-final-t`` with ``slice-signoff-a``).
 
 Open items
 ----------
 
 The figures below are those of ``signoff/pending`` and the README's status
-table, on ``top-final-s`` with ``slice-final-h``.
+table, on ``top-final-t`` with ``slice-signoff-a``.
 
 .. list-table::
    :header-rows: 1
@@ -689,23 +687,20 @@ table, on ``top-final-s`` with ``slice-final-h``.
 
    * - Item
      - State
-   * - Flat timing
-     - -6.4 ps at SS in ``func`` (TNS -8.5 ps), from the top's reset stage
-       for ``u_slice_6`` into ``rst_n`` and through the slice's reset
-       buffers to a clock gate's enable. The top reads the path through the
-       slice's view at +19.2 ps, because ``write_timing_model`` leaves the
-       slice's derates out of the view's checks.
    * - Signoff
      - The slice gives SIGNOFF PASS in its whole run and in its release
-       run (``slice-final-h``, daae46a and 30e4f7a), and the top in its whole
-       run (``top-final-s`` at baad80c) and in its release run (0a4dbaa).
-       ``make signoff`` ran once from a clean
-       checkout at 9b06a1f: the slice passed, the top failed only on its
-       record, which has been renewed since.
-   * - Clock skew after a clean rebuild
-     - The rebuilt slice of that run clocks its registers up to 690.1 ps at
-       SS, and the spread through the hierarchy reached 106.2 ps against
-       the limit of 100 ps. On ``top-final-s`` with ``slice-final-h`` it is
-       70.8 ps.
+       run (``slice-signoff-a``, 2d9671b and 58b8138), and the top in its
+       release run (``top-final-t``, 58b8138). ``make signoff`` has run
+       from a clean checkout only at 9b06a1f, where the top's clock spread
+       (106.2 ps) and flat timing (-3.2 ps) missed. Both causes are fixed
+       in the flow, and ``top-final-t`` is the top that the flow now builds
+       from that run's placement on that run's slice, but the whole target
+       has not been run again.
+   * - Timing of the slice's view
+     - ``write_timing_model`` leaves the slice's derates out of the view,
+       so the top's own timing of a path into a slice can read a few ps
+       better than the flat design. The flow repairs the routed top
+       against the flat design, and a chip that times the block through
+       its views should keep that margin in mind.
    * - IR drop with point feeds
      - Not measured (see `Power and ground`_).

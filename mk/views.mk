@@ -13,8 +13,8 @@ TOP_VIEWS_DIR = $(VIEWS_DIR)/rob_top
 
 # runs of the final databases, by content: level, run, commit, sha256 of 6_final.odb
 VIEWS_RUNS := \
-	rob_slice:slice-final-h:695dc20:e97962167a4a8a3e3a2bbb45004f6788b1deb3b0f9a6cb7ea5907c6628efa2c1 \
-	rob_top:top-final-s:baad80c:989e7e441c087026c3b26d9b7e10eeb96e9c499408fede73fbd5bbd1030614df
+	rob_slice:slice-signoff-a:9b06a1f:89b1371faa1d984d3286469de8f69c683fe58aa6a37d2de5e536c3478328c0be \
+	rob_top:top-final-t:58b8138:af773149c036412ca68b4fade6b20ec6a241e30a14bcefe7d52be10fed007bb4
 
 .PHONY: views
 

@@ -38,10 +38,19 @@ Fix
 ---
 
 After the tree and its balancing, every cell between a clock source and the
-registers' clock pins is marked dont_touch in the database
-(``protect_clock_network`` in ``flow/backend.tcl``, 2d9671b). The tree stage,
-global route and the routed repair call it before their repairs, and the
-mark stays with the database. On the top it keeps 708 cells.
+registers' clock pins is marked dont_touch (``protect_clock_network`` in
+``flow/backend.tcl``, 2d9671b). The tree stage, global route and the routed
+repair mark them before their repairs. On the top that is 708 cells.
+
+The first build with the fix kept the marks in the database, and the final
+stage's ``global_connect`` skipped the marked cells::
+
+   [WARNING ODB-0383] balance_buffer_572936 is marked do not touch and will be skipped in global connections.
+   fail pins: 1276 supply pins are on no net of their kind (global_connect ties cells that were added late)
+
+The marks now come off after each stage's repairs (58b8138), and the top was
+built again from the tree stage. Its tree stage and global route gave the
+same figures as the first build.
 
 Result
 ------

@@ -157,3 +157,64 @@ remaining cause is read as pin access on M2 along the dense rows, which
 neither change touches. A violation map after the first pass
 (``-drc_report_iter_step 1``) and padding on the pin-dense masters are the
 next steps. The slice of the release stays ``slice-final-h``.
+
+Layer adjustments and scan order by clock leaf
+----------------------------------------------
+
+Two further changes were judged from the clean run's slice
+(``slice-signoff-a``), on 4 threads, by global route and by the first
+routing pass, which was stopped after iteration 0. That slice's own route
+gave 12,261 violations after iteration 0 and 2,392 after iteration 1, in
+2 h 43 min on 8 threads.
+
+The first moves wire from M3 and M4 up to M5 and M6, with adjustments of
+0.5, 0.45, 0.35 and 0.1 on M2, M3, M4 and M5 to M6 for the slice alone. In
+the hot band (x 35 to 55, y 10 to 30 um) M3 demand fell by 16% and M4
+demand by 20%, and M5 and M6 took it up. Six gcells beside the west macros
+overflowed by one track (one in the baseline), which the stage allows.
+
+The second reorders each scan chain after the tree, one clock leaf net at a
+time. The location order changes leaf net on 3,884 of the 4,425 shift paths,
+and a hold check between two leaves carries the 5% derates on both branches
+below their split, so most of those paths took a hold buffer. An order by
+clock arrival alone (1,563 hold buffers, tree-stage setup -8.7 ps) did not
+help. Walking each leaf net before the next kept the chains' flops, lengths
+and end flops and left 645 leaf changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Layers
+     - Layers and scan order
+   * - Hold buffers at the tree stage
+     - 1,881
+     - 1,881
+     - 613
+   * - South band density at the tree stage, bins above 0.80
+     - 0.743, 37
+     - 0.743, 37
+     - 0.715, 24
+   * - Setup at global route
+     - -7.4 ps (TNS -71.9 ps)
+     - -1.5 ps (TNS -2.5 ps)
+     - +2.7 ps
+   * - Hold at FF at global route
+     - +11.5 ps
+     - +11.7 ps
+     - +9.5 ps
+   * - Violations after iteration 0
+     - 12,261
+     - 11,097
+     - 10,646
+   * - CPU time of iteration 0
+     - 2:41:34
+     - 2:20:04
+     - 2:20:44
+
+Together the two changes took 13% off the first pass. M2 end-of-line
+keep-out, a third of its markers, hardly moved (3,981 to 3,624), so the
+route would still take about two hours at that rate. No full route, shift
+timing, scan flush or signoff run was made with either change, so neither
+is in the flow yet, and the levels of record keep the flow that built them.

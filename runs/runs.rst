@@ -705,3 +705,39 @@ decided something is in this folder, named by date and subject.
      - 8,860
      - 1,212.2
      - top-idle-power
+   * - ``slice-signoff-a``
+     - 9b06a1f
+     - slice, 28
+     - RTL to GDS in the clean run of ``make signoff`` (route 2 h 46 min on 8 threads, machine loaded), whole signoff run: PASS; whole run at 2d9671b and release run at 58b8138 with the slice's own bench: PASS
+     - +7.5
+     - 0
+     - +30.9 SS, +3.9 FF
+     - 0
+     - 0
+     - 26,092
+     - 3,894.4
+     - make-signoff
+   * - ``top-signoff-a``
+     - 9b06a1f
+     - top, on slice-signoff-a
+     - floorplan to GDS in the clean run of ``make signoff`` (route 34 min on 8 threads), whole signoff run: FAIL on the record alone; clock spread 106.2 ps
+     - +17.3
+     - 0
+     - +51.8 SS, +18.7 FF
+     - 0
+     - 0
+     - 8,820
+     - 1,206.2
+     - make-signoff
+   * - ``top-final-t``
+     - 58b8138
+     - top, on slice-signoff-a
+     - tree stage to final from the placement of top-signoff-a, clock tree kept from repair, flat repair stage with no swap (route 37 min on 8 threads)
+     - +19.9
+     - 0
+     - +51.9 SS, +16.0 FF
+     - 0
+     - 0
+     - 8,814
+     - 1,206.3
+     - clock-tree-repair

@@ -10,58 +10,57 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 
 ![rob_top after routing](runs/rob_top_final.png)
 
-The routed top (run `top-final-s`): eight slices in two rows, the north row
+The routed top (run `top-final-t`): eight slices in two rows, the north row
 as placed and the south row mirrored, with the top's logic in the spine
 between them and the clock entry at the north edge of the central channel.
 
 ## Status
 
-The slice (`slice-final-h`) gives SIGNOFF PASS in its whole run and in its
-release run, now that its own bench is its sign-off bench (30e4f7a). The top
-was rebuilt with small clock buffers ahead of its clock gates, which brings
-the idle power from 15.09% to 8.9%, and with its loaded leaf buffers upsized
-for clock slew (`top-final-s`, baad80c). Its whole signoff run gives SIGNOFF PASS with 29 checks passed, and its
-release run SIGNOFF PASS with 30, its level check on the slice's release run
-among them.
+The levels of record are the slice that the clean run of `make signoff` built
+at 9b06a1f (`slice-signoff-a`) and the top that the flow now builds from that
+run's placement (`top-final-t`, 58b8138). The clean run had missed two
+targets. Its top's clock spread reached 106.2 ps at SS, because setup repair
+at global route had swapped one slice's clock delay chain to SLVT. Repairs
+now leave the clock tree alone (2d9671b, 58b8138), and the spread is
+80.4 ps. Its flat timing missed by 3.2 ps on a reset path, which the top reads
+through a slice view that `write_timing_model` writes without the slice's
+derates. A flat repair stage now checks the routed top against the flat
+design and swaps the top's cells on any flat setup miss (104e82d). On
+`top-final-t` the flat design passes before the stage, at +2.8 ps.
 
-The design is not signed off as a whole. Flat timing misses by 6.4 ps at SS
-on one reset path into `u_slice_6`, which the top reads through the slice's
-view at +19.2 ps, because `write_timing_model` leaves the slice's derates
-out of the view. `make signoff` was run once from a clean checkout at
-9b06a1f (5 h 25 min, `runs/2026-12-25-make-signoff.rst`): the slice passed,
-the top failed only on its record, which has been renewed since, and its
-rebuilt slice put the clock spread through the hierarchy at 106.2 ps. The open items are in
-`signoff/pending` with their figures. The RTL is frozen at 8a2f7d7.
+The design is not signed off. `make signoff` has run from a clean checkout
+only at 9b06a1f (5 h 25 min, `runs/2026-12-25-make-signoff.rst`), and not at
+the current commit, whose levels have been built stage by stage as above.
+The open item is in `signoff/pending`. The RTL is frozen at 8a2f7d7.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `slice-final-h`, daae46a | met |
-| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-final-h`, 30e4f7a | met |
-| Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-final-s`, baad80c | met |
-| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the level check on the slice's release run among them | `top-final-s`, 0a4dbaa | met |
-| `make signoff` from a clean checkout | SIGNOFF PASS at each level, scripts pass | slice SIGNOFF PASS; top SIGNOFF FAIL on its record alone; flat setup -3.2 ps; clock spread 106.2 ps at SS | clean clone of 9b06a1f, 5 h 25 min | missed |
-| Setup at SS, slice, final | met | +7.0 ps | `slice-final-h`, whole run | met |
-| Hold at SS and FF, slice, final | met | +29.7 ps, +4.7 ps | `slice-final-h`, whole run | met |
-| Setup at SS, top, final, both modes | met | +19.2 ps | `top-final-s`, whole run | met |
-| Hold at SS, TT and FF, top, final, both modes | met | +15.2 ps worst (FF) | `top-final-s`, whole run | met |
-| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 44.2 ps at TT, port skew 37.0 ps at SS | `top-final-s`, whole run | met |
-| Router violations, slice and top | 0 | 0 (`slice-route-h`), 0 (`top-final-s`) | | met |
-| Flat timing, func, SS setup and hold | met | -6.4 ps (TNS -8.5 ps), +29.8 ps | `make flat-timing` on `top-final-s` with `slice-final-h` | missed |
-| Flat timing, func, FF setup and hold | met | +335.9 ps, +4.7 ps | same | met |
-| Flat timing, shift, SS and FF | met | +387.2/+53.3 ps (SS), +693.3/+23.8 ps (FF) | same | met |
-| Core skew through the hierarchy | 100 ps | spread 70.8 ps at SS, 41.5 ps at FF | `make clock-skew` on `top-final-s` with `slice-final-h` | met |
+| Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-signoff-a`, 2d9671b | met |
+| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-signoff-a`, 58b8138 | met |
+| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the level check on the slice's release run among them | `top-final-t`, 58b8138 | met |
+| `make signoff` from a clean checkout | SIGNOFF PASS at each level, scripts pass | at 9b06a1f: slice SIGNOFF PASS; top SIGNOFF FAIL on its record alone; flat setup -3.2 ps; clock spread 106.2 ps at SS | clean clone of 9b06a1f, 5 h 25 min | not run at the current commit |
+| Setup at SS, slice, final | met | +7.5 ps | `slice-signoff-a`, whole run | met |
+| Hold at SS and FF, slice, final | met | +28.8 ps, +3.7 ps | `slice-signoff-a`, whole run | met |
+| Setup at SS, top, final, both modes | met | +19.9 ps | `top-final-t`, release run | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +16.0 ps worst (FF) | `top-final-t`, release run | met |
+| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.5 ps at TT, port skew 22.6 ps at SS | `top-final-t`, release run | met |
+| Router violations, slice and top | 0 | 0 (`slice-signoff-a`), 0 (`top-final-t`) | | met |
+| Flat timing, func, SS setup and hold | met | +2.8 ps, +33.3 ps | `make flat-timing` on `top-final-t` with `slice-signoff-a` | met |
+| Flat timing, func, FF setup and hold | met | +338.3 ps, +3.5 ps | same | met |
+| Flat timing, shift, SS and FF | met | +386.8/+63.1 ps (SS), +688.8/+24.9 ps (FF) | same | met |
+| Core skew through the hierarchy | 100 ps | spread 80.4 ps at SS, 59.3 ps at FF | `make clock-skew` on `top-final-t` with `slice-signoff-a` | met |
 | Fence release latency | 9 cycles | 9 | bench | met |
 | Completion latency | 11 cycles | 11 | bench | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
-| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-final-h` and `top-final-s` | met |
-| SLVT share, each level | 28% | 2.3% (slice), 3.0% (top) | same | met |
-| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-s` with `slice-final-h` | met |
-| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-s` with `slice-final-h` | met |
-| Instances | about 25,000 and 17,000 | 26,204 (slice), 8,860 (top) | `slice-final-h`, `top-final-s` | CONNS = 28 |
-| Idle power against workload | 15% | 8.9% (1.249 mW against 13.962 mW at TT) | `make idle-power` on `top-final-s` with `slice-final-h` | met |
-| Static IR drop, slice's share | 0.5% | 0.376% (VDD), 0.369% (VSS) | `slice-final-h`, whole run at daae46a | met |
-| Static IR drop, top's share | 2.0% | 0.377% (VDD), 0.424% (VSS) | `top-final-s`, whole run | met |
-| Static IR drop, summed over the levels | 2.5% | 0.753% (VDD), 0.793% (VSS) | `make ir-sum` on the two whole runs | met |
+| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-signoff-a` and `top-final-t` | met |
+| SLVT share, each level | 28% | 2.3% (slice), 2.5% (top) | same | met |
+| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-t` with `slice-signoff-a` | met |
+| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-t` with `slice-signoff-a` | met |
+| Instances | about 25,000 and 17,000 | 26,092 (slice), 8,814 (top) | `slice-signoff-a`, `top-final-t` | CONNS = 28 |
+| Idle power against workload | 15% | 9.8% (1.267 mW against 12.865 mW at TT) | `make idle-power` on `top-final-t` with `slice-signoff-a` | met |
+| Static IR drop, slice's share | 0.5% | 0.353% (VDD), 0.369% (VSS) | `slice-signoff-a`, whole run | met |
+| Static IR drop, top's share | 2.0% | 0.372% (VDD), 0.418% (VSS) | `top-final-t`, release run | met |
+| Static IR drop, summed over the levels | 2.5% | 0.725% (VDD), 0.787% (VSS) | `make ir-sum` on those runs | met |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
 with 5% derates and the stated uncertainty, on extracted parasitics. The bench
