@@ -91,3 +91,9 @@ and no delay buffer or root gate of the final netlist is SLVT (8 in
 The slice of the clean run spreads its own registers over 56.9 ps at SS,
 where ``slice-final-h`` spreads them over 39.7 ps, so most of the 80.4 ps now
 lies inside the slice. A whole ``make signoff`` at this commit has not run.
+
+The slice's tree stage and global route were run again at 58b8138 from the
+clean run's placement, on 8 threads as ``make signoff`` runs them. They kept
+1,198 tree cells from repair and gave the same stage summaries as the clean
+run (``4_cts_summary.rpt`` and ``5_1_grt_summary.rpt`` equal), so the marks
+leave the slice as it was built.
