@@ -24,6 +24,7 @@ help:
 	@echo "make grt-DESIGN                 global route and repair on its estimates"
 	@echo "make route-DESIGN               detailed route, from a global route within the setup allowance"
 	@echo "make eco-DESIGN                 repair of the last misses on the routed database"
+	@echo "make buffer-eco-DESIGN          hold and slew buffers added to the routed database, outside the flow"
 	@echo "make final-DESIGN               fill, final netlist, DEF and SPEF per corner"
 	@echo "make gds-DESIGN                 GDS by KLayout"
 	@echo "make signoff                    every level to GDS, signoff on each and the target scripts"

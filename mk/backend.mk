@@ -46,6 +46,17 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.sha
 	$(call run_stage,5_3_eco,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_2_route.odb $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_3_eco_swap,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_2_route.odb $(OPENROAD) flow/eco_swap.tcl)
 
+# hold and slew buffers on the routed database, routed in place; nothing else depends on this stage
+buffer-eco-%: $(BUILD)/%/5_3_eco_route.odb ;
+
+$(BUILD)/%/5_3_eco_route.sha: FORCE $(BUILD)/%/5_3_eco.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/eco_route.tcl $(BACKEND_COMMON) \
+	    $(BUILD)/$*/5_3_eco.odb
+
+$(BUILD)/%/5_3_eco_route.odb: $(BUILD)/%/5_3_eco_route.sha
+	$(call run_stage,5_3_eco_route,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_3_eco.odb $(OPENROAD) flow/eco_route.tcl)
+	@grep -h '^eco_route:' $(BUILD)/$*/logs/5_3_eco_route.log
+
 # final views
 final-%: $(BUILD)/%/reports/6_final_cells.rpt $(BUILD)/%/6_final.png
 	@cat $(BUILD)/$*/reports/6_final_summary.rpt

@@ -6,11 +6,14 @@ threshold-voltage flavors, since an incremental route after sizing broke the
 slice's wires in December (477,230 violations, see the record of the slice's
 repair). A stage that inserts hold and slew buffers on the routed database
 and routes them incrementally was written and tried on a copy of
-``top-final-t``'s routed database, on 4 threads. It is not in the flow,
-because no attempt reached a clean route.
+``top-final-t``'s routed database, on 4 threads. The first five attempts
+failed. The ninth routed clean, and the stage is now ``make
+buffer-eco-DESIGN`` (``flow/eco_route.tcl``), which writes
+``5_3_eco_route.odb`` beside the flow's own databases and feeds no later
+stage.
 
 The stage reads the routed database and the SPEF of the swap session,
-removes fillers, keeps the clock tree and every placed cell fixed, and opens
+stops on any filler, keeps the clock tree and every placed cell fixed, and opens
 the incremental global route. ``repair_design`` and ``repair_timing -hold``
 with the top's hold margin of 25 ps then run, only the new cells are
 legalized, the wires of every net whose pins changed are destroyed, and the
@@ -64,16 +67,87 @@ net went from 69 wire entries and 28 shapes to 30 and 4), which explains the
 second attempt and is the likely cause of the slice's failure in December.
 Reading the SPEF that the swap session wrote avoids it.
 
-The remaining violations are not understood. 277 of them are M1 spacing,
-where the unedited database has 2, so they come with the edits, most likely
-at the 34 new buffers, but their places were not read, because the router
-writes its marker report only every fifth iteration. The routed database
-itself is not clean to the router's own checker either: routed again with
-no edit, it showed 143 violations at 30% of iteration 0. Each iteration
-reroutes the whole top in about 15 minutes on 4 threads, however few nets
-changed.
+The sixth attempt stopped the router after iteration 1 with a marker
+report and mapped each marker against the boxes of the new cells, grown by
+0.1 um. None of the 277 M1 and 105 M2 spacing markers was there. Every one
+named a clock net that carries the tree's spacing rule (``CTS_NDR_*``, 36 nm
+on M1 against the layer's 18 nm), and 82 of the 88 nets with that rule had
+markers, although no edit had touched them. One was a via on
+``clknet_0_u_issue_steer.port_gated_clk`` 25 nm from ``VSS``. The router
+reads such a wire back against the rule's spacing at the cell pins, where
+the route that drew it had passed, and it leaves the wire as it is, so the
+markers never clear. The router's own checker on the same database finds 2
+markers on M1.
 
-The next attempt stops the router after iteration 1 with a marker report
-and locates the M1 spacing markers. Until an insertion routes clean, hold
-and slew misses on a routed level are fixed by flavor swaps alone, and the
-margins of the earlier stages are set so that none is left.
+The stage now takes the rule off every net that keeps its wires, routes, and
+puts the rule back, so the clock nets' shapes and rules are the same before
+and after. The DRT-1231 retry was also checked in OpenROAD: ``findITerm``
+resolves the pin name as the message prints it, and a second
+``detailed_route`` in one session routes. No attempt met DRT-1231 again,
+so the retry has not run in the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Router violations by iteration
+     - End
+   * - 6
+     - attempt 5, router stopped after iteration 1 with a marker report
+     - 526, 392
+     - markers located
+   * - 7
+     - spacing rules off for nets that keep their wires
+     - 172, 10, 7, 0
+     - clean
+   * - 8
+     - stricter checks of the router log and marker report
+     - 172, 10, 7, 0
+     - clean
+   * - 9
+     - clock-tree cells released after the repair (attempt 8 wrote 708
+       of them still ``dont_touch``, which the final stage's supply
+       connection skips)
+     - 172, 10, 7, 0
+     - clean, 23 min of detailed route, 9.6 GB
+
+Attempt 9 is the committed stage::
+
+   eco_route: 73 nets rerouted, 3 other nets rewritten by the router, 0 router violations, 0 open nets, every net routed
+
+Timing after the written database was extracted, with ``scan_en`` free for
+hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at SS (ps)
+     - +19.9
+     - +19.8
+   * - Hold at SS (ps)
+     - +51.9
+     - +54.9
+   * - Hold at FF (ps)
+     - +16.0
+     - +20.9
+   * - FF hold endpoints under 20, 25 and 30 ps
+     - 4, 39, 352
+     - 0, 7, 320
+   * - Nets over the slew limit, SS and FF
+     - 0, 0
+     - 0, 0
+
+Seven FF endpoints stay between +20.9 ps and the margin of 25 ps after
+extraction. The resizer's count of 9 buffers against 34 new cells is still
+not explained.
+
+Not run on the stage's output: the flat repair stage, the final stage, GDS,
+the kit's DRC and LVS, signoff, shift-mode timing and TT. The slice, 8
+threads, the slew branch of ``repair_design`` (it changed nothing here) and
+the make rule itself (only ``make -n``) were not run either. The routed
+levels of record need no buffer, so the stage stays out of the flow's
+chain.

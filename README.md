@@ -110,6 +110,7 @@ cell-list report and the floorplan check on bad inputs.
 | `make model`, `make model-fails` | the Murphi models (outside CI), and their planted fault |
 | `make fifo-bound` | proof that the issue FIFO holds at most four records, and its check on a loosened pick |
 | `make route-ports-rob_top` | ECO on a top whose route failed at a buffer on a slice's scan port: the buffers come off and the nets are routed again |
+| `make buffer-eco-rob_top` | hold and slew buffers added to the routed top and routed in place, into `5_3_eco_route.odb`, outside the flow's chain |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with a manifest, in `build/views/` |
 | `make signoff` | both levels from RTL to GDS, a whole signoff run of each and the target scripts, with a summary in `build/signoff/summary.txt` (several hours) |
 | `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
