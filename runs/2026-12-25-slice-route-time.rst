@@ -218,3 +218,77 @@ keep-out, a third of its markers, hardly moved (3,981 to 3,624), so the
 route would still take about two hours at that rate. No full route, shift
 timing, scan flush or signoff run was made with either change, so neither
 is in the flow yet, and the levels of record keep the flow that built them.
+
+Where the first pass puts its M2 markers
+----------------------------------------
+
+The first pass was run again from the clean run's ``5_1_grt.odb`` with
+``detailed_route -droute_end_iter 0 -output_drc``, on 3 threads, so that it
+ended by itself and wrote its markers (``-droute_end_iter 1`` goes on into
+the second pass before it writes anything). It repeated the clean run's
+count and classes exactly::
+
+   [INFO DRT-0199]   Number of violations = 12261.
+   [INFO DRT-0267] cpu time = 02:45:59, elapsed time = 00:56:09
+
+The router gives each end-of-line keep-out as its area and both of its
+edges, so the 3,981 M2 keep-out markers are 1,327 places. 1,117 of them lie
+between the nets of two input pins of one cell, and 1,011 are exactly
+0.026 um wide. Two V1 landing pads on pins one site (0.054 um) apart sit on
+the same M2 track, and their ends are 0.026 um apart against the 0.031 um
+that the rule needs. 491 of the 592 M2 end-of-line markers are of the same
+kind. The wide AND-OR and OR-AND cells carry them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Markers per 100 instances
+     - Share of the markers
+     - Share of the cell area
+   * - AO221x1
+     - 162.0
+     - 4.1%
+     - 0.4%
+   * - AO222x2
+     - 102.2
+     - 4.7%
+     - 0.8%
+   * - OA222x2
+     - 85.9
+     - 25.9%
+     - 5.3%
+   * - OA211x2
+     - 35.0
+     - 15.8%
+     - 5.3%
+   * - AO21x1
+     - 23.6
+     - 18.4%
+     - 6.9%
+   * - SDFHx1
+     - 5.6
+     - 6.2%
+     - 41.0%
+
+The leading pin pairs are A2 and B of AO21x1 (216 places), A2 and B2 of
+OA222x2 (134) and B and C of OA211x2 (105). No M2 end-of-line marker has a
+supply net as a source, none lies within 1 um of a macro, and 114 of the
+3,981 name a clock net. Per 10 um bin the keep-out count follows cell
+density weakly (correlation 0.44) and the scan flops hardly at all (0.09).
+The access points stored at global route never put two neighbouring input
+pins on one track (15,073 pairs checked), so the conflicts arise where the
+first pass leaves the preferred points.
+
+The 581,560 M1 and 664,631 V1 shapes that the router reads are cell
+geometry (99.8% of the M1) and the V1 arrays that join the M1 and M2
+follow-pins (597,364 cuts), which the platform's own grid also has.
+
+One router setting was judged, ``-min_access_points 6``, from the same
+database: 12,274 violations (M2 keep-out 4,011, end-of-line 630), with pin
+access taking 31 min of cpu against 20, so it gains nothing. Padding on
+the scan flops was stopped at global route once the markers showed that
+they are not the cells at fault. The next candidates follow from the table
+and need a rebuild from synthesis or placement, so none was run: keeping
+OA222x2, AO222x2, AO221x1 and AO33x2 out of synthesis, and relieving the
+densest bins.
