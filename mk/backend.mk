@@ -64,9 +64,14 @@ final-%: $(BUILD)/%/reports/6_final_cells.rpt $(BUILD)/%/6_final.png
 $(BUILD)/%/6_final.sha: FORCE $(BUILD)/%/5_3_eco.odb
 	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/final.tcl $(BACKEND_COMMON) $(BUILD)/$*/5_3_eco.odb
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final_pg.v \
-        $(BUILD)/%/6_final_ss.spef $(BUILD)/%/6_final_ff.spef: $(BUILD)/%/6_final.sha
+# The database is the stage's one target, and the files written after it follow it. As targets of one
+# pattern rule they were rebuilt, for no reason that make gives, by every later make that reached them
+# by two routes, while parallel steps of make signoff read them.
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sha
 	$(call run_stage,6_final,$(STAGE_ENV) ROUTE_ODB=$(BUILD)/$*/5_3_eco.odb $(OPENROAD) flow/final.tcl)
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final_pg.v $(BUILD)/%/6_final_ss.spef \
+        $(BUILD)/%/6_final_ff.spef: $(BUILD)/%/6_final.odb ;
 
 $(BUILD)/%/reports/6_final_cells.rpt: $(BUILD)/%/6_final.v $(CELLLIST)/banned.txt
 	$(CELL_REPORT) $< > $@ || { cat $@; exit 1; }

@@ -134,6 +134,8 @@ $(TOP)/6_final.sha: FORCE $(TOP)/5_4_flat.odb
 	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/final.tcl flow/backend.tcl $(OPENROAD_COMMON) \
 	    $(CELLLIST)/banned.txt constraints/rob_top_func.sdc $(TOP)/5_4_flat.odb
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_pg.v $(TOP)/6_final_ss.spef \
-        $(TOP)/6_final_ff.spef &: $(TOP)/6_final.sha
+$(TOP)/6_final.odb: $(TOP)/6_final.sha
 	$(call top_stage,6_final,ROUTE_ODB=$(TOP)/5_4_flat.odb $(OPENROAD_TOP) flow/final.tcl)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final_pg.v $(TOP)/6_final_ss.spef $(TOP)/6_final_ff.spef: \
+        $(TOP)/6_final.odb ;
