@@ -7,9 +7,10 @@ The reorder engine is delivered as one hard block, ``rob_top``, of
 macros, so the block contains 32 SRAM macros. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the register ring clock ``ring_clk`` at 200 MHz
 (5.0 ns). Outline, layers and pins below are read from the views written by
-``make views`` from the final databases: ``top-final-t`` (commit 58b8138) for
-the top, on ``slice-signoff-a`` (commit 9b06a1f) for the slice. The block is not
-signed off as a whole, and the items still open are listed in `Open items`_.
+``make views`` from the final databases that ``make signoff`` built at
+commit f23a1da: ``top-signoff-b`` for the top, on ``slice-signoff-b`` for the
+slice. The block is not signed off as a whole, and the items still open are
+listed in `Open items`_.
 
 Views
 -----
@@ -409,7 +410,7 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-final-t`` with ``slice-signoff-a``, is:
+``make clock-skew`` on ``top-signoff-b`` with ``slice-signoff-b``, is:
 
 .. list-table::
    :header-rows: 1
@@ -421,17 +422,17 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 617.2
-     - 663.2
+     - 616.5
+     - 663.4
      - 359.5
-     - 397.0
+     - 396.9
    * - Slices (8 x 4,429)
      - 611.2
      - 691.6
      - 354.2
-     - 413.5
+     - 413.4
 
-The spread over all core registers is 80.4 ps at SS and 59.3 ps at FF,
+The spread over all core registers is 80.4 ps at SS and 59.2 ps at FF,
 within the target of 100 ps. 56.9 ps of it at SS lies inside each slice.
 
 Clock budget
@@ -441,7 +442,7 @@ Every core register of both levels aims at one clock arrival at SS, set by
 the top's tree stage (Design specification, Clock budget). The port budgets of
 ``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
 the top's registers, so the chip's clock must reach ``clk`` early by that
-mean. On ``top-final-t`` signoff reports it as:
+mean. On ``top-signoff-b`` signoff reports it as:
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +461,7 @@ mean. On ``top-final-t`` signoff reports it as:
      - 0.016
      - 0.018
 
-These figures rest on the slice's view of ``slice-signoff-a``. The chip's
+These figures rest on the slice's view of ``slice-signoff-b``. The chip's
 clock at ``clk`` is modelled with a ``BUFx2`` driver, and a slower edge adds
 to every figure above.
 
@@ -511,7 +512,7 @@ The block has 35 chains holding 36,826 scan flops. Bits 4i to 4i+3 of
 ``scan_in`` and ``scan_out`` belong to slice i, bits 32 and 33 to the top's
 ``clk`` registers and bit 34 to its ``ring_clk`` registers. The lengths below
 were traced on the final netlists by ``sim/scan_chains.py`` (top ``6_final.v``
-of ``top-final-t`` with slice ``6_final.v`` of ``slice-signoff-a``). Every scan
+of ``top-signoff-b`` with slice ``6_final.v`` of ``slice-signoff-b``). Every scan
 flop passes its data inverted, so a chain of odd length delivers the
 complement of what was shifted in.
 
@@ -628,8 +629,8 @@ must be budgeted by the chip.
      - 0.787%
 
 The figures come from ``make ir-sum`` on the signoff runs of both levels
-(the top's release run on ``top-final-t``, the slice's whole run on
-``slice-signoff-a``), at TT and 0.7 V. Each slice counts with the power of
+(the whole runs of ``top-signoff-b`` and ``slice-signoff-b`` in ``make
+signoff``), at TT and 0.7 V. Each slice counts with the power of
 its own bench's workload run, 20.1 mW at one record a cycle, so the top's run puts eight slices at full
 rate on the top's grid, which is more than the NIC's sustained rate. That analysis
 holds every M9 strap at the supply over its full length
@@ -637,7 +638,7 @@ holds every M9 strap at the supply over its full length
 drop with the chip's feed points has not been measured.
 
 Standard-cell power at TT is 12.86 mW in the workload window and 1.27 mW
-idle (9.8%, ``make idle-power`` on ``top-final-t`` with ``slice-signoff-a``),
+idle (9.9%, ``make idle-power`` on ``top-signoff-b`` with ``slice-signoff-b``),
 within the specification's 15%. Each ring macro counts 1.2 mW (Design
 specification, Power).
 
@@ -672,14 +673,14 @@ itself and the views keep the scan arcs of both modes.
        slice's SDC.
    * - Paths inside the block between the slices and the top
      - Not in the views. The top was timed on the slice's abstract and
-       repaired against the flat design, which passes at +2.8 ps at SS
-       (``make flat-timing`` on ``top-final-t`` with ``slice-signoff-a``).
+       repaired against the flat design, which passes at +7.5 ps at SS
+       (``make flat-timing`` on ``top-signoff-b`` with ``slice-signoff-b``).
 
 Open items
 ----------
 
 The figures below are those of ``signoff/pending`` and the README's status
-table, on ``top-final-t`` with ``slice-signoff-a``.
+table, on ``top-signoff-b`` with ``slice-signoff-b``.
 
 .. list-table::
    :header-rows: 1
@@ -688,14 +689,15 @@ table, on ``top-final-t`` with ``slice-signoff-a``.
    * - Item
      - State
    * - Signoff
-     - The slice gives SIGNOFF PASS in its whole run and in its release
-       run (``slice-signoff-a``, 2d9671b and 58b8138), and the top in its
-       release run (``top-final-t``, 58b8138). ``make signoff`` has run
-       from a clean checkout only at 9b06a1f, where the top's clock spread
-       (106.2 ps) and flat timing (-3.2 ps) missed. Both causes are fixed
-       in the flow, and ``top-final-t`` is the top that the flow now builds
-       from that run's placement on that run's slice, but the whole target
-       has not been run again.
+     - Both levels give SIGNOFF PASS in their whole runs in ``make
+       signoff`` at f23a1da, and the slice in its release run. The top's
+       release run failed its level check, because it started before the
+       slice's release run had written its report. The run itself
+       ended in FAIL, because the floorplan check's make rebuilt the
+       slice's final stage while flat timing and clock skew read its SPEF.
+       Run again on the same data, flat timing (+7.5 ps at SS), clock skew
+       (80.4 ps at SS) and the floorplan check pass. The make rules are
+       fixed, and ``make signoff`` has not run since.
    * - Timing of the slice's view
      - ``write_timing_model`` leaves the slice's derates out of the view,
        so the top's own timing of a path into a slice can read a few ps

@@ -13,8 +13,8 @@ TOP_VIEWS_DIR = $(VIEWS_DIR)/rob_top
 
 # runs of the final databases, by content: level, run, commit, sha256 of 6_final.odb
 VIEWS_RUNS := \
-	rob_slice:slice-signoff-a:9b06a1f:89b1371faa1d984d3286469de8f69c683fe58aa6a37d2de5e536c3478328c0be \
-	rob_top:top-final-t:58b8138:af773149c036412ca68b4fade6b20ec6a241e30a14bcefe7d52be10fed007bb4
+	rob_slice:slice-signoff-b:f23a1da:20cbdb9b9ae896cbc88581214de007390edc04695bcc34c6b8516b45d27024e3 \
+	rob_top:top-signoff-b:f23a1da:0beb68d86ef029827ec6f27c1aa876d9a0cb92dad25e703fe722ae7276b7df63
 
 .PHONY: views
 

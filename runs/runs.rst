@@ -741,3 +741,39 @@ decided something is in this folder, named by date and subject.
      - 8,814
      - 1,206.3
      - clock-tree-repair
+   * - ``top-buffer-eco-a``
+     - 54a8e7b
+     - top, on slice-signoff-a
+     - buffer ECO on a copy of the routed database of top-final-t: 34 hold buffers, 73 nets routed again, 0 router violations after 4 passes (detailed route 23 min on 4 threads), from the stage as committed less one comment line
+     - +19.8
+     - 0
+     - +54.9 SS, +20.9 FF
+     - 0
+     - 0
+     - 8,848
+     -
+     - routed-eco-buffers
+   * - ``slice-signoff-b``
+     - f23a1da
+     - slice, 28
+     - RTL to GDS in make signoff at f23a1da (route 2 h 38 min on 8 threads, machine loaded), line for line slice-signoff-a; whole signoff run and release run: PASS
+     - +7.5
+     - 0
+     - +30.9 SS, +3.9 FF
+     - 0
+     - 0
+     - 26,092
+     - 3,894.4
+     - make-signoff
+   * - ``top-signoff-b``
+     - f23a1da
+     - top, on slice-signoff-b
+     - synthesis to GDS in make signoff at f23a1da (route 31 min on 8 threads), flat repair stage with no swap; whole signoff run: PASS; release run: FAIL on levels and record, started before the slice's release run had written its report
+     - +24.6
+     - 0
+     - +51.5 SS, +17.7 FF
+     - 0
+     - 0
+     - 8,814
+     - 1,206.3
+     - make-signoff

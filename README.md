@@ -10,57 +10,56 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 
 ![rob_top after routing](runs/rob_top_final.png)
 
-The routed top (run `top-final-t`): eight slices in two rows, the north row
+The routed top (run `top-signoff-b`): eight slices in two rows, the north row
 as placed and the south row mirrored, with the top's logic in the spine
 between them and the clock entry at the north edge of the central channel.
 
 ## Status
 
-The levels of record are the slice that the clean run of `make signoff` built
-at 9b06a1f (`slice-signoff-a`) and the top that the flow now builds from that
-run's placement (`top-final-t`, 58b8138). The clean run had missed two
-targets. Its top's clock spread reached 106.2 ps at SS, because setup repair
-at global route had swapped one slice's clock delay chain to SLVT. Repairs
-now leave the clock tree alone (2d9671b, 58b8138), and the spread is
-80.4 ps. Its flat timing missed by 3.2 ps on a reset path, which the top reads
-through a slice view that `write_timing_model` writes without the slice's
-derates. A flat repair stage now checks the routed top against the flat
-design and swaps the top's cells on any flat setup miss (104e82d). On
-`top-final-t` the flat design passes before the stage, at +2.8 ps.
+The levels of record are those that `make signoff` built from a clean clone
+of f23a1da (`slice-signoff-b` and `top-signoff-b`,
+`runs/2026-12-26-make-signoff.rst`). Both levels give SIGNOFF PASS in their
+whole runs and the slice in its release run, and every target script passes
+on their data. The
+slice is line for line the slice of the previous clean run at 9b06a1f.
 
-The design is not signed off. `make signoff` has run from a clean checkout
-only at 9b06a1f (5 h 25 min, `runs/2026-12-25-make-signoff.rst`), and not at
-the current commit, whose levels have been built stage by stage as above.
-The open item is in `signoff/pending`. The RTL is frozen at 8a2f7d7.
+The design is not signed off, because the run of `make signoff` itself
+ended in FAIL. In its last wave the floorplan check's make rebuilt the
+slice's final stage while the flat timing and clock skew sessions read the
+slice's SPEF, and both stopped on a syntax error. Run again on the same
+data, the three steps pass. The make rules of the final stages are fixed
+(34afb1e), and `make signoff` has not run since. The open item is in
+`signoff/pending`. The RTL is frozen at 8a2f7d7.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-signoff-a`, 2d9671b | met |
-| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-signoff-a`, 58b8138 | met |
-| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the level check on the slice's release run among them | `top-final-t`, 58b8138 | met |
-| `make signoff` from a clean checkout | SIGNOFF PASS at each level, scripts pass | at 9b06a1f: slice SIGNOFF PASS; top SIGNOFF FAIL on its record alone; flat setup -3.2 ps; clock spread 106.2 ps at SS | clean clone of 9b06a1f, 5 h 25 min | not run at the current commit |
-| Setup at SS, slice, final | met | +7.5 ps | `slice-signoff-a`, whole run | met |
-| Hold at SS and FF, slice, final | met | +28.8 ps, +3.7 ps | `slice-signoff-a`, whole run | met |
-| Setup at SS, top, final, both modes | met | +19.9 ps | `top-final-t`, release run | met |
-| Hold at SS, TT and FF, top, final, both modes | met | +16.0 ps worst (FF) | `top-final-t`, release run | met |
-| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.5 ps at TT, port skew 22.6 ps at SS | `top-final-t`, release run | met |
-| Router violations, slice and top | 0 | 0 (`slice-signoff-a`), 0 (`top-final-t`) | | met |
-| Flat timing, func, SS setup and hold | met | +2.8 ps, +33.3 ps | `make flat-timing` on `top-final-t` with `slice-signoff-a` | met |
-| Flat timing, func, FF setup and hold | met | +338.3 ps, +3.5 ps | same | met |
-| Flat timing, shift, SS and FF | met | +386.8/+63.1 ps (SS), +688.8/+24.9 ps (FF) | same | met |
-| Core skew through the hierarchy | 100 ps | spread 80.4 ps at SS, 59.3 ps at FF | `make clock-skew` on `top-final-t` with `slice-signoff-a` | met |
+| Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock not applicable in the clone) | `slice-signoff-b`, f23a1da | met |
+| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-signoff-b`, 34afb1e | met |
+| Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock not applicable in the clone) | `top-signoff-b`, f23a1da | met |
+| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF FAIL on its level and record checks, 28 checks passed; it started before the slice's release run had written its report and found no slice run (rerun not finished) | `top-signoff-b`, 34afb1e | not met |
+| `make signoff` from a clean checkout | SIGNOFF PASS at each level, scripts pass | both levels pass; flat timing and clock skew stopped on a SPEF being rewritten, floorplan check stopped by hand; all three pass when run again on the same data | clean clone of f23a1da, 5 h 33 min | not met |
+| Setup at SS, slice, final | met | +7.5 ps | `slice-signoff-b`, whole run | met |
+| Hold at SS and FF, slice, final | met | +28.8 ps, +3.7 ps | `slice-signoff-b`, whole run | met |
+| Setup at SS, top, final, both modes | met | +24.6 ps | `top-signoff-b`, whole run | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +51.5 ps (SS), +33.3 ps (TT), +17.7 ps (FF) | `top-signoff-b`, whole run | met |
+| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.2 ps at TT, port skew 22.3 ps at SS | `top-signoff-b`, whole run | met |
+| Router violations, slice and top | 0 | 0 (`slice-signoff-b`), 0 (`top-signoff-b`) | | met |
+| Flat timing, func, SS setup and hold | met | +7.5 ps, +33.3 ps | `make flat-timing` on `top-signoff-b` with `slice-signoff-b`, run again after make signoff | met |
+| Flat timing, func, FF setup and hold | met | +337.9 ps, +3.4 ps | same | met |
+| Flat timing, shift, SS and FF | met | +385.4/+64.2 ps (SS), +687.6/+24.9 ps (FF) | same | met |
+| Core skew through the hierarchy | 100 ps | spread 80.4 ps at SS, 59.2 ps at FF | `make clock-skew` on the same levels, run again after make signoff | met |
 | Fence release latency | 9 cycles | 9 | bench | met |
 | Completion latency | 11 cycles | 11 | bench | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
-| Banned cells, each level | 0 | 0 and 0 | cell report of `slice-signoff-a` and `top-final-t` | met |
+| Banned cells, each level | 0 | 0 and 0 | cell report in make signoff | met |
 | SLVT share, each level | 28% | 2.3% (slice), 2.5% (top) | same | met |
-| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` on `top-final-t` with `slice-signoff-a` | met |
-| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` on `top-final-t` with `slice-signoff-a` | met |
-| Instances | about 25,000 and 17,000 | 26,092 (slice), 8,814 (top) | `slice-signoff-a`, `top-final-t` | CONNS = 28 |
-| Idle power against workload | 15% | 9.8% (1.267 mW against 12.865 mW at TT) | `make idle-power` on `top-final-t` with `slice-signoff-a` | met |
-| Static IR drop, slice's share | 0.5% | 0.353% (VDD), 0.369% (VSS) | `slice-signoff-a`, whole run | met |
-| Static IR drop, top's share | 2.0% | 0.372% (VDD), 0.418% (VSS) | `top-final-t`, release run | met |
-| Static IR drop, summed over the levels | 2.5% | 0.725% (VDD), 0.787% (VSS) | `make ir-sum` on those runs | met |
+| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` in make signoff | met |
+| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` in make signoff | met |
+| Instances | about 25,000 and 17,000 | 26,092 (slice), 8,814 (top) | `slice-signoff-b`, `top-signoff-b` | CONNS = 28 |
+| Idle power against workload | 15% | 9.9% (1.267 mW against 12.865 mW at TT) | `make idle-power` in make signoff | met |
+| Static IR drop, slice's share | 0.5% | 0.353% (VDD), 0.369% (VSS) | `slice-signoff-b`, whole run | met |
+| Static IR drop, top's share | 2.0% | 0.372% (VDD), 0.418% (VSS) | `top-signoff-b`, whole run | met |
+| Static IR drop, summed over the levels | 2.5% | 0.725% (VDD), 0.787% (VSS) | `make ir-sum` in make signoff | met |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
 with 5% derates and the stated uncertainty, on extracted parasitics. The bench
