@@ -690,9 +690,7 @@ table, on ``top-signoff-b`` with ``slice-signoff-b``.
      - State
    * - Signoff
      - Both levels give SIGNOFF PASS in their whole runs in ``make
-       signoff`` at f23a1da, and the slice in its release run. The top's
-       release run failed its level check, because it started before the
-       slice's release run had written its report. The run itself
+       signoff`` at f23a1da and in their release runs. The run itself
        ended in FAIL, because the floorplan check's make rebuilt the
        slice's final stage while flat timing and clock skew read its SPEF.
        Run again on the same data, flat timing (+7.5 ps at SS), clock skew

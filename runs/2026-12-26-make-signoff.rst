@@ -178,8 +178,11 @@ The slice's run on the copy records the same GDS as the top's run reads
 (``build/msig2/rob_slice/6_final.gds``, sha256 95e163e0). The top's run
 started while the slice's run had emptied its folder and not yet written
 its report, which is the likely reason that it found none. This is not
-confirmed. The top's release run was started again once the slice's had
-ended, and was still running when this record was written.
+confirmed. Started again once the slice's run had ended, with ``-j 8``, the top's
+release run passed in 39 min::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top is not bit for bit ``top-final-t``, which was built from the same
 placement and scripts. Its tree stage mirrored 3,068 cells against 3,066,

@@ -768,7 +768,7 @@ decided something is in this folder, named by date and subject.
    * - ``top-signoff-b``
      - f23a1da
      - top, on slice-signoff-b
-     - synthesis to GDS in make signoff at f23a1da (route 31 min on 8 threads), flat repair stage with no swap; whole signoff run: PASS; release run: FAIL on levels and record, started before the slice's release run had written its report
+     - synthesis to GDS in make signoff at f23a1da (route 31 min on 8 threads), flat repair stage with no swap; whole signoff run: PASS; release run: PASS once the slice's release run had ended (a first one, started before that, failed its level check)
      - +24.6
      - 0
      - +51.5 SS, +17.7 FF

@@ -19,8 +19,7 @@ between them and the clock entry at the north edge of the central channel.
 The levels of record are those that `make signoff` built from a clean clone
 of f23a1da (`slice-signoff-b` and `top-signoff-b`,
 `runs/2026-12-26-make-signoff.rst`). Both levels give SIGNOFF PASS in their
-whole runs and the slice in its release run, and every target script passes
-on their data. The
+whole and release runs, and every target script passes on their data. The
 slice is line for line the slice of the previous clean run at 9b06a1f.
 
 The design is not signed off, because the run of `make signoff` itself
@@ -36,7 +35,7 @@ data, the three steps pass. The make rules of the final stages are fixed
 | Whole signoff run, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (lock not applicable in the clone) | `slice-signoff-b`, f23a1da | met |
 | Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `slice-signoff-b`, 34afb1e | met |
 | Whole signoff run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (lock not applicable in the clone) | `top-signoff-b`, f23a1da | met |
-| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF FAIL on its level and record checks, 28 checks passed; it started before the slice's release run had written its report and found no slice run (rerun not finished) | `top-signoff-b`, 34afb1e | not met |
+| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the level check on the slice's release run among them | `top-signoff-b`, 34afb1e | met |
 | `make signoff` from a clean checkout | SIGNOFF PASS at each level, scripts pass | both levels pass; flat timing and clock skew stopped on a SPEF being rewritten, floorplan check stopped by hand; all three pass when run again on the same data | clean clone of f23a1da, 5 h 33 min | not met |
 | Setup at SS, slice, final | met | +7.5 ps | `slice-signoff-b`, whole run | met |
 | Hold at SS and FF, slice, final | met | +28.8 ps, +3.7 ps | `slice-signoff-b`, whole run | met |
