@@ -292,3 +292,57 @@ they are not the cells at fault. The next candidates follow from the table
 and need a rebuild from synthesis or placement, so none was run: keeping
 OA222x2, AO222x2, AO221x1 and AO33x2 out of synthesis, and relieving the
 densest bins.
+
+Wide AND-OR and OR-AND cells kept out
+-------------------------------------
+
+The slice was built again from synthesis at 94ab034 with AO221x1,
+AO221x2, AO222x2, OA222x2, OA211x2 and AO33x2 added to the flow's avoid
+list, so that neither synthesis nor repair used them. The flow ran on
+4 threads beside ``make signoff``, and the route was stopped after
+iteration 1. The baseline is the slice of that ``make signoff``, built
+from the same commit on 8 threads, whose route repeated ``slice-signoff-b``
+pass for pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Wide cells kept out
+   * - Synthesized cell area
+     - 3,161.6 um2
+     - 3,260.5 um2
+   * - Instances at global route
+     - 26,092
+     - 26,555
+   * - Setup at global route
+     - -7.4 ps (TNS -71.9 ps)
+     - -6.7 ps (TNS -100.8 ps)
+   * - Hold at FF at global route
+     - +11.5 ps
+     - +9.5 ps
+   * - Wire length after iteration 0
+     - 190,262 um
+     - 196,870 um
+   * - Violations after iteration 0 (M2 keep-out)
+     - 12,261 (3,981)
+     - 9,778 (1,977)
+   * - CPU time of iteration 0
+     - 2:34:35
+     - 2:30:01
+   * - Violations after iteration 1 (M2 keep-out)
+     - 2,392 (726)
+     - 1,818 (282)
+   * - CPU time of iteration 1
+     - 4:16:41
+     - 4:26:55
+
+The M2 keep-out markers fell by half and each pass's count by a fifth,
+but the CPU time of each pass did not move, so the route would take as
+long as before. The markers are therefore not what sets the route's time,
+and the change cost 3% of cell area, so it was not kept.
+This is the third change judged against the route time, after the layer
+adjustments with the scan order and the router's access setting. None of
+them is in the flow, and the slice's route stays at about 2 h 40 min on
+8 threads.
