@@ -8,9 +8,9 @@ macros, so the block contains 32 SRAM macros. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the register ring clock ``ring_clk`` at 200 MHz
 (5.0 ns). Outline, layers and pins below are read from the views written by
 ``make views`` from the final databases that ``make signoff`` built at
-commit f23a1da: ``top-signoff-b`` for the top, on ``slice-signoff-b`` for the
-slice. The block is not signed off as a whole, and the items still open are
-listed in `Open items`_.
+commit 94ab034: ``top-signoff-c`` for the top, on ``slice-signoff-c`` for the
+slice. That run passed every step, so the block is signed off at that
+commit and released as 1.0. What is still open is listed in `Open items`_.
 
 Views
 -----
@@ -410,7 +410,7 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-signoff-b`` with ``slice-signoff-b``, is:
+``make clock-skew`` on ``top-signoff-c`` with ``slice-signoff-c``, is:
 
 .. list-table::
    :header-rows: 1
@@ -422,17 +422,17 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 616.5
-     - 663.4
+     - 622.2
+     - 662.9
      - 359.5
-     - 396.9
+     - 396.6
    * - Slices (8 x 4,429)
-     - 611.2
-     - 691.6
-     - 354.2
-     - 413.4
+     - 610.7
+     - 691.4
+     - 353.9
+     - 413.3
 
-The spread over all core registers is 80.4 ps at SS and 59.2 ps at FF,
+The spread over all core registers is 80.7 ps at SS and 59.4 ps at FF,
 within the target of 100 ps. 56.9 ps of it at SS lies inside each slice.
 
 Clock budget
@@ -442,7 +442,7 @@ Every core register of both levels aims at one clock arrival at SS, set by
 the top's tree stage (Design specification, Clock budget). The port budgets of
 ``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
 the top's registers, so the chip's clock must reach ``clk`` early by that
-mean. On ``top-signoff-b`` signoff reports it as:
+mean. On ``top-signoff-c`` signoff reports it as:
 
 .. list-table::
    :header-rows: 1
@@ -453,15 +453,15 @@ mean. On ``top-signoff-b`` signoff reports it as:
      - TT
      - FF
    * - Mean clock arrival at the top's ``clk`` port registers (ns)
-     - 0.603
-     - 0.447
-     - 0.357
+     - 0.604
+     - 0.449
+     - 0.358
    * - Worst port register from that mean (ns)
-     - 0.023
-     - 0.016
-     - 0.018
+     - 0.020
+     - 0.017
+     - 0.019
 
-These figures rest on the slice's view of ``slice-signoff-b``. The chip's
+These figures rest on the slice's view of ``slice-signoff-c``. The chip's
 clock at ``clk`` is modelled with a ``BUFx2`` driver, and a slower edge adds
 to every figure above.
 
@@ -512,7 +512,7 @@ The block has 35 chains holding 36,826 scan flops. Bits 4i to 4i+3 of
 ``scan_in`` and ``scan_out`` belong to slice i, bits 32 and 33 to the top's
 ``clk`` registers and bit 34 to its ``ring_clk`` registers. The lengths below
 were traced on the final netlists by ``sim/scan_chains.py`` (top ``6_final.v``
-of ``top-signoff-b`` with slice ``6_final.v`` of ``slice-signoff-b``). Every scan
+of ``top-signoff-c`` with slice ``6_final.v`` of ``slice-signoff-c``). Every scan
 flop passes its data inverted, so a chain of odd length delivers the
 complement of what was shifted in.
 
@@ -629,7 +629,7 @@ must be budgeted by the chip.
      - 0.787%
 
 The figures come from ``make ir-sum`` on the signoff runs of both levels
-(the whole runs of ``top-signoff-b`` and ``slice-signoff-b`` in ``make
+(the release runs of ``top-signoff-c`` and ``slice-signoff-c`` in ``make
 signoff``), at TT and 0.7 V. Each slice counts with the power of
 its own bench's workload run, 20.1 mW at one record a cycle, so the top's run puts eight slices at full
 rate on the top's grid, which is more than the NIC's sustained rate. That analysis
@@ -637,8 +637,8 @@ holds every M9 strap at the supply over its full length
 (``build/signoff/rob_top/ir/VDD.tcl``), not at points 50 um apart, so the
 drop with the chip's feed points has not been measured.
 
-Standard-cell power at TT is 12.86 mW in the workload window and 1.27 mW
-idle (9.9%, ``make idle-power`` on ``top-signoff-b`` with ``slice-signoff-b``),
+Standard-cell power at TT is 12.87 mW in the workload window and 1.27 mW
+idle (9.9%, ``make idle-power`` on ``top-signoff-c`` with ``slice-signoff-c``),
 within the specification's 15%. Each ring macro counts 1.2 mW (Design
 specification, Power).
 
@@ -673,14 +673,15 @@ itself and the views keep the scan arcs of both modes.
        slice's SDC.
    * - Paths inside the block between the slices and the top
      - Not in the views. The top was timed on the slice's abstract and
-       repaired against the flat design, which passes at +7.5 ps at SS
-       (``make flat-timing`` on ``top-signoff-b`` with ``slice-signoff-b``).
+       repaired against the flat design, which passes at +10.8 ps at SS
+       (``make flat-timing`` on ``top-signoff-c`` with ``slice-signoff-c``).
 
 Open items
 ----------
 
-The figures below are those of ``signoff/pending`` and the README's status
-table, on ``top-signoff-b`` with ``slice-signoff-b``.
+``signoff/pending`` is empty. The items below are open outside the
+signoff command and the target scripts, on ``top-signoff-c`` with
+``slice-signoff-c``.
 
 .. list-table::
    :header-rows: 1
@@ -688,14 +689,19 @@ table, on ``top-signoff-b`` with ``slice-signoff-b``.
 
    * - Item
      - State
-   * - Signoff
-     - Both levels give SIGNOFF PASS in their whole runs in ``make
-       signoff`` at f23a1da and in their release runs. The run itself
-       ended in FAIL, because the floorplan check's make rebuilt the
-       slice's final stage while flat timing and clock skew read its SPEF.
-       Run again on the same data, flat timing (+7.5 ps at SS), clock skew
-       (80.4 ps at SS) and the floorplan check pass. The make rules are
-       fixed, and ``make signoff`` has not run since.
+   * - Flat hold at FF
+     - +3.9 ps in ``func`` (``make flat-timing``), the smallest margin
+       of the release. A change to the chip's clock at ``clk`` or to the
+       slices' placement moves it first.
+   * - Slice route time
+     - About 2 h 40 min on 8 threads, which keeps ``make signoff`` at
+       about 5 hours. Three changes were judged against it and none was
+       kept (runs/2026-12-25-slice-route-time.rst).
+   * - Repeatability of the top
+     - The top is not bit for bit the same across runs of the same
+       scripts on 8 threads. Its first routing pass differed between
+       three runs (4,372, 4,461 and 4,571 violations), and its figures
+       by a few ps.
    * - Timing of the slice's view
      - ``write_timing_model`` leaves the slice's derates out of the view,
        so the top's own timing of a path into a slice can read a few ps

@@ -54,7 +54,8 @@ check-floorplan-final-%: $(BUILD)/%/6_final.odb
 	@grep -E '^(ok|FAIL|check_floorplan)' $(BUILD)/$*/reports/6_final_floorplan.rpt
 
 # one level's whole signoff run, in the folder that ir-sum reads
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures, and
+# SIGNOFF_FLAGS=--release applies the release bars, as for a release.
 SIGNOFF_FLAGS ?=
 
 signoff-run-%:

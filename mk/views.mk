@@ -13,8 +13,8 @@ TOP_VIEWS_DIR = $(VIEWS_DIR)/rob_top
 
 # runs of the final databases, by content: level, run, commit, sha256 of 6_final.odb
 VIEWS_RUNS := \
-	rob_slice:slice-signoff-b:f23a1da:20cbdb9b9ae896cbc88581214de007390edc04695bcc34c6b8516b45d27024e3 \
-	rob_top:top-signoff-b:f23a1da:0beb68d86ef029827ec6f27c1aa876d9a0cb92dad25e703fe722ae7276b7df63
+	rob_slice:slice-signoff-c:94ab034:20cbdb9b9ae896cbc88581214de007390edc04695bcc34c6b8516b45d27024e3 \
+	rob_top:top-signoff-c:94ab034:b489a7f50fe6324122a39fdd88a973435255178ce39945ca4e50eee76aefaab1
 
 .PHONY: views
 

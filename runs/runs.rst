@@ -777,3 +777,27 @@ decided something is in this folder, named by date and subject.
      - 8,814
      - 1,206.3
      - make-signoff
+   * - ``slice-signoff-c``
+     - 94ab034
+     - slice, 28
+     - RTL to GDS in make signoff with the release bars at 94ab034 (route on 8 threads), bit for bit slice-signoff-b; release run: PASS
+     - +7.5
+     - 0
+     - +30.9 SS, +3.9 FF
+     - 0
+     - 0
+     - 26,092
+     - 3,894.4
+     - make-signoff-release
+   * - ``top-signoff-c``
+     - 94ab034
+     - top, on slice-signoff-c
+     - synthesis to GDS in make signoff with the release bars at 94ab034 (route 31 min on 8 threads), flat repair stage with no swap; release run: PASS; every target script passes; release 1.0
+     - +29.1
+     - 0
+     - +52.8 SS, +15.6 FF
+     - 0
+     - 0
+     - 8,814
+     - 1,206.3
+     - make-signoff-release
