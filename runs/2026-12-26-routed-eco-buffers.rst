@@ -151,3 +151,24 @@ threads, the slew branch of ``repair_design`` (it changed nothing here) and
 the make rule itself (only ``make -n``) were not run either. The routed
 levels of record need no buffer, so the stage stays out of the flow's
 chain.
+
+The make rule on the release's top
+----------------------------------
+
+``make buffer-eco-rob_top SLICE_STAGE=6_final`` was run on a copy of the
+build that ``make signoff`` made at 94ab034 (``top-signoff-c``), from a
+checkout of that commit, on 8 threads. Make went straight to the stage and
+remade nothing before it. Without ``SLICE_STAGE=6_final`` a first attempt
+began to rebuild the slice's abstract from ``3_place``, the make default,
+and was stopped. The stage added 32 buffers and routed them clean::
+
+   eco_route: 32 cells added, 0 resized, 0 removed
+   eco_route: 69 nets to route
+   eco_route: 88 nets keep their wires and leave their spacing rule for the route
+   eco_route: 69 nets rerouted, 93 other nets rewritten by the router, 0 router violations, 0 open nets, every net routed
+   eco_route: rerouted setup 29.1 ps, hold 55.9 ps at ss and 20.8 ps at ff, 0 and 0 nets over the slew limit
+
+The detailed route took 16 min (158 violations after the first pass),
+and the stage 20 min in all. FF hold went from +15.6 to +20.8 ps, and setup
+stayed at +29.1 ps. The final stage, GDS and signoff were again not run on
+its output, and the release keeps ``top-signoff-c`` without it.
