@@ -247,3 +247,129 @@ error on the slice's 190.9 ps) and the idle cost of the added buffers (about
      - minor
      - Not changed in this run, to keep one change at a time on the tree.
      - Hold buffer count of the tree stage
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (design specification, Release 1.1) was reviewed in
+the same way, and so was the written change of the interface document and the
+design specification. The 1.1 bench will extend the ``registers``,
+``reset_core`` and ``reset_ring`` runs (E5), and the ECO level is judged by its
+own signoff run (``signoff/rob_top_eco.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The ECO replaces the last gate of each counter bit's next-state cone
+       and sweeps the old gates. Equivalence passes, but sign-off's frozen
+       placement check counts every removed cell of the start database, so
+       the ECO level fails sign-off.
+     - serious
+     - The ECO removes no cell. One new cell stands in front of each
+       counter flop's D pin (an AND-OR on the bits that a sum can reach, an
+       AND with the inverted read select above them), and a goal holds the
+       removed cells at 0.
+     - ECO level's signoff run: the ``frozen`` check and the
+       ``cells_removed`` goal
+   * - E2
+     - ``make signoff`` for 1.1 builds the top again, and the top differs
+       from build to build (4,372, 4,461 and 4,571 first-pass route
+       violations, setup +17.3, +24.6 and +29.1 ps, from builds at
+       different commits). The ECO could then run on a top that is not the
+       released one, and the frozen check would compare that top with
+       itself.
+     - serious
+     - The ECO stage checks that its base is the release by a digest of the
+       layout's content that does not depend on the machine, and stops
+       otherwise.
+     - The ECO stage's base check, on the rebuilt base and once on a
+       different database, where it must stop
+   * - E3
+     - A 1.1 driver that adds up its reads runs on a 1.0 part (reads of 5
+       and then 8 give 13 drops for 8), or a 1.0 tool that takes
+       differences runs on a 1.1 part and reports -2.
+     - medium
+     - ``ID`` reads 0x0B51 from 1.1, and the register table states the read
+       side effect and the release that has it.
+     - 1.1 bench, ``ID`` read in the ``registers`` run; register table of
+       the interface document
+   * - E4
+     - A read select decoded from the request, the acknowledge, the write
+       flag and the address alone wins over the core reset at the new D-pin
+       cells. At the first edge of a core reset the synchronized request can
+       still be high, since its synchronizer is cleared at that same edge. A
+       read of ``DONE_DROPS`` there, with a sum of 1, loads 1 where the RTL
+       clears the counter to 0. The next edge clears it and no port shows
+       it, but the next-state functions differ and equivalence fails.
+     - serious
+     - The read select holds only while the core is out of reset, so the
+       reset keeps its priority at the D pins as in the RTL.
+     - ECO level's signoff run, ``equiv`` check
+   * - E5
+     - ``eco/`` patches the RTL alone, so the ECO level's design file runs a
+       copy of the 1.0 bench and model on the 1.1 RTL. Its bench check fails
+       8 of the 12 runs, with ``register 00 read 0b51, expected
+       0b50..0b50`` in ``registers``, ``reset_core``, ``reset_ring`` and
+       ``reset_both``, and ``register 11 read 0010, expected 0013..0013`` in
+       ``errors``. E3 and the meetings of the interface then have no test.
+     - serious
+     - The model and bench of 1.1 come as a patch in ``eco/`` beside the
+       RTL's, within the twelve runs: ``ID`` 0x0B51, a counter that each
+       read clears, with a range for the drops that may fall on either side
+       of the read's edge, and the new meetings in the ``registers``,
+       ``reset_core`` and ``reset_ring`` runs.
+     - ECO level's signoff run, ``bench`` check (1.1 bench, ``registers``,
+       ``reset_core`` and ``reset_ring`` runs)
+   * - E6
+     - With the base check of E2, a ``make signoff`` whose rebuilt top does
+       not repeat the release stops at the ECO stage, so release 1.1 could
+       not be signed off from a clean checkout.
+     - medium
+     - The base's RTL and scripts are those of release 1.0, and a clean
+       rebuild at the release's commit repeats the top's layout, so the
+       rebuilt base passes the check. A base that differs stops the stage,
+       which is the purpose of the check, and is not worked around.
+     - The ECO stage's base check on the base that ``make signoff`` rebuilt
+
+The following cases were worked through the written change and the patched
+RTL and were found sound.
+
+* A drop in the sum register, in the register of the slices' pulses or on a
+  slice's drop output at the edge of a read is returned by the next read, and
+  by no other.
+* Two reads in a row are many core cycles apart, because the node starts a
+  request only after the acknowledge of the last one has fallen. Each sum
+  falls between two reads or is loaded by one.
+* A saturated counter reads 0xFFFF and restarts from the sum of the read's
+  edge. A counter one sum short of saturation returns its count and keeps the
+  sum, where release 1.0 would have saturated.
+* A read and a write never meet, since the ring carries one access at a time.
+* A core reset in any phase of the handshake clears the counter. A read that
+  the core performed just before the reset reached it can be answered with
+  status 1, and its count is lost with the rest of the counter, as the
+  interface states. While the core is in reset its request synchronizer is
+  held clear, and the reset wins at the counter. The ring node lowers the
+  request when it sees the reset, well before the core leaves it, so no read
+  answered with status 1 is performed afterwards.
+* A ring reset before the core has performed a read clears the request
+  synchronizer, and nothing is read. A ring reset after the read is
+  performed can lose the response or cut it off after its header, which is
+  the stated case. The request is low for at least two ring cycles before the
+  core's crossing leaves reset, and the node has no retry, so no read is
+  performed twice. Both resets together lose no more than the two alone.
+* A read at the edge at which the pipeline's clock gate closes finds the sum
+  already 0, since the gate stays open while any stage holds a drop.
+* No flop is added, so the scan chains and their shift are unchanged.
+* The read select takes the write flag and address that the handshake holds,
+  as the write select does, and the functional constraints already bound
+  every path from them to ``clk`` registers.
+* Fillers give way to the new cells. The frozen check does not count them,
+  and a routed top with one filler taken out gives no change of placement and
+  0 removed cells.

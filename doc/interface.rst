@@ -8,6 +8,11 @@ order in which the connection's entries were issued. Everything that can be
 seen at the ports and registers is given here. The pipeline behind the ports is
 described in the design specification.
 
+This document describes release 1.1. Release 1.0 differs only in three
+registers. Its ``ID`` reads 0x0B50, and a read of ``DONE_DROPS`` or
+``ISSUE_DROPS`` does not clear the counter. Each place where the releases
+differ says so.
+
 Throughout this document a cycle is a period of ``clk``. A transfer on a
 valid/ready port happens at the rising edge that ends a cycle in which both
 valid and ready are high. A valid-only port transfers at every edge that ends a
@@ -343,6 +348,30 @@ Meetings on one resource
        registers answer normally.
    * - A register access during a ring reset
      - Lost: no response frame is sent.
+   * - From release 1.1, a read of ``DONE_DROPS`` or ``ISSUE_DROPS`` at the
+       edge at which the top adds a sum of drops to that counter
+     - The read returns the count held before the edge. The counter is
+       loaded with that sum instead of adding it, so those drops are
+       returned by the next read.
+   * - From release 1.1, a counter read while drops are earlier in the drop
+       path (on a slice's drop output, or in the top's register of the
+       slices' drop pulses)
+     - Not affected by the read. The drops are added one or two edges after
+       it and returned by the next read.
+   * - A read and a write of one counter
+     - Cannot meet. The ring carries one access to this block at a time, and
+       the core performs each access alone at an edge of its own.
+   * - A counter read during a core reset
+     - Status 1 and data 0. The read clears nothing. A read that the core
+       performed just before the reset reached it can also be answered with
+       status 1. Its count is then lost, as the reset clears the counter in
+       any case.
+   * - From release 1.1, a counter read whose response a ring reset loses
+     - The core may have performed the read before the reset reached it. The
+       counter is then cleared and the count that the response carried is
+       lost. This also holds for a response cut off after its header word.
+       The next read returns the drops counted after the lost read if it
+       was performed, and after the read before it if not.
    * - Completion records and retire notices of one connection
      - The order between the two east ports is free.
 
@@ -471,8 +500,9 @@ forwarded. A header that is not followed by a data word is dropped without a
 response.
 
 If the core reset is seen in the same ring cycle as the acknowledge of a core
-register access, the response has status 1. A write may then have been
-performed, but the core reset clears the register in any case.
+register access, the response has status 1. A write, or from release 1.1 a
+counter read, may then have been performed, but the core reset clears the
+register in any case.
 
 The response to a ring-domain register leaves within 4 ring cycles of the
 request's last word. The response to a core register leaves within 16 ring
@@ -491,7 +521,8 @@ cycles.
      - ``ID``
      - ring
      - read
-     - 0x0B50, the block's identifier
+     - The block's identifier, 0x0B51 from release 1.1 (0x0B50 in release
+       1.0)
    * - 0x01
      - ``CONFIG``
      - ring
@@ -506,19 +537,38 @@ cycles.
    * - 0x11
      - ``DONE_DROPS``
      - core
-     - read, write
-     - Done events dropped, saturating at 0xFFFF. A write loads the value.
-       Cleared by a core reset.
+     - read (clears), write
+     - Done events dropped, saturating at 0xFFFF. From release 1.1 a read
+       returns the count and clears it. A read in release 1.0 does not
+       clear it. A write loads the value. Cleared by a core reset.
    * - 0x12
      - ``ISSUE_DROPS``
      - core
-     - read, write
-     - Issue records dropped, saturating at 0xFFFF. A write loads the value.
-       Cleared by a core reset.
+     - read (clears), write
+     - Issue records dropped, saturating at 0xFFFF. From release 1.1 a read
+       returns the count and clears it. A read in release 1.0 does not
+       clear it. A write loads the value. Cleared by a core reset.
 
 A drop is included in its counter no later than 16 cycles after the event or
 record was at the west port. If a write to a counter meets an increment, the
 written value is loaded and that increment is lost.
+
+From release 1.1 a read of ``DONE_DROPS`` or ``ISSUE_DROPS`` clears the
+counter. The core performs the read at one edge of ``clk``. The response
+carries the count held before that edge, and the counter is loaded with the
+drops that would have been added at that edge, so they are returned by the
+next read. No drop is lost or returned twice, unless a core reset clears the
+counter first or a ring reset loses the response (see
+`Meetings on one resource`_). A drop is returned by the first read that the
+core performs more than 16 cycles after its event or record was at the west
+port, or by an earlier read. A saturated counter reads 0xFFFF and then counts
+again from the drops of the read's edge, so the drops beyond saturation are
+lost as in release 1.0. A write is not changed by release 1.1.
+
+Software tells the releases apart by ``ID``. A driver that adds up its reads
+counts too much on a release 1.0 part, whose reads do not clear (reads of 5 and
+then 8 mean 8 drops, not 13), and a tool that takes the difference of two reads
+can get a negative count on a release 1.1 part.
 
 Resets
 ------
@@ -557,7 +607,8 @@ From no later than 3 ring cycles after ``ring_rst_n`` falls until it rises,
 ``ring_out_strobe`` is 0 and frames on ``ring_in`` are lost. The node takes a frame whose header arrives 4 or more ring cycles
 after ``ring_rst_n`` rises. A ring reset alone leaves the core running: the
 traffic ports are not affected, and a core register write that the core had
-already performed stays performed.
+already performed stays performed. From release 1.1 the same holds for a
+counter read, so the counter stays cleared although its response is lost.
 
 After a core reset, a connection must not issue again until every done event
 from before the reset has arrived or can no longer arrive. An event that

@@ -283,8 +283,8 @@ Top
      - Round-robin grant and select chain for the notices, retire port
        register
    * - ``rob_regs``
-     - Ring node (``ring_clk``), registers and counters (``clk``), request
-       and acknowledge crossing
+     - Ring node (``ring_clk``), registers, drop counters and their drop
+       pipeline (``clk``), request and acknowledge crossing
    * - ``rob_clock_ctrl``
      - Reset synchronizers for both domains, reset pipelines to the slices,
        one root clock gate beside each slice
@@ -391,9 +391,9 @@ is set, while its reset is asserted, or while ``scan_en`` is high. Inside the
 slice every done word, context entry, queue and FIFO stage has its own gate,
 and the reset is part of every gate's enable. The top's registers are gated
 the same way: each steering register on its slice's valid, the skid, merge and
-select stages on their valids, and the counters on their increments. With no
-traffic only the input port registers, the synchronizers and the clock trunk
-run.
+select stages on their valids, and the counters on their increments, on
+writes and, from release 1.1, on reads. With no traffic only the input port
+registers, the synchronizers and the clock trunk run.
 
 Every flop has a synchronous reset, because no scan flop of the kit has an
 asynchronous one. Each reset is synchronized by two flops in its own domain,
@@ -408,7 +408,9 @@ takes the data and lowers the request. The ring side starts a new request only
 when the synchronized acknowledge is low. A ring reset lowers the request, so
 the core side never sees a spurious rising request. While the core reset is
 seen in the ring domain, the ring side answers core-register requests with
-status 1 and abandons a request in flight.
+status 1 and abandons a request in flight. From release 1.1 a read of a drop
+counter also clears the counter at the edge at which the core performs it (see
+`Release 1.1`_).
 
 The minimum reset length covers the slowest of these: the synchronizer (two
 cycles), the reset pipeline (two cycles), the slice's own reset register (one
@@ -493,6 +495,90 @@ extractor leave out the coupling capacitance (195.8 ps against 244.4 ps on
 budgets are counted from the mean register arrival, so the chip's clock must
 reach ``clk`` early by the block's mean insertion delay, which signoff reports as the clock arrival at SS, TT and FF.
 
+Ring macro clock
+~~~~~~~~~~~~~~~~
+
+The four ring macros of a slice are clocked ahead of its registers. The tree
+stage takes their clock pins off before the tree is built and joins each to
+the nearest leaf of ``clk``, which mostly drives clock gates, so a macro sees
+the edge about one gate and two buffers before the registers behind those
+gates (``flow/cts.tcl``). The lead is the late clock arrival at the latest
+``clk`` register less that at the earliest macro. ``make clock-skew``
+reports it beside the register spread at SS and FF and fails when it is
+above 200 ps.
+
+The lead pays for the hold of the macros' inputs. The macro's model is
+typical only and asks for 50 ps of hold at every corner, while its write
+data and address come from the write queue's flops through one or two cells.
+At FF the shortest such path takes 64.2 ps from the flop's clock pin to
+``wd_in``, and the hold is met by +11.5 ps. Every picosecond of lead counts
+in that margin, so the lead must not shrink by more than 11.5 ps.
+
+The same lead costs setup on the paths into the macros and hold on the paths
+out of them. The table gives each macro path's worst slack on the final
+database of ``slice-signoff-c`` with its SPEF, and the lead at which that
+path would reach zero slack with the rest of the path unchanged (its slack
+plus the late clock arrival of its register less that of its macro).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 18 26
+
+   * - Path
+     - Corner
+     - Slack (ps)
+     - Lead at zero slack (ps)
+   * - Read address, pick register to ``addr_in``, setup
+     - SS
+     - +183.0
+     - 254.5
+   * - Read data, ``rd_out`` to the formatter's retire registers, hold
+     - SS
+     - +189.7
+     - 227.8
+   * - Read data, ``rd_out`` to the formatter's retire registers, hold
+     - FF
+     - +193.1
+     - 208.6
+   * - Read data, ``rd_out`` to the formatter's retire registers, setup
+     - SS
+     - +586.2
+     - none, the path gains from the lead
+   * - Write data and address into the macro, hold
+     - FF
+     - +11.5
+     - none, the path gains from the lead
+
+The read data's hold at FF sets the bound. The read data changes 196.2 ps
+after the macro's clock (218 ps in the model, less the macro's early derate
+of 10%) and passes two ``AO21`` cells of the formatter (37.1 ps at FF). The
+capturing register needs 3.4 ps of hold and 8 ps of uncertainty, and the
+macro's own branch of the tree reads 13.3 ps earlier in the early analysis
+than in the late one. This leaves 208.6 ps. The limit is 200 ps, below that
+bound. It is held on the whole block, where the latest register can sit in
+another slice than the earliest macro, so the figure includes the skew
+between slices and is larger than the lead that any macro path sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - Macro clock pins, earliest to latest
+     - 555.1 to 611.3
+     - 337.1 to 380.8
+   * - Lead inside each slice
+     - 112.5
+     - 47.5
+   * - Lead over the block (limit 200)
+     - 136.3
+     - 76.2
+
+The figures are from ``make clock-skew`` on ``top-signoff-c`` with
+``slice-signoff-c``.
+
 Protocol rules settled by the models
 ------------------------------------
 
@@ -529,6 +615,12 @@ The RTL is frozen at commit 8a2f7d7, with CONNS = 28. The slice's outline
 below was derived from that netlist. A later change to the RTL needs a reason
 from a timing or power report, a review finding or a failing test, and is
 listed here with that reason.
+
+Release 1.1 changes ``rob_core_regs`` and ``rob_ring_node``, because a read
+of a drop counter now clears it and ``ID`` tells the releases apart (see
+`Release 1.1`_). The change is the patch in
+``eco/``, which the build applies to a copy of the RTL, so ``rtl/`` stays as
+released in 1.0.
 
 Sizes and margins
 -----------------
@@ -711,3 +803,57 @@ removes every logic cell with a drive below x1 (fill and tap cells stay),
 every latch other than the integrated clock gate, and the full-adder and
 majority cells. SLVT cells may make up at most 28% of the instances at each
 level.
+
+Release 1.1
+-----------
+
+Release 1.1 makes ``DONE_DROPS`` and ``ISSUE_DROPS`` clear on read, so that
+software that reads a counter once per collective phase counts every drop
+once. In release 1.0 a drop that falls between a read and the write that
+clears the counter is lost. ``ID`` reads 0x0B51 instead of 0x0B50, so that
+software can tell the releases apart. The ports, the slices,
+``CLOCK_FORCE``, ``CONFIG``, the response timing and scan are those of
+release 1.0.
+
+*Counters.* Each slice reports its drops as registered pulses. The top
+registers the pulses of all eight slices, sums them at the next edge
+(``done_drop_sum``, ``issue_drop_sum``) and adds each sum to its counter at the
+edge after that, saturating at 0xFFFF. A sum stands in its register for one
+edge only, because the pipeline's clock gate stays open while any of its
+stages is not zero. The core performs a register access at the edge at which
+the synchronized request is high and the acknowledge is still low. At the edge
+of a counter read the read data register takes the counter, and the counter is
+loaded with the sum of that edge instead of adding it. A drop anywhere in the
+pipeline at that edge is therefore returned by the next read. A write has
+priority over the sum, as in release 1.0. The core reset has priority over
+writes, reads and the sum. Each counter's clock gate is enabled by a sum, a
+write, a read or the reset. The read select is decoded from the write flag and
+address that the handshake holds, as the write select is, so the crossing and
+its constraints are unchanged.
+
+*Build.* Release 1.1 is built as a functional ECO on the routed database of
+the signed-off release 1.0 top, not by changing the top's RTL or scripts. The
+build makes the release 1.0 top again from its own RTL and scripts, and a clean
+rebuild at the release's commit repeats its layout, while the database's bytes
+differ from one machine to another. The ECO stage therefore checks its base
+against the release by the sha256 of the DEF written from it, which holds the
+netlist, placement, pins and wires and not the database's own encoding, and
+stops if they differ.
+
+In front of the D pin of each of the 32 counter flops the ECO places one new
+cell. For the bits that a sum can reach (4:0 of ``DONE_DROPS`` and 3:0 of
+``ISSUE_DROPS``) it is an AND-OR that takes the sum on a read and the old next
+state otherwise. Above them it is an AND with the inverted read select. The
+cone that fed each D pin is left as it was. The read select is decoded from
+the synchronized request, the acknowledge, the write flag and the address, and
+holds only while the core is out of reset, so that the reset keeps its
+priority at the D pins as in the RTL. Further new cells add the read select to
+each counter's clock-gate enable and set bit 0 of the response to an ``ID``
+read. No flop is added, so the scan chains are those of release 1.0.
+
+The new cells take sites held by fillers, which the frozen check does not
+count and the final stage places again. No cell of the base is removed, moved
+or resized. Sign-off's frozen check compares the result with the released
+database (ports, pins, pin order, outline, clock tree and placement), and a
+goal holds the removed cells at 0. The equivalence reference is the patched
+RTL synthesized by the top's own script.

@@ -50,7 +50,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.sha
 buffer-eco-%: $(BUILD)/%/5_3_eco_route.odb ;
 
 $(BUILD)/%/5_3_eco_route.sha: FORCE $(BUILD)/%/5_3_eco.odb
-	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/eco_route.tcl $(BACKEND_COMMON) \
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/eco_route.tcl flow/eco_common.tcl $(BACKEND_COMMON) \
 	    $(BUILD)/$*/5_3_eco.odb
 
 $(BUILD)/%/5_3_eco_route.odb: $(BUILD)/%/5_3_eco_route.sha

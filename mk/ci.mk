@@ -8,7 +8,10 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-signoff ci-flow ci-early ci-checks
 	@echo "ci: pass"
 
-ci-signoff: ci-signoff-rob_slice ci-signoff-rob_top
+ci-signoff: ci-signoff-rob_slice ci-signoff-rob_top ci-signoff-rob_top_eco
+
+# the release 1.1 level runs on the patched copy
+ci-signoff-rob_top_eco: eco-sources
 
 ci-signoff-%:
 	@mkdir -p $(CI_OUT)

@@ -20,3 +20,78 @@ $(ECO_SRC)/applied.sha: $(ECO)/sources.sha
 	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@cp $< $@
+
+# equivalence reference: the patched RTL through the top's own synthesis script
+$(ECO)/1_synth.sha: FORCE $(ECO_SRC)/applied.sha
+	@$(STAMP) $@ "yosys=$(YOSYS_VERSION)" "CONNS=$(CONNS)" -- flow/rob_top/synth.tcl flow/settings.tcl \
+	    flow/rob_top/settings.tcl $(CELLLIST)/banned.txt $(call rtl_files,rob_top_eco)
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.sha $(CELLLIST)/banned.txt
+	@mkdir -p $(ECO)/logs
+	@echo "1_synth eco: log in $(ECO)/logs/1_synth.log"
+	@DESIGN=rob_top BUILD_DIR=$(ECO) CELLLIST_DIR=$(CELLLIST) CONNS=$(CONNS) RTL_FILES="$(call rtl_files,rob_top_eco)" \
+	    OUT=$@ $(YOSYS) -c flow/rob_top/synth.tcl > $(ECO)/logs/1_synth.log 2>&1 \
+	    || { tail -n 40 $(ECO)/logs/1_synth.log; exit 1; }
+	$(CELL_REPORT) $@ > $(ECO)/1_synth_cells.rpt || { cat $(ECO)/1_synth_cells.rpt; exit 1; }
+
+# The ECO runs on the released top's routed database. The base is named by the sha256 of the DEF that
+# OpenROAD writes from it, which repeats where the database's own bytes do not.
+RELEASE_TOP_LAYOUT := de4e2f3b3c4c29fabc4f226c4af2a4cd3a01744459231d86e15651138381a8ab
+ECO_BASE := $(BUILD)/rob_top
+ECO_TOP := $(BUILD)/rob_top_eco
+ECO_ENV = DESIGN=rob_top BUILD_DIR=$(ECO_TOP) CELLLIST_DIR=$(CELLLIST) SDC_FUNC=constraints/rob_top_func.sdc \
+	SDC_SHIFT=constraints/rob_top_shift.sdc THREADS=$(TOP_THREADS)
+
+define eco_stage
+	@mkdir -p $(ECO_TOP)/logs
+	@echo "$(1) rob_top_eco: log in $(ECO_TOP)/logs/$(1).log"
+	@$(ECO_ENV) $(2) > $(ECO_TOP)/logs/$(1).log 2>&1 || { tail -n 40 $(ECO_TOP)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: eco-rob_top eco-base-check-fails
+
+eco-rob_top: $(ECO_TOP)/6_final.gds $(ECO)/1_synth.v
+	@grep -h '^eco:' $(ECO_TOP)/logs/7_2_route.log
+
+$(ECO_TOP)/7_2_route.sha: FORCE $(ECO_BASE)/6_final.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" "base=$(RELEASE_TOP_LAYOUT)" -- flow/rob_top/eco_clear_on_read.tcl \
+	    flow/eco_common.tcl flow/backend.tcl flow/openroad.tcl flow/settings.tcl flow/rob_top/settings.tcl $(CELLLIST)/banned.txt \
+	    constraints/rob_top_func.sdc $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final_ss.spef $(ECO_BASE)/6_final_ff.spef
+
+$(ECO_TOP)/7_2_route.odb: $(ECO_TOP)/7_2_route.sha
+	$(call eco_stage,7_2_route,BASE_ODB=$(ECO_BASE)/6_final.odb BASE_DIGEST=$(RELEASE_TOP_LAYOUT) \
+	    $(OPENROAD_TOP) flow/rob_top/eco_clear_on_read.tcl)
+	@grep -h '^eco:' $(ECO_TOP)/logs/7_2_route.log
+
+# fill, netlists, DEF and SPEF by the flow's own final stage
+$(ECO_TOP)/6_final.sha: FORCE $(ECO_TOP)/7_2_route.odb
+	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/final.tcl flow/backend.tcl flow/openroad.tcl flow/settings.tcl \
+	    flow/rob_top/settings.tcl $(CELLLIST)/banned.txt constraints/rob_top_func.sdc $(ECO_TOP)/7_2_route.odb
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.sha
+	$(call eco_stage,6_final,ROUTE_ODB=$(ECO_TOP)/7_2_route.odb $(OPENROAD_TOP) flow/final.tcl)
+
+$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final_pg.v $(ECO_TOP)/6_final_ss.spef \
+        $(ECO_TOP)/6_final_ff.spef: $(ECO_TOP)/6_final.odb ;
+
+$(ECO_TOP)/6_gds.sha: FORCE $(ECO_TOP)/6_final.def $(BUILD)/rob_slice/6_final.gds
+	@$(STAMP) $@ "klayout=$(KLAYOUT_VERSION)" "allow_empty=$(GDS_ALLOW_EMPTY)" -- flow/gds.py $(KLAYOUT_TECH) \
+	    $(call stream_lefs,rob_top) $(call stream_gds,rob_top) $(ECO_TOP)/6_final.def
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_gds.sha
+	$(call eco_stage,6_gds,klayout -zz -rd tech=$(KLAYOUT_TECH) -rd design=rob_top -rd in_def=$(ECO_TOP)/6_final.def \
+	    -rd lefs="$(call stream_lefs,rob_top)" -rd gds="$(call stream_gds,rob_top)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -rd out=$@ -r flow/gds.py)
+
+# the base check must stop the stage on another top: ECO_OTHER_BASE names a routed top that is not the release
+ECO_OTHER_BASE ?=
+eco-base-check-fails:
+	@[ -n "$(ECO_OTHER_BASE)" ] || { echo "eco-base-check-fails: set ECO_OTHER_BASE to another top's 6_final.odb"; exit 1; }
+	@mkdir -p $(BUILD)/eco_other_base
+	@if DESIGN=rob_top BUILD_DIR=$(BUILD)/eco_other_base CELLLIST_DIR=$(CELLLIST) SDC_FUNC=constraints/rob_top_func.sdc \
+	    SDC_SHIFT=constraints/rob_top_shift.sdc BASE_ODB=$(ECO_OTHER_BASE) BASE_DIGEST=$(RELEASE_TOP_LAYOUT) \
+	    $(OPENROAD_TOP) flow/rob_top/eco_clear_on_read.tcl > $(BUILD)/eco_other_base/check.log 2>&1; then \
+	    echo "FAIL the ECO stage ran on $(ECO_OTHER_BASE)"; exit 1; fi
+	@grep -h 'is not the release base' $(BUILD)/eco_other_base/check.log || \
+	    { tail -n 20 $(BUILD)/eco_other_base/check.log; echo "FAIL no base check message"; exit 1; }
+	@echo "ok the ECO stage stops on a base that is not the release"
