@@ -23,7 +23,7 @@ view whose content does not match its level (outline, supply pins, blocked
 layers, Liberty operating point, partitions merged in the GDS), stops the
 target with a line starting ``views: FAIL``. The views are written again when
 the content of a database, a script or a constraint file changes. A full build
-takes about 5 minutes on 4 threads.
+takes about 12 minutes on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -52,15 +52,57 @@ takes about 5 minutes on 4 threads.
      - Final extraction of each level. The kit has one set of extraction
        rules, so both files hold the same RC.
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - The constraints read by the signoff runs (``signoff/rob_top.toml``,
-       ``signoff/rob_slice.toml``). They source ``/opt/signoff/sdc.tcl``.
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` at
+       ``ss``, ``tt`` and ``ff`` (``rob_top_func_ss.sdc`` and so on)
+     - ``scripts/view_sdc.tcl`` from the constraints that the signoff runs
+       read (``constraints/LEVEL_MODE.sdc``) and the final database at that
+       corner, with the port budgets as numbers
 
 The top's netlist holds the eight slices as instances of the cell
 ``rob_slice``. The views of ``rob_top`` alone are enough to place the block
 and to time it at its ports. Timing with the top's netlist and SPEF also
 needs the slice's Liberty views, or its netlist and SPEF read once for every
 instance (``read_spef -path u_slice_N``) for a flat analysis.
+
+The flow's constraints count every port budget from the mean clock arrival
+at the level's registers, which they take from the signoff tool's helper
+``/opt/signoff/sdc.tcl``. A chip's timer has no such helper, so each SDC view
+carries the budgets as plain numbers instead. At each corner the register
+nearest the mean arrival is found on the final database as signoff finds it,
+and its late latency is added to every ``-max`` input delay and taken off
+every ``-max`` output delay, and its early latency likewise for ``-min``.
+The latency differs by corner, so there is one file for each mode and
+corner. The clocks are propagated, and every budget counts from the clock
+edge at the level's clock pin. The files are meant for timing the level's
+netlist and SPEF at that corner, with the kit's views, the macro's and, for
+the top, the slice's. Their first lines name the script, the source file,
+the corner and the database. ``model_func.sdc`` beside the Liberty views is
+the record of what they were written from, and it still sources the helper.
+
+``make views`` reads every SDC view in a plain OpenROAD session on the
+level's netlist view, with the Liberty and LEF of the kit, of the macro and,
+for the top, of the slice's abstract (``build/rob_slice/abstract``). It
+stops with ``views: FAIL`` on an error, on a name that matches nothing, on
+an unconstrained endpoint or on a register without a clock. ``make
+views-sdc-fails`` shows the check refusing a view without ``ring_clk``, a
+view without the budget of ``busy`` and the flow's own SDC.
+
+Note that the kit's clock gates time the rise of ``GCLK`` only on an arc
+without a condition, next to a conditioned fall arc. With ``scan_en`` held
+at 1, OpenSTA takes the condition as met and drops the unconditioned arc, so
+no rising edge passes a clock gate in ``shift``. Read that way, the shift
+view of ``slice-signoff-c`` at SS leaves 4,793 endpoints unconstrained. The
+views are therefore written and checked on copies of the kit's sequential
+Liberty without that condition (``scripts/kit_liberty.tcl``), which is also
+how the signoff runs read it. A chip that times ``shift`` in OpenSTA needs
+the same copies.
+
+The views of ``slice-signoff-c`` and ``top-signoff-c`` were compared once
+with the constraints that the release signoff runs wrote out for each mode
+and corner (``effective.sdc``, with reference pins). Every view takes the
+same reference register as signoff, and read in the same session on the same
+SPEF, it gives the worst setup and hold slack of every port within 0.05 ps of
+signoff's, which is the rounding of the budgets to 0.1 ps.
 
 Outline and layers
 ------------------

@@ -515,10 +515,11 @@ At FF the shortest such path takes 64.2 ps from the flop's clock pin to
 in that margin, so the lead must not shrink by more than 11.5 ps.
 
 The same lead costs setup on the paths into the macros and hold on the paths
-out of them. The table gives each macro path's worst slack on the final
-database of ``slice-signoff-c`` with its SPEF, and the lead at which that
-path would reach zero slack with the rest of the path unchanged (its slack
-plus the late clock arrival of its register less that of its macro).
+out of them. The table gives each macro path's worst slack from
+``report_checks`` on the final database of ``slice-signoff-c`` and its SPEF,
+timed alone with the functional SDC, and the lead at which that path would
+reach zero slack with the rest of the path unchanged (its slack plus the
+late clock arrival of its register less that of its macro).
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,8 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.sha $(CELLLIST)/banned.txt
 # The ECO runs on the released top's routed database. The base is named by the sha256 of the DEF that
 # OpenROAD writes from it, which repeats where the database's own bytes do not.
 RELEASE_TOP_LAYOUT := de4e2f3b3c4c29fabc4f226c4af2a4cd3a01744459231d86e15651138381a8ab
-ECO_BASE := $(BUILD)/rob_top
+# ECO_BASE may name a kept build of the release where the top that make rebuilt is not the release.
+ECO_BASE ?= $(BUILD)/rob_top
 ECO_TOP := $(BUILD)/rob_top_eco
 ECO_ENV = DESIGN=rob_top BUILD_DIR=$(ECO_TOP) CELLLIST_DIR=$(CELLLIST) SDC_FUNC=constraints/rob_top_func.sdc \
 	SDC_SHIFT=constraints/rob_top_shift.sdc THREADS=$(TOP_THREADS)
@@ -52,6 +53,9 @@ endef
 
 eco-rob_top: $(ECO_TOP)/6_final.gds $(ECO)/1_synth.v
 	@grep -h '^eco:' $(ECO_TOP)/logs/7_2_route.log
+
+# the ECO level's frozen start is its base
+SIGNOFF_DEFINES_rob_top_eco = -D base=$(ECO_BASE)
 
 $(ECO_TOP)/7_2_route.sha: FORCE $(ECO_BASE)/6_final.odb
 	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" "base=$(RELEASE_TOP_LAYOUT)" -- flow/rob_top/eco_clear_on_read.tcl \

@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is at the SS corner with 5% derates
-and the stated uncertainty, from the stage's own report. Instances count
-every placed instance (logic, taps and macros). A record of the runs that
-decided something is in this folder, named by date and subject.
+Each row is one run of the flow. Setup slack is at the SS corner and hold at
+SS and FF, with 5% derates and the stated uncertainty. Instances count every
+placed instance (logic, taps and macros). A record of the runs that decided
+something is in this folder, named by date and subject.
 
 .. list-table::
    :header-rows: 1
@@ -801,3 +801,13 @@ decided something is in this folder, named by date and subject.
      - 8,814
      - 1,206.3
      - make-signoff-release
+
+WNS, TNS and hold are read from the stage's own report
+(``reports/6_final_summary.rpt`` for a final stage). The stage times SS and
+FF in one session, while signoff times each mode and corner in a session of
+its own, so slack on the port paths can differ by a few ps. The status table
+of the README reads the release signoff runs instead. For
+``slice-signoff-c`` the release run's ``report.json`` gives the same setup
+of +7.5 ps but hold of +28.8 ps at SS and +3.7 ps at FF, where the stage
+report gives +30.9 and +3.9 ps. For ``top-signoff-c`` both sources give the
+figures of the table.

@@ -191,7 +191,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--commit", default="")
     parser.add_argument("--level", action="append", default=[], help="LEVEL:BUILD_DIR:SUPPLY_LAYER")
-    parser.add_argument("--run", action="append", default=[], help="LEVEL:RUN:COMMIT:SHA256 of 6_final.odb")
+    parser.add_argument("--run", action="append", default=[], help="LEVEL:RUN:COMMIT:SHA256 of 6_final.def")
     parser.add_argument("--commands", nargs="+", default=[])
     parser.add_argument("--views", nargs="+", required=True)
     args = parser.parse_args()
@@ -225,8 +225,9 @@ def main():
     levels = {}
     for entry in args.level:
         level, build, supply_layer = entry.split(":")
+        # A database is named by the DEF written from it, whose sha256 repeats where the database's own does not.
         database = pathlib.Path(build) / "6_final.odb"
-        digest = sha256(database)
+        digest = sha256(pathlib.Path(build) / "6_final.def")
         run, commit = runs.get((level, digest), ("not in the table of mk/views.mk", "unknown"))
         levels[level] = {"build": build, "supply": supply_layer, "database": database, "sha256": digest,
                          "run": run, "commit": commit}
@@ -255,7 +256,7 @@ def main():
     when = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines += [f"Written by ``make views`` at {when}, on a working tree whose HEAD was {args.commit or 'unknown'}.", ""]
     lines += [".. list-table:: Databases", "   :header-rows: 1", "",
-              "   * - Level", "     - Database", "     - sha256", "     - Run", "     - Commit of the run"]
+              "   * - Level", "     - Database", "     - sha256 of its DEF", "     - Run", "     - Commit of the run"]
     for level, info in levels.items():
         lines += [f"   * - ``{level}``", f"     - ``{info['database']}``", f"     - ``{info['sha256']}``",
                   f"     - ``{info['run']}``", f"     - {info['commit']}"]
@@ -270,9 +271,10 @@ def main():
               + ("The SS and FF files of the top differ only in their date line. " if same_rc else
                  "Note that the SS and FF files of the top differ in more than their date line. ")
               + "``rob_slice`` extracts its own wires in every session (``flow/abstract.tcl``).",
-              "* The SDC views are the constraints that the signoff runs read (``signoff/rob_*.toml``), as they "
-              "stand in the working tree. They source ``/opt/signoff/sdc.tcl`` for the port budgets against the "
-              "mean clock arrival."]
+              "* The SDC views, one a mode and corner, are written by ``scripts/view_sdc.tcl`` from the "
+              "constraints that the signoff runs read, with each port budget given as a number against the level's "
+              "final tree at that corner. Each was read alone on the level's netlist view with no error and no "
+              "unconstrained endpoint (``scripts/check_view_sdc.tcl``)."]
     for level, info in levels.items():
         for mode in ("func", "shift"):
             source = f"constraints/{level}_{mode}.sdc"
@@ -289,7 +291,7 @@ def main():
         level = view.parent.name
         info = levels[level]
         if view.suffix == ".sdc" and view.name != "model_func.sdc":
-            source = "none, working tree"
+            source = f"``{info['run']}`` and the working tree's constraints"
         elif level == "rob_top" and view.suffix == ".lib":
             source = f"``{info['run']}`` on ``{levels['rob_slice']['run']}``"
         else:
