@@ -320,13 +320,13 @@ own signoff run (``signoff/rob_top_eco.toml``).
        ``reset_both``, and ``register 11 read 0010, expected 0013..0013`` in
        ``errors``. E3 and the meetings of the interface then have no test.
      - serious
-     - The model and bench of 1.1 come as a patch in ``eco/`` beside the
+     - The model and bench of 1.1 come as ``eco/bench.patch`` beside the
        RTL's, within the twelve runs: ``ID`` 0x0B51, a counter that each
-       read clears, with a range for the drops that may fall on either side
-       of the read's edge, and the new meetings in the ``registers``,
-       ``reset_core`` and ``reset_ring`` runs.
-     - ECO level's signoff run, ``bench`` check (1.1 bench, ``registers``,
-       ``reset_core`` and ``reset_ring`` runs)
+       read clears at an edge that the bench computes, and the new meetings
+       in the ``registers``, ``reset_core`` and ``reset_ring`` runs
+       (Verification, Release 1.1 bench).
+     - ECO level's signoff run, ``bench``, ``coverage`` and ``mutants``
+       checks
    * - E6
      - With the base check of E2, a ``make signoff`` whose rebuilt top does
        not repeat the release stops at the ECO stage, so release 1.1 could

@@ -543,6 +543,75 @@ Weaknesses
   reached by any traffic that the interface allows, so their faults survive
   every bench.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 runs the same twelve runs from ``designs/rob_top_eco.json`` on the
+patched copy of the RTL, bench and model (``eco/bench.patch``). The model
+reads ``ID`` as 0x0B51 and gives each drop the core edge at which it reaches
+its counter: 7 cycles after a done event and 6 after an issue record. A read
+at a known edge must return exactly the drops that arrived before that edge,
+and the drops of that edge and later belong to the next read. The bench
+computes the core edge of every counter access from the clock times (the
+request rises one ring edge after the data word, and the access is the third
+core edge after that), and all 90 planned accesses of ``registers`` fall on
+the predicted edge. A read whose request rises exactly on a core edge is
+judged over both edges, and every run checks that its reads add up to the
+drops made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - 1.1 cases
+   * - ``registers``
+     - A read that clears (5 drops, then 0), a written value read and
+       cleared, reads and writes met by 0, 1 or 2 done drops and 0 or 1
+       issue drop at each edge from three before to four after the access
+       (already counted, in the sum, in the top's pulse register, in the
+       slice's pulse register and still inside the slice), 15 back-to-back
+       reads of both counters under 593 done and 480 issue drops, and a read
+       of a saturated counter (0xFFFF, then the drops of the read's edge)
+   * - ``reset_core``
+     - Reads of both counters during a core reset (status 1, data 0), then
+       the counters after the reset
+   * - ``reset_ring``
+     - A ring reset swept over a read of ``ISSUE_DROPS``: each step is not
+       performed, performed and lost, or answered, and a performed read
+       leaves the counter at 0. All three outcomes occur (4, 3 and 5 steps).
+   * - every run
+     - ``ID`` reads 0x0B51
+
+The workload, latency and rate figures are those of release 1.0 (1,000
+records per 1,000 cycles, fence release 9 and completion 11 cycles, 12,672
+cycles in ``workload``), and the twelve runs take about 21 s. Coverage is
+100% of lines (488) and 98.995% of branches (197 of 199), the two missed
+branches being those of ``rob_ring_node`` explained above. The mutant check
+caught 26 of 30 in the ``all`` draw and 18 of 20 in ``control``. Its
+survivors are the release 1.0 survivors answered above, and the three drawn
+mutants in the changed files were caught. Four hand-made faults of the
+clear-on-read logic (a read that zeroes the counter, a read that also counts
+its edge's drops, a clear one edge late, a saturated read that restarts at 0)
+each fail ``registers``. On the release 1.0 RTL the 1.1 bench fails
+``registers``, ``reset_core``, ``reset_ring``, ``reset_both``, ``errors``,
+both ``random`` runs and ``wrap``, and with ``ID`` set back the read-clears,
+back-to-back, saturation and ring-reset cases each fail on their own.
+
+Weaknesses of the 1.1 cases:
+
+* The ports can bring at most two done drops and, in practice, one issue
+  drop to one edge, so sums of 3 to 16 done drops and 2 to 8 issue drops are
+  not simulated. Equivalence covers the netlist against the RTL for every
+  sum.
+* An issue drop is taken as exact only when no record was accepted in the 32
+  cycles before it, since a held issue FIFO can delay it by up to 16 cycles.
+  This rule is the bench's own reading of the pipeline.
+* A status-1 read that cleared its counter cannot be told from one that did
+  not, because the core reset clears the counter in any case.
+* The exact checks follow today's pipeline depths, so a legal added stage
+  would fail the bench.
+
 Slice bench
 -----------
 

@@ -1,0 +1,16 @@
+# Release 1.1: drop counters clear on read
+
+`DONE_DROPS` (0x11) and `ISSUE_DROPS` (0x12) clear on read from release 1.1, and `ID` reads 0x0B51. The
+design of release 1.0 stays as it is in `rtl/`, `tb/` and `model/`, and make applies the patches here to a
+copy in `build/eco/src` (`make eco-sources`).
+
+| Patch | Changes |
+|---|---|
+| `rtl.patch` | `rob_core_regs.v`: a read of a counter loads it with the sum of its own edge, and enables its clock gate. `rob_ring_node.v`: `ID` 0x0B51 |
+| `bench.patch` | `model/rob_ref.sv` and `tb/rob_env.sv`, `tb/rob_tb.sv`: the counters' read side effect in the model, and the 1.1 cases in the `registers`, `reset_core` and `reset_ring` runs |
+
+The layout change is `flow/rob_top/eco_clear_on_read.tcl`, run by `make eco-rob_top` on the released top's
+routed database after checking that database's layout digest. The ECO level signs off with
+`signoff/rob_top_eco.toml`, whose design file `designs/rob_top_eco.json` names the patched copy. The change
+and its review are in the design specification (Release 1.1), the interface specification (register table and
+meetings on one resource) and the design review (E1 to E6).
