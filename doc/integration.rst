@@ -740,10 +740,16 @@ signoff command and the target scripts, on ``top-signoff-c`` with
        about 5 hours. Three changes were judged against it and none was
        kept (runs/2026-12-25-slice-route-time.rst).
    * - Repeatability of the top
-     - The top is not bit for bit the same across runs of the same
-       scripts on 8 threads. Its first routing pass differed between
-       three runs (4,372, 4,461 and 4,571 violations), and its figures
-       by a few ps.
+     - The top is not bit for bit repeatable on the same inputs. Its clock
+       tree stage runs ``optimize_mirroring``, which flipped 3,066 to 3,068
+       cells in six runs from one database, with address randomization on
+       or off, and every later stage follows from that. A rebuild at the
+       release's inputs differed from ``top-signoff-c`` in four delay
+       buffers' orientation after that stage, and ended with a first route
+       pass of 4,381 violations against 4,571 and setup +19.9 ps against
+       +29.1 ps (runs/2026-12-26-eco-base.rst). The release 1.1 ECO checks its
+       base by layout digest, so it runs only on the release's own database
+       or on a rebuild that happens to repeat it.
    * - Timing of the slice's view
      - ``write_timing_model`` leaves the slice's derates out of the view,
        so the top's own timing of a path into a slice can read a few ps

@@ -35,3 +35,26 @@ rob_top,setup_slack_ns,0.019177
 rob_top,synth_cells,4601
 rob_top,timed_endpoints,7646
 rob_top,wire_length_um,123555
+rob_top_eco,bench_completion_latency_max,11
+rob_top_eco,bench_completion_per_kcycle,1000
+rob_top_eco,bench_cycles,12672
+rob_top_eco,bench_fence_release_latency_max,9
+rob_top_eco,bench_idle_end_ns,14067
+rob_top_eco,bench_idle_start_ns,11790
+rob_top_eco,bench_issue_per_kcycle,1000
+rob_top_eco,bench_issue_per_kcycle_grouped,1000
+rob_top_eco,bench_workload_end_ns,7479
+rob_top_eco,bench_workload_start_ns,411
+rob_top_eco,cell_area_um2,1211.03
+rob_top_eco,core_area_um2,69472.9
+rob_top_eco,die_area_um2,69472.9
+rob_top_eco,excepted_endpoints,296
+rob_top_eco,exceptions,22
+rob_top_eco,hold_slack_ns,0.016966
+rob_top_eco,max_delays_ns,1.111
+rob_top_eco,period_ns,1.111
+rob_top_eco,power_mw,163.49
+rob_top_eco,setup_slack_ns,0.029125
+rob_top_eco,synth_cells,4589
+rob_top_eco,timed_endpoints,7646
+rob_top_eco,wire_length_um,123235
