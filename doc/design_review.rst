@@ -289,8 +289,9 @@ own signoff run (``signoff/rob_top_eco.toml``).
      - The ECO stage checks that its base is the release by a digest of the
        layout's content that does not depend on the machine, and stops
        otherwise.
-     - The ECO stage's base check, on the rebuilt base and once on a
-       different database, where it must stop
+     - The ECO stage's base check: it passed on the release build and
+       stopped on ``top-signoff-b`` and on a rebuilt top
+       (runs/2026-12-26-eco-base.rst, ``make eco-base-check-fails``)
    * - E3
      - A 1.1 driver that adds up its reads runs on a 1.0 part (reads of 5
        and then 8 give 13 drops for 8), or a 1.0 tool that takes
@@ -330,13 +331,16 @@ own signoff run (``signoff/rob_top_eco.toml``).
    * - E6
      - With the base check of E2, a ``make signoff`` whose rebuilt top does
        not repeat the release stops at the ECO stage, so release 1.1 could
-       not be signed off from a clean checkout.
-     - medium
-     - The base's RTL and scripts are those of release 1.0, and a clean
-       rebuild at the release's commit repeats the top's layout, so the
-       rebuilt base passes the check. A base that differs stops the stage,
-       which is the purpose of the check, and is not worked around.
-     - The ECO stage's base check on the base that ``make signoff`` rebuilt
+       not be signed off from a clean checkout. A rebuild at the release's
+       inputs did not repeat it: the clock-tree stage's mirroring step
+       differs from run to run.
+     - serious
+     - The stop stands, since an ECO on another top would not be release
+       1.1. ``ECO_BASE`` names a kept build of the release, which the stage
+       checks the same way. The repeatability of the top stays open
+       (``signoff/pending``, row ``eco-base``).
+     - The ECO stage's base check on a rebuilt top and on the kept release
+       build (runs/2026-12-26-eco-base.rst)
 
 The following cases were worked through the written change and the patched
 RTL and were found sound.

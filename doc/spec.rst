@@ -834,12 +834,16 @@ its constraints are unchanged.
 
 *Build.* Release 1.1 is built as a functional ECO on the routed database of
 the signed-off release 1.0 top, not by changing the top's RTL or scripts. The
-build makes the release 1.0 top again from its own RTL and scripts, and a clean
-rebuild at the release's commit repeats its layout, while the database's bytes
-differ from one machine to another. The ECO stage therefore checks its base
+build makes the release 1.0 top again from its own RTL and scripts. A database
+of the top differs in its bytes from one machine to another, even where its
+layout is the same. The ECO stage therefore checks its base
 against the release by the sha256 of the DEF written from it, which holds the
 netlist, placement, pins and wires and not the database's own encoding, and
-stops if they differ.
+stops if they differ. The top's clock-tree stage is not repeatable from run to
+run (its mirroring step flips a slightly different set of cells each time), so
+a rebuilt top is the release only by chance, and the make variable
+``ECO_BASE`` can name a kept build of the release, which the stage checks the
+same way.
 
 In front of the D pin of each of the 32 counter flops the ECO places one new
 cell. For the bits that a sum can reach (4:0 of ``DONE_DROPS`` and 3:0 of

@@ -99,3 +99,8 @@ eco-base-check-fails:
 	@grep -h 'is not the release base' $(BUILD)/eco_other_base/check.log || \
 	    { tail -n 20 $(BUILD)/eco_other_base/check.log; echo "FAIL no base check message"; exit 1; }
 	@echo "ok the ECO stage stops on a base that is not the release"
+
+# picture of the ECO's cells among the base's
+$(ECO_TOP)/eco_cells.png: $(ECO_TOP)/6_final.odb flow/rob_top/eco_image.tcl
+	$(call eco_stage,eco_image,STAGE_ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash \
+	    flow/rob_top/eco_image.tcl)

@@ -93,8 +93,17 @@ remove_fillers
 set cells_before [placed_cells]
 set pins_before [net_pins]
 set wires_before [net_wires]
+set status_before {}
+foreach inst [$block getInsts] { dict set status_before [$inst getName] [$inst getPlacementStatus] }
+
+# Every placed cell of the base is locked until the new cells are legal, and placed again after; the slices
+# and taps keep the status they came with.
+set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 
 foreach {layers adjustment} $routing_adjustments {
@@ -202,8 +211,9 @@ puts "eco: [llength $added] cells added"
 
 # legalize the new cells only, on free sites beside their loads
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach inst $locked { $inst setPlacementStatus PLACED }
+dict for {name status} $status_before {
+    if {[[$block findInst $name] getPlacementStatus] ne $status} { error "eco: $name left $status" }
 }
 check_placement -verbose
 set moved 0
