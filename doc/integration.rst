@@ -6,11 +6,39 @@ The reorder engine is delivered as one hard block, ``rob_top``, of
 ``rob_slice`` (109.674 x 68.58 um), each with four ``fakeram7_256x32``
 macros, so the block contains 32 SRAM macros. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the register ring clock ``ring_clk`` at 200 MHz
-(5.0 ns). Outline, layers and pins below are read from the views written by
-``make views`` from the final databases that ``make signoff`` built at
-commit 94ab034: ``top-signoff-c`` for the top, on ``slice-signoff-c`` for the
-slice. That run passed every step, so the block is signed off at that
-commit and released as 1.0. What is still open is listed in `Open items`_.
+(5.0 ns). Outline, layers and pins below are read from the views that
+``make views`` writes from the final databases: for release 1.1 the ECO's top
+(``top-eco-a``) on the slice ``slice-signoff-c``. The ECO adds 52 cells to the
+top of release 1.0 (``top-signoff-c``) and changes no port, pin, outline,
+clock tree or placement, so every figure of the views but the top's cells and
+timing is that of release 1.0. What is still open is listed in `Open items`_.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 26 26 24
+
+   * - Release
+     - README commit
+     - RTL, flow and configuration
+     - Levels of record
+     - ``make signoff`` record
+   * - 1.0
+     - f8feb9b
+     - 94ab034
+     - ``slice-signoff-c``, ``top-signoff-c``
+     - runs/2026-12-26-make-signoff-release.rst
+   * - 1.1
+     - the commit that adds this row
+     - 838a372, with the RTL of 1.0 and ``eco/``
+     - ``slice-signoff-c``, ``top-eco-a`` on ``top-signoff-c``
+     - runs/2026-12-26-make-signoff-1-1.rst
+
+Release 1.1 makes ``DONE_DROPS`` and ``ISSUE_DROPS`` clear on read, and
+``ID`` reads 0x0B51 (interface specification, Register ring). Software that
+must run on both releases tells them apart by ``ID``.
 
 Views
 -----
@@ -452,7 +480,9 @@ reset into the other domain's synchronizer.
 at the centre of the spine, and each slice's clock passes a root gate beside
 the slice (Design specification, Clocks, resets and modes). The insertion delay
 from the ``clk`` pin to the core registers of both levels, measured by
-``make clock-skew`` on ``top-signoff-c`` with ``slice-signoff-c``, is:
+``make clock-skew`` on ``top-eco-a`` with ``slice-signoff-c`` (the ECO left the
+tree of ``top-signoff-c`` as it was, and the arrivals moved by 0.1 ps with the
+new extraction), is:
 
 .. list-table::
    :header-rows: 1
@@ -464,15 +494,15 @@ from the ``clk`` pin to the core registers of both levels, measured by
      - FF earliest (ps)
      - FF latest (ps)
    * - Top (1,319)
-     - 622.2
-     - 662.9
+     - 622.3
+     - 663.0
      - 359.5
      - 396.6
    * - Slices (8 x 4,429)
-     - 610.7
-     - 691.4
-     - 353.9
-     - 413.3
+     - 610.8
+     - 691.5
+     - 354.0
+     - 413.4
 
 The spread over all core registers is 80.7 ps at SS and 59.4 ps at FF,
 within the target of 100 ps. 56.9 ps of it at SS lies inside each slice.
@@ -484,7 +514,8 @@ Every core register of both levels aims at one clock arrival at SS, set by
 the top's tree stage (Design specification, Clock budget). The port budgets of
 ``constraints/rob_top_func.sdc`` are counted from the mean clock arrival at
 the top's registers, so the chip's clock must reach ``clk`` early by that
-mean. On ``top-signoff-c`` signoff reports it as:
+mean. On ``top-signoff-c`` signoff reports it as follows, and the ECO's tree
+is the same:
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +585,8 @@ The block has 35 chains holding 36,826 scan flops. Bits 4i to 4i+3 of
 ``scan_in`` and ``scan_out`` belong to slice i, bits 32 and 33 to the top's
 ``clk`` registers and bit 34 to its ``ring_clk`` registers. The lengths below
 were traced on the final netlists by ``sim/scan_chains.py`` (top ``6_final.v``
-of ``top-signoff-c`` with slice ``6_final.v`` of ``slice-signoff-c``). Every scan
+of ``top-eco-a`` with slice ``6_final.v`` of ``slice-signoff-c``), and are those
+of release 1.0, since the ECO adds no flop. Every scan
 flop passes its data inverted, so a chain of odd length delivers the
 complement of what was shifted in.
 
@@ -671,8 +703,9 @@ must be budgeted by the chip.
      - 0.787%
 
 The figures come from ``make ir-sum`` on the signoff runs of both levels
-(the release runs of ``top-signoff-c`` and ``slice-signoff-c`` in ``make
-signoff``), at TT and 0.7 V. Each slice counts with the power of
+(the release runs of ``top-eco-a`` and ``slice-signoff-c`` in ``make
+signoff`` at 838a372, which gave the drops of ``top-signoff-c``), at TT and
+0.7 V. Each slice counts with the power of
 its own bench's workload run, 20.1 mW at one record a cycle, so the top's run puts eight slices at full
 rate on the top's grid, which is more than the NIC's sustained rate. That analysis
 holds every M9 strap at the supply over its full length
@@ -680,7 +713,7 @@ holds every M9 strap at the supply over its full length
 drop with the chip's feed points has not been measured.
 
 Standard-cell power at TT is 12.87 mW in the workload window and 1.27 mW
-idle (9.9%, ``make idle-power`` on ``top-signoff-c`` with ``slice-signoff-c``),
+idle (9.9%, ``make idle-power`` on ``top-eco-a`` with ``slice-signoff-c``),
 within the specification's 15%. Each ring macro counts 1.2 mW (Design
 specification, Power).
 
@@ -716,14 +749,14 @@ itself and the views keep the scan arcs of both modes.
    * - Paths inside the block between the slices and the top
      - Not in the views. The top was timed on the slice's abstract and
        repaired against the flat design, which passes at +10.8 ps at SS
-       (``make flat-timing`` on ``top-signoff-c`` with ``slice-signoff-c``).
+       (``make flat-timing`` on ``top-eco-a`` with ``slice-signoff-c``).
 
 Open items
 ----------
 
-``signoff/pending`` is empty. The items below are open outside the
-signoff command and the target scripts, on ``top-signoff-c`` with
-``slice-signoff-c``.
+``signoff/pending`` holds one row, ``eco-base``, for the repeatability of the
+top below. The items below are open outside the signoff command and the target
+scripts, on ``top-eco-a`` with ``slice-signoff-c``.
 
 .. list-table::
    :header-rows: 1

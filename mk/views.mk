@@ -13,8 +13,9 @@ TOP_VIEWS_DIR = $(VIEWS_DIR)/rob_top
 
 # runs of the final databases, by layout: level, run, commit, sha256 of 6_final.def
 VIEWS_RUNS := \
-	rob_slice:slice-signoff-c:94ab034:20cbdb9b9ae896cbc88581214de007390edc04695bcc34c6b8516b45d27024e3 \
-	rob_top:top-signoff-c:94ab034:b489a7f50fe6324122a39fdd88a973435255178ce39945ca4e50eee76aefaab1
+	rob_slice:slice-signoff-c:94ab034:e7b76d59440d80922ede69f02d285b8673d35d2a5250cc72861af237358728d6 \
+	rob_top:top-signoff-c:94ab034:de4e2f3b3c4c29fabc4f226c4af2a4cd3a01744459231d86e15651138381a8ab \
+	rob_top:top-eco-a:838a372:5005517e6d3f2b103431233fef23c227872d53ddcc4081ffee7c4db23bb09fd9
 
 .PHONY: views views-sdc-fails
 

@@ -801,6 +801,30 @@ something is in this folder, named by date and subject.
      - 8,814
      - 1,206.3
      - make-signoff-release
+   * - ``top-rebuild-d``
+     - 0d27b8d
+     - top, on slice-signoff-c
+     - synthesis to GDS again at the release's inputs (8 threads); differs from top-signoff-c from the clock-tree stage on (optimize_mirroring); first route pass 4,381; release run at 838a372: PASS
+     - +19.9
+     - 0
+     - +51.9 SS, +16.0 FF
+     - 0
+     - 0
+     - 8,814
+     - 1,206.3
+     - eco-base
+   * - ``top-eco-a``
+     - 838a372
+     - top ECO, on top-signoff-c and slice-signoff-c
+     - release 1.1 ECO on the routed top-signoff-c (52 cells added, 109 nets rerouted), fill, GDS, in make signoff with the release bars; release run: PASS; every target script passes; release 1.1
+     - +29.1
+     - 0
+     - +52.7 SS, +17.0 FF
+     - 0
+     - 0
+     - 8,866
+     - 1,211.0
+     - eco-clear-on-read, make-signoff-1-1
 
 WNS, TNS and hold are read from the stage's own report
 (``reports/6_final_summary.rpt`` for a final stage). The stage times SS and

@@ -13,54 +13,85 @@ of the hardened partition `rob_slice` with four SRAM macros each.
 The routed top of release 1.0 (run `top-signoff-c`): eight slices in two
 rows, the north row as placed and the south row mirrored, with the top's
 logic in the spine between them and the clock entry at the north edge of the
-central channel.
+central channel. Release 1.1 adds 52 cells beside the register block in the
+central channel and moves none (picture below the table).
+
+## Releases
+
+| Release | README commit | RTL, flow and configuration | Levels of record | `make signoff` record |
+|---|---|---|---|---|
+| 1.0 | f8feb9b | 94ab034 | `slice-signoff-c`, `top-signoff-c` | runs/2026-12-26-make-signoff-release.rst |
+| 1.1 | the commit that adds this row | 838a372 (RTL of 1.0 with `eco/`) | `slice-signoff-c`, `top-signoff-c`, `top-eco-a` | runs/2026-12-26-make-signoff-1-1.rst |
+
+Release 1.1 makes the drop counters `DONE_DROPS` and `ISSUE_DROPS` clear on
+read, and `ID` reads 0x0B51. It is a functional ECO on the routed top of
+release 1.0: `rtl/`, `tb/` and `model/` stay as released, the change is a
+patch in `eco/`, and `flow/rob_top/eco_clear_on_read.tcl` makes it on the
+released top's database after checking that database's layout digest. The
+slice and its views are those of release 1.0.
 
 ## Status
 
-The design is signed off. `make signoff SIGNOFF_FLAGS=--release` ran whole
-from a clean clone of 94ab034 with an empty `build/` in 5 h 2 min, and every
-step passed: both levels give SIGNOFF PASS in their release runs, and every
-target script passes on the final data (`runs/2026-12-26-make-signoff-release.rst`).
-The levels of record are `slice-signoff-c` and `top-signoff-c`. The slice is
-bit for bit the slice of the run before at f23a1da. Release 1.0 is tagged on
-the commit that carries this README, whose RTL, flow and configuration are
-those of 94ab034. The RTL is frozen at 8a2f7d7. Nothing is open in
-`signoff/pending`. The slice's route still takes about 2 h 40 min on 8 threads,
-which is noted under open items in `doc/integration.rst`.
+Release 1.1 is signed off on the release 1.0 slice and the ECO of the
+release 1.0 top. `make signoff SIGNOFF_FLAGS=--release` ran at 838a372 and
+every step passed: the slice, the base top and the ECO level each give SIGNOFF
+PASS in their release runs, and every target script passes on the ECO's top
+(`runs/2026-12-26-make-signoff-1-1.rst`). That run did not start from an empty
+`build/`. Its slice database was copied from the release 1.0 build, and its
+ECO started from the release 1.0 top of that build (`ECO_BASE`), because the
+top rebuilt from the same inputs is not the release. The top's clock-tree stage
+is not repeatable from run to run, so a `make signoff` from a clean checkout
+stops at the ECO stage unless its rebuilt top happens to repeat the release.
+This is the one row of `signoff/pending` (`eco-base`,
+`runs/2026-12-26-eco-base.rst`). Release 1.0 stays buildable, and the rebuilt
+base top signs off on its own. The slice's route still takes about 2 h 40 min
+on 8 threads.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff` from a clean checkout, release bars | SIGNOFF PASS at each level, scripts pass | every step passes, 5 h 2 min | clean clone of 94ab034 | met |
-| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the lock among them | `slice-signoff-c`, 94ab034 | met |
-| Release run (`--release`), top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, the level check on the slice's release run among them | `top-signoff-c`, 94ab034 | met |
+| `make signoff`, release bars | SIGNOFF PASS at each level, scripts pass | every step passes | 838a372, slice and ECO base from the release 1.0 build | met, not from an empty `build/` |
+| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `slice-signoff-c` | met |
+| Release run (`--release`), base top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +19.9 ps, hold +16.0 ps at FF | `top-rebuild-d`, rebuilt at the release's inputs | met |
+| Release run (`--release`), ECO level | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen`, `equiv` and `rtl` among them | `top-eco-a`, 838a372 | met |
+| ECO base is the release | layout digest of `top-signoff-c` | `de4e2f3b...`, the release's; a rebuilt top and `top-signoff-b` stopped the stage | `make eco-base-check-fails` | met on the kept base |
+| ECO cells added, removed, moved | 52, 0, 0 (the ECO's own goals) | 52, 0, 0 | `top-eco-a` | met |
+| ECO nets rerouted | 200 (the ECO's own goal) | 198 | `top-eco-a` | met |
 | Setup at SS, slice, final | met | +7.5 ps | `slice-signoff-c`, release run | met |
 | Hold at SS and FF, slice, final | met | +28.8 ps, +3.7 ps | `slice-signoff-c`, release run | met |
-| Setup at SS, top, final, both modes | met | +29.1 ps | `top-signoff-c`, release run | met |
-| Hold at SS, TT and FF, top, final, both modes | met | +52.8 ps (SS), +32.6 ps (TT), +15.6 ps (FF) | `top-signoff-c`, release run | met |
-| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.7 ps at TT, port skew 20.0 ps at SS | `top-signoff-c`, release run | met |
-| Router violations, slice and top | 0 | 0 (`slice-signoff-c`), 0 (`top-signoff-c`) | | met |
+| Setup at SS, top, final, both modes | met | +29.1 ps | `top-eco-a`, release run | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +52.7 ps (SS), +33.0 ps (TT), +17.0 ps (FF) | `top-eco-a`, release run | met |
+| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.7 ps at TT, port skew 19.9 ps at SS | `top-eco-a`, release run | met |
+| Router violations, slice and top | 0 | 0 and 0 | `slice-signoff-c`, `top-eco-a` | met |
 | Flat timing, func, SS setup and hold | met | +10.8 ps, +33.3 ps | `make flat-timing` in make signoff | met |
 | Flat timing, func, FF setup and hold | met | +341.9 ps, +3.9 ps | same | met |
-| Flat timing, shift, SS and FF | met | +387.8/+63.3 ps (SS), +688.5/+25.6 ps (FF) | same | met |
-| Core skew through the hierarchy | 100 ps | spread 80.7 ps at SS, 59.4 ps at FF | `make clock-skew` in make signoff | met |
-| Fence release latency | 9 cycles | 9 | bench | met |
-| Completion latency | 11 cycles | 11 | bench | met |
-| Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench | met |
+| Flat timing, shift, SS and FF | met | +387.0/+63.3 ps (SS), +688.0/+25.6 ps (FF) | same | met |
+| Core skew through the hierarchy, registers | 100 ps | spread 80.7 ps at SS, 59.4 ps at FF | `make clock-skew` in make signoff | met |
+| Ring macros' clock lead, earliest macro to latest register | 200 ps | 136.3 ps at SS, 76.2 ps at FF | same | met |
+| Fence release latency | 9 cycles | 9 | bench, both releases | met |
+| Completion latency | 11 cycles | 11 | bench, both releases | met |
+| Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, both releases | met |
 | Banned cells, each level | 0 | 0 and 0 | cell report in make signoff | met |
-| SLVT share, each level | 28% | 2.3% (slice), 2.5% (top) | same | met |
+| SLVT share, each level | 28% | 2.3% (slice), 2.4% (top) | same | met |
 | Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` in make signoff | met |
 | No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` in make signoff | met |
-| Instances | about 25,000 and 17,000 | 26,092 (slice), 8,814 (top) | `slice-signoff-c`, `top-signoff-c` | CONNS = 28 |
+| Instances | about 25,000 and 17,000 | 26,092 (slice), 8,866 (top) | `slice-signoff-c`, `top-eco-a` | CONNS = 28 |
 | Idle power against workload | 15% | 9.9% (1.269 mW against 12.866 mW at TT) | `make idle-power` in make signoff | met |
 | Static IR drop, slice's share | 0.5% | 0.353% (VDD), 0.369% (VSS) | `slice-signoff-c`, release run | met |
-| Static IR drop, top's share | 2.0% | 0.372% (VDD), 0.418% (VSS) | `top-signoff-c`, release run | met |
+| Static IR drop, top's share | 2.0% | 0.372% (VDD), 0.418% (VSS) | `top-eco-a`, release run | met |
 | Static IR drop, summed over the levels | 2.5% | 0.725% (VDD), 0.787% (VSS) | `make ir-sum` in make signoff | met |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
 with 5% derates and the stated uncertainty, on extracted parasitics. The bench
-figures come from `signoff run --only bench` on both levels in CI. Figures
+figures come from `signoff run --only bench` on every level in CI. Figures
 that pass through the SRAM macros rest on their typical-only model and are
-estimates. Run records are in `runs/`.
+estimates. The idle-power activity comes from the workload run of the release
+1.0 RTL, which reads no counter, so the two releases behave alike in it. Run
+records are in `runs/`.
+
+![cells added by the release 1.1 ECO](runs/rob_top_eco_cells.png)
+
+The 52 cells of the ECO (highlighted) on free sites beside the register
+block's flops, in the central channel between the slices.
 
 ## Layout of the repository
 
@@ -91,10 +122,11 @@ The test command, which `.ci/run` calls on a fresh clone:
 
     make -j4 ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` for both levels, the
-slice's flow through placement with the floorplan check, `signoff run
---early` on the placed slice and on the top's netlist, and the checks of the
-cell-list report and the floorplan check on bad inputs.
+It runs `signoff run --only lock,design,bench,coverage,mutants` for both
+levels and for the release 1.1 ECO level on the patched copy, the slice's flow
+through placement with the floorplan check, `signoff run --early` on the
+placed slice and on the top's netlist, and the checks of the cell-list report
+and the floorplan check on bad inputs. It takes about 24 minutes.
 
 | Command | Result |
 |---|---|
@@ -105,8 +137,11 @@ cell-list report and the floorplan check on bad inputs.
 | `make fifo-bound` | proof that the issue FIFO holds at most four records, and its check on a loosened pick |
 | `make route-ports-rob_top` | ECO on a top whose route failed at a buffer on a slice's scan port: the buffers come off and the nets are routed again |
 | `make buffer-eco-rob_top` | hold and slew buffers added to the routed top and routed in place, into `5_3_eco_route.odb`, outside the flow's chain |
-| `make views` | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with a manifest, in `build/views/` |
-| `make signoff` | both levels from RTL to GDS, a whole signoff run of each and the target scripts, with a summary in `build/signoff/summary.txt` (about 5 hours); `SIGNOFF_FLAGS=--release` applies the release bars to both signoff runs |
+| `make eco-sources` | release 1.1 sources: `rtl/`, `tb/` and `model/` with `eco/*.patch` applied, in `build/eco/src/` |
+| `make eco-rob_top` | the release 1.1 ECO on `build/rob_top/6_final.odb` (or `ECO_BASE`), after its layout digest check, to GDS in `build/rob_top_eco/` |
+| `make eco-base-check-fails ECO_OTHER_BASE=...` | the ECO stage must stop on a top that is not the release |
+| `make views` | hand-off views of the slice and the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC a mode and corner with the budgets as numbers) with a manifest, in `build/views/`; `make views-sdc-fails` shows the SDC check rejecting bad constraints |
+| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 5 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars, and `ECO_BASE` names a kept release build of the top |
 | `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
 
 `build/` is created by the flow; a stage reruns when the content of its
