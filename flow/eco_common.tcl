@@ -168,3 +168,29 @@ proc unrouted_nets {label} {
     }
     return $unrouted
 }
+
+# Routes the nets that changed since the snapshots, inside the global router's incremental mode, and stops
+# on a router violation, an open or an unrouted net. Returns the nets rerouted.
+proc route_edits {cells_before pins_before wires_before stage label} {
+    set changed [changed_nets $cells_before $pins_before]
+    foreach name [dict keys $changed] { destroy_wire $name }
+    global_route -end_incremental -congestion_report_file $::build/reports/${stage}_congestion.rpt
+    set changed [add_lost_wires $changed $wires_before $label]
+    puts "$label: [dict size $changed] nets to route"
+
+    lassign [route_changed $changed $stage $label] rerouted markers opens
+    set unrouted [unrouted_nets $label]
+    set rewritten 0
+    dict for {name wire} [net_wires] {
+        if {$name ni $rerouted && [dict exists $wires_before $name] && [dict get $wires_before $name] ne $wire} {
+            incr rewritten
+        }
+    }
+    puts "$label: [llength $rerouted] nets rerouted, $rewritten other nets rewritten by the router,\
+        $markers router violations, $opens open nets, [expr {$unrouted ? {unrouted nets left} : {every net routed}}]"
+    if {$markers || $opens || $unrouted} {
+        write_db $::build/${stage}_failed.odb
+        error "$label: $markers router violations, $opens open nets, unrouted nets $unrouted"
+    }
+    return $rerouted
+}

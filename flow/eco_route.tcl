@@ -87,24 +87,7 @@ dict for {name inst} $locked { $inst setPlacementStatus PLACED }
 foreach inst $relocked { $inst setPlacementStatus LOCKED }
 check_placement -verbose
 
-set changed [changed_nets $cells_before $pins_before]
-foreach name [dict keys $changed] { destroy_wire $name }
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_route_congestion.rpt
-set changed [add_lost_wires $changed $wires_before eco_route]
-puts "eco_route: [dict size $changed] nets to route"
-
-lassign [route_changed $changed 5_3_eco_route eco_route] rerouted markers opens
-set unrouted [unrouted_nets eco_route]
-set moved 0
-dict for {name wire} [net_wires] {
-    if {$name ni $rerouted && [dict exists $wires_before $name] && [dict get $wires_before $name] ne $wire} { incr moved }
-}
-puts "eco_route: [llength $rerouted] nets rerouted, $moved other nets rewritten by the router,\
-    $markers router violations, $opens open nets, [expr {$unrouted ? {unrouted nets left} : {every net routed}}]"
-if {$markers || $opens || $unrouted} {
-    write_db $build/5_3_eco_route_failed.odb
-    error "eco_route: $markers router violations, $opens open nets, unrouted nets $unrouted"
-}
+set rerouted [route_edits $cells_before $pins_before $wires_before 5_3_eco_route eco_route]
 
 # database before extraction, which drops the router's patches
 write_stage 5_3_eco_route

@@ -105,3 +105,13 @@ more. The goal on ``nets_rerouted`` is 200 for that reason.
 Not run here: the function group (bench, coverage, mutants and gate-level
 simulation), which ran on the patched bench in the run of ``make signoff``,
 and the target scripts.
+
+Repeat
+------
+
+The route-after-edits block that this stage shared with the buffer ECO was
+moved into ``flow/eco_common.tcl`` (``route_edits``) after the run of
+``make signoff``. The stage was then run again on a copy of the release build:
+the same log lines, and the final DEF has the sha256 of ``top-eco-a``
+(``5005517e...``), so the ECO repeats exactly on its base. The buffer ECO,
+which uses the same procedure, was not run again.

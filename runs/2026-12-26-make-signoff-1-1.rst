@@ -143,3 +143,12 @@ would rebuild the slice (about 3 h 30 min here) and the top, and the ECO stage
 would then stop unless the rebuilt top repeats the release, which the
 mirroring step of the clock-tree stage makes a matter of chance
 (``signoff/pending``, row ``eco-base``).
+
+Views
+-----
+
+``make views`` at da13687 in the same clone wrote the views of release 1.1 from
+the ECO's top and the slice: 30 views checked, the 12 SDC views each read
+clean in a plain OpenROAD session, and the manifest names both databases by
+the sha256 of their DEF (``slice-signoff-c``, ``e7b76d59...``; ``top-eco-a``,
+``5005517e...``).

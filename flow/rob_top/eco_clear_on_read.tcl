@@ -224,25 +224,7 @@ if {$moved} { error "eco: $moved cells of the base moved" }
 write_stage 7_1_edit
 
 # route the touched nets
-set changed [changed_nets $cells_before $pins_before]
-foreach name [dict keys $changed] { destroy_wire $name }
-global_route -end_incremental -congestion_report_file $reports/7_2_route_congestion.rpt
-set changed [add_lost_wires $changed $wires_before eco]
-puts "eco: [dict size $changed] nets to route"
-lassign [route_changed $changed 7_2_route eco] rerouted markers opens
-set unrouted [unrouted_nets eco]
-set rewritten 0
-dict for {name wire} [net_wires] {
-    if {$name ni $rerouted && [dict exists $wires_before $name] && [dict get $wires_before $name] ne $wire} {
-        incr rewritten
-    }
-}
-puts "eco: [llength $rerouted] nets rerouted, $rewritten other nets rewritten by the router,\
-    $markers router violations, $opens open nets, [expr {$unrouted ? {unrouted nets left} : {every net routed}}]"
-if {$markers || $opens || $unrouted} {
-    write_db $build/7_2_route_failed.odb
-    error "eco: $markers router violations, $opens open nets, unrouted nets $unrouted"
-}
+set rerouted [route_edits $cells_before $pins_before $wires_before 7_2_route eco]
 
 # database before extraction, which drops the router's patches
 write_stage 7_2_route

@@ -99,6 +99,7 @@ block's flops, in the central channel between the slices.
 |---|---|
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `model/` | Testbench and reference model |
+| `eco/` | Release 1.1 patches of the RTL, testbench and model, applied by make to a copy |
 | `protocol/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings |
