@@ -601,9 +601,10 @@ back-to-back, saturation and ring-reset cases each fail on their own.
 Weaknesses of the 1.1 cases:
 
 * The ports can bring at most two done drops and, in practice, one issue
-  drop to one edge, so sums of 3 to 16 done drops and 2 to 8 issue drops are
-  not simulated. Equivalence covers the netlist against the RTL for every
-  sum.
+  drop to one edge, so the top-level bench does not simulate sums of 3 to 16
+  done drops and 2 to 8 issue drops. The unit bench below simulates them on
+  ``rob_core_regs`` alone, and equivalence covers the netlist against the RTL
+  for every sum.
 * An issue drop is taken as exact only when no record was accepted in the 32
   cycles before it, since a held issue FIFO can delay it by up to 16 cycles.
   This rule is the bench's own reading of the pipeline.
@@ -611,6 +612,34 @@ Weaknesses of the 1.1 cases:
   not, because the core reset clears the counter in any case.
 * The exact checks follow today's pipeline depths, so a legal added stage
   would fail the bench.
+
+The unit bench ``rob_core_regs_tb`` (``eco/regs_bench.patch``, run by
+``make eco-regs-bench``) drives the patched ``rob_core_regs`` alone, so the
+sums of 3 to 16 done drops and 2 to 8 issue drops are simulated there. It
+first measures the drop latency with one drop and a read 0 to 8 edges after
+it, and holds every later check to the measured value. A drop on a slice's
+output at edge P is added to either counter at edge P+2. A read of each
+counter is then met by every done sum from 0 to 16 and every issue sum from
+0 to 8, with the ones and twos of the done sums spread over all slices. Each
+sum is taken at every edge from six before to three after the read, alone
+and also with drops at all of these edges at once, and the read and the next
+one must split the drops at the measured edge. The bench also makes 240
+back-to-back reads of both counters, two edges apart, under random drops at
+every edge. It writes each counter and reads it, meets writes with drops,
+reads ``CLOCK_FORCE``, saturates both counters and reads them while a sum
+arrives, and makes accesses in a core reset and just before a core or ring
+reset. Every read is checked against the bench's own counters, and in the
+sweep and the back-to-back reads every drop made must be returned by exactly
+one read. The run takes about 1 s for 7,255 core edges and 1,182 checked
+reads, and ``make eco-regs-bench`` takes about 2 s.
+
+The status 1 of an access in a core reset is made by the ring node, so the
+unit bench sees only that the access is not acknowledged and changes
+nothing. A read in the reset cannot be told from the reset's own clearing
+here either. On release 1.0's ``rob_core_regs.v`` the bench fails at the
+second read of a counter that held 5 drops (``make eco-regs-bench-fails``),
+and a copy whose read loads 0 instead of the sum of its edge fails in the
+sweep.
 
 Slice bench
 -----------

@@ -26,7 +26,8 @@ ci-early: ci-flow
 	signoff run signoff/rob_slice.toml --early $(BUILD)/rob_slice/3_place.odb --out $(CI_OUT)/early_rob_slice
 	signoff run signoff/rob_top.toml --early $(BUILD)/rob_top/1_synth.v --out $(CI_OUT)/early_rob_top
 
-ci-checks: check-cell-report check-cell-report-fails check-floorplan-fails reset-xcheck reset-xcheck-fails ci-scan
+ci-checks: check-cell-report check-cell-report-fails check-floorplan-fails reset-xcheck reset-xcheck-fails ci-scan \
+	eco-regs-bench eco-regs-bench-fails
 
 # chains of the placed slice, and a netlist with broken chains
 ci-scan: ci-flow

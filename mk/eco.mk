@@ -104,3 +104,31 @@ eco-base-check-fails:
 $(ECO_TOP)/eco_cells.png: $(ECO_TOP)/6_final.odb flow/rob_top/eco_image.tcl
 	$(call eco_stage,eco_image,STAGE_ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash \
 	    flow/rob_top/eco_image.tcl)
+
+# unit bench of the core registers, on the patched copy and on release 1.0's file
+REGS_BENCH := $(ECO)/regs_bench
+REGS_BENCH_FILES = $(ECO_SRC)/tb/rob_core_regs_tb.sv $(ECO_SRC)/rtl/rob_clock_gate.v $(ECO_SRC)/tb/cells/ICGx1_ASAP7_75t_R.v
+
+define regs_bench
+	@mkdir -p $(REGS_BENCH)
+	@iverilog -g2012 -s rob_core_regs_tb -o $(REGS_BENCH)/$(1).vvp $(REGS_BENCH_FILES) $(2) \
+	    > $(REGS_BENCH)/$(1)_compile.log 2>&1 || { tail -n 20 $(REGS_BENCH)/$(1)_compile.log; exit 1; }
+	@timeout 60 vvp -n $(REGS_BENCH)/$(1).vvp > $(REGS_BENCH)/$(1).log 2>&1; \
+	    [ $$? -ne 124 ] || { tail -n 20 $(REGS_BENCH)/$(1).log; echo "FAIL the unit bench timed out"; exit 1; }
+endef
+
+.PHONY: eco-regs-bench eco-regs-bench-fails
+
+eco-regs-bench: eco-sources
+	$(call regs_bench,patched,$(ECO_SRC)/rtl/rob_core_regs.v)
+	@grep -E '^(latency|sweep|back_to_back|accesses|BENCH)' $(REGS_BENCH)/patched.log
+	@grep -q '^BENCH PASS' $(REGS_BENCH)/patched.log && ! grep -qiE 'BENCH FAIL|error' $(REGS_BENCH)/patched.log \
+	    || { tail -n 20 $(REGS_BENCH)/patched.log; echo "FAIL the unit bench of rob_core_regs"; exit 1; }
+
+# release 1.0's reads do not clear, so the bench must fail on its file
+eco-regs-bench-fails: eco-sources
+	$(call regs_bench,release_1_0,rtl/rob_core_regs.v)
+	@if grep -q '^BENCH PASS' $(REGS_BENCH)/release_1_0.log || ! grep -q '^BENCH FAIL' $(REGS_BENCH)/release_1_0.log; then \
+	    tail -n 20 $(REGS_BENCH)/release_1_0.log; echo "FAIL the unit bench does not fail on release 1.0"; exit 1; fi
+	@grep '^BENCH FAIL' $(REGS_BENCH)/release_1_0.log
+	@echo "ok the unit bench fails on release 1.0"

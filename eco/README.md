@@ -8,6 +8,7 @@ copy in `build/eco/src` (`make eco-sources`).
 |---|---|
 | `rtl.patch` | `rob_core_regs.v`: a read of a counter loads it with the sum of its own edge, and enables its clock gate. `rob_ring_node.v`: `ID` 0x0B51 |
 | `bench.patch` | `model/rob_ref.sv` and `tb/rob_env.sv`, `tb/rob_tb.sv`: the counters' read side effect in the model, and the 1.1 cases in the `registers`, `reset_core` and `reset_ring` runs |
+| `regs_bench.patch` | `tb/rob_core_regs_tb.sv`: a unit bench of `rob_core_regs` that meets reads and writes of both counters with every sum of drops at every edge around them, run by `make eco-regs-bench`, and `make eco-regs-bench-fails` checks that it fails on release 1.0 |
 
 The layout change is `flow/rob_top/eco_clear_on_read.tcl`, run by `make eco-rob_top` on the released top's
 routed database after checking that database's layout digest. The ECO level signs off with
