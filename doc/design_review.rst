@@ -332,15 +332,17 @@ own signoff run (``signoff/rob_top_eco.toml``).
      - With the base check of E2, a ``make signoff`` whose rebuilt top does
        not repeat the release stops at the ECO stage, so release 1.1 could
        not be signed off from a clean checkout. A rebuild at the release's
-       inputs did not repeat it: the clock-tree stage's mirroring step
-       differs from run to run.
+       inputs did not repeat it: at 8 threads the clock-tree stage's
+       mirroring step orients eight delay buffers differently from run to
+       run.
      - serious
      - The stop stands, since an ECO on another top would not be release
        1.1. ``ECO_BASE`` names a kept build of the release, which the stage
        checks the same way. The repeatability of the top stays open
        (``signoff/pending``, row ``eco-base``).
      - The ECO stage's base check on a rebuilt top and on the kept release
-       build (runs/2026-12-26-eco-base.rst)
+       build (runs/2026-12-26-eco-base.rst), and the cause of the
+       difference (runs/2026-12-27-top-mirroring.rst)
 
 The following cases were worked through the written change and the patched
 RTL and were found sound.

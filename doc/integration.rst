@@ -773,16 +773,19 @@ scripts, on ``top-eco-a`` with ``slice-signoff-c``.
        about 5 hours. Three changes were judged against it and none was
        kept (runs/2026-12-25-slice-route-time.rst).
    * - Repeatability of the top
-     - The top is not bit for bit repeatable on the same inputs. Its clock
-       tree stage runs ``optimize_mirroring``, which flipped 3,066 to 3,068
-       cells in six runs from one database, with address randomization on
-       or off, and every later stage follows from that. A rebuild at the
-       release's inputs differed from ``top-signoff-c`` in four delay
-       buffers' orientation after that stage, and ended with a first route
-       pass of 4,381 violations against 4,571 and setup +19.9 ps against
-       +29.1 ps (runs/2026-12-26-eco-base.rst). The release 1.1 ECO checks its
-       base by layout digest, so it runs only on the release's own database
-       or on a rebuild that happens to repeat it.
+     - The top is not bit for bit repeatable on the same inputs. In its
+       clock-tree stage at 8 threads, ``optimize_mirroring`` orients eight
+       delay buffers of the tree differently from run to run, because it
+       visits cells in an order that follows their place in memory. The
+       database before that step repeats, and the step repeats on one
+       thread or in a session of its own (runs/2026-12-27-top-mirroring.rst).
+       Every later stage follows from it. A rebuild at the release's inputs
+       ended with a first route pass of 4,381 violations against 4,571 and
+       setup +19.9 ps against +29.1 ps (runs/2026-12-26-eco-base.rst). The
+       release 1.1 ECO checks its base by layout digest, so it runs only on
+       the release's own database or on a rebuild that happens to repeat it.
+       A later base that make can rebuild exactly needs the mirroring step
+       on one thread or in a session of its own.
    * - Timing of the slice's view
      - ``write_timing_model`` leaves the slice's derates out of the view,
        so the top's own timing of a path into a slice can read a few ps

@@ -840,10 +840,10 @@ layout is the same. The ECO stage therefore checks its base
 against the release by the sha256 of the DEF written from it, which holds the
 netlist, placement, pins and wires and not the database's own encoding, and
 stops if they differ. The top's clock-tree stage is not repeatable from run to
-run (its mirroring step flips a slightly different set of cells each time), so
-a rebuilt top is the release only by chance, and the make variable
-``ECO_BASE`` can name a kept build of the release, which the stage checks the
-same way.
+run (at 8 threads its mirroring step orients eight delay buffers of the tree
+differently each time), so a rebuilt top is the release only by chance, and
+the make variable ``ECO_BASE`` can name a kept build of the release, which the
+stage checks the same way.
 
 In front of the D pin of each of the 32 counter flops the ECO places one new
 cell. For the bits that a sum can reach (4:0 of ``DONE_DROPS`` and 3:0 of
