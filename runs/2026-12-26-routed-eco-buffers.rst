@@ -172,3 +172,13 @@ The detailed route took 16 min (158 violations after the first pass),
 and the stage 20 min in all. FF hold went from +15.6 to +20.8 ps, and setup
 stayed at +29.1 ps. The final stage, GDS and signoff were again not run on
 its output, and the release keeps ``top-signoff-c`` without it.
+
+After the shared route block moved into ``flow/eco_common.tcl``
+---------------------------------------------------------------
+
+The stage was run again at ea81159 on a copy of the same ``5_3_eco.odb``
+and its parasitics, by the stage's own command line on 4 threads while other
+runs shared the machine. It printed the same lines as above (32 cells added,
+69 nets rerouted, 0 router violations, setup +29.1 ps, FF hold +20.8 ps).
+The detailed route took 36 min and the stage 40 min. The final stage, GDS
+and signoff were not run on its output.
