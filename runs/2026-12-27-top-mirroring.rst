@@ -76,13 +76,35 @@ first detailed-route pass and every stage after it, as the rebuild of
 
 A base that make can rebuild exactly needs the mirroring step either in a
 session of its own on the stage's saved database or in a stage run at one
-thread. Both repeated here. Neither was applied, because the release 1.0
-scripts stay as they are for the 1.1 ECO, and either change gives a top
-that is not the release.
+thread. Neither was applied, because the release 1.0 scripts stay as they
+are for the 1.1 ECO, and either change gives a top that is not the release.
+
+The first was tried through detailed routing. Two builds from the release's
+``4_0_clock.odb`` ran the tree stage without its mirroring step, the step in
+a session of its own, and then the top's balance, global route and detailed
+route scripts unchanged, side by side on 3 threads each. Both gave the same
+DEF after each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - DEF sha256, both builds
+   * - ``4_cts``, mirroring in its own session (3,064 cells)
+     - ``c23c4c8d...``
+   * - ``5_1_grt``
+     - ``35b9fe3d...``
+   * - ``5_2_route``
+     - ``f2557eae...``
+
+Their detailed routes passed through the same violation counts (4,370, 828,
+657, 21, 0) in 84 minutes. The later stages of the top, the flow's 8 threads
+and a build from synthesis were not tried this way.
 
 Not done
 --------
 
-Only the clock-tree stage was studied. That the later stages of the top
-repeat once their input repeats rests on the slice, whose flow has the same
-stages and has repeated bit for bit in every build of its inputs.
+Only the clock-tree stage was studied at the flow's 8 threads. That the later
+stages of the top repeat there once their input repeats rests on the two
+builds above at 3 threads and on the slice, whose flow has the same stages
+and has repeated bit for bit in every build of its inputs.
