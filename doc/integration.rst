@@ -785,7 +785,9 @@ scripts, on ``top-eco-a`` with ``slice-signoff-c``.
        release 1.1 ECO checks its base by layout digest, so it runs only on
        the release's own database or on a rebuild that happens to repeat it.
        A later base that make can rebuild exactly needs the mirroring step
-       on one thread or in a session of its own.
+       on one thread or in a session of its own. With the step in a session
+       of its own, two builds from the release's ``4_0_clock.odb`` gave the
+       same routed DEF.
    * - Timing of the slice's view
      - ``write_timing_model`` leaves the slice's derates out of the view,
        so the top's own timing of a path into a slice can read a few ps
