@@ -34,7 +34,8 @@ Releases
      - the commit that adds this row
      - 838a372, with the RTL of 1.0 and ``eco/``
      - ``slice-signoff-c``, ``top-eco-a`` on ``top-signoff-c``
-     - runs/2026-12-26-make-signoff-1-1.rst
+     - runs/2026-12-26-make-signoff-1-1.rst, and from an empty ``build/``,
+       stopped before the ECO, runs/2026-12-27-make-signoff-empty-build.rst
 
 Release 1.1 makes ``DONE_DROPS`` and ``ISSUE_DROPS`` clear on read, and
 ``ID`` reads 0x0B51 (interface specification, Register ring). Software that

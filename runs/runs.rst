@@ -825,6 +825,18 @@ something is in this folder, named by date and subject.
      - 8,866
      - 1,211.0
      - eco-clear-on-read, make-signoff-1-1
+   * - ``slice-rebuild-a``
+     - 52e4723
+     - slice, 28
+     - RTL to GDS from an empty build/ in make signoff for release 1.1 (8 threads, machine shared); same DEF as slice-signoff-c; release run: PASS
+     - +7.5
+     - 0
+     - +30.9 SS, +3.9 FF
+     - 0
+     - 0
+     - 26,092
+     - 3,894.4
+     - make-signoff-empty-build
 
 WNS, TNS and hold are read from the stage's own report
 (``reports/6_final_summary.rpt`` for a final stage). The stage times SS and

@@ -21,7 +21,7 @@ central channel and moves none (picture below the table).
 | Release | README commit | RTL, flow and configuration | Levels of record | `make signoff` record |
 |---|---|---|---|---|
 | 1.0 | f8feb9b | 94ab034 | `slice-signoff-c`, `top-signoff-c` | runs/2026-12-26-make-signoff-release.rst |
-| 1.1 | the commit that adds this row | 838a372 (RTL of 1.0 with `eco/`) | `slice-signoff-c`, `top-signoff-c`, `top-eco-a` | runs/2026-12-26-make-signoff-1-1.rst |
+| 1.1 | the commit that adds this row | 838a372 (RTL of 1.0 with `eco/`) | `slice-signoff-c`, `top-signoff-c`, `top-eco-a` | runs/2026-12-26-make-signoff-1-1.rst; from an empty `build/`, stopped before the ECO: runs/2026-12-27-make-signoff-empty-build.rst |
 
 Release 1.1 makes the drop counters `DONE_DROPS` and `ISSUE_DROPS` clear on
 read, and `ID` reads 0x0B51. It is a functional ECO on the routed top of
@@ -39,13 +39,19 @@ PASS in their release runs, and every target script passes on the ECO's top
 (`runs/2026-12-26-make-signoff-1-1.rst`). That run did not start from an empty
 `build/`. Its slice database was copied from the release 1.0 build, and its
 ECO started from the release 1.0 top of that build (`ECO_BASE`), because the
-top rebuilt from the same inputs is not the release. The top's clock-tree stage
-is not repeatable from run to run, so a `make signoff` from a clean checkout
-stops at the ECO stage unless its rebuilt top happens to repeat the release.
-This is the one row of `signoff/pending` (`eco-base`,
-`runs/2026-12-26-eco-base.rst`). Release 1.0 stays buildable, and the rebuilt
-base top signs off on its own. The slice's route still takes about 2 h 40 min
-on 8 threads.
+top rebuilt from the same inputs is not the release. At 8 threads the top's
+clock-tree stage orients eight delay buffers differently from run to run,
+because its mirroring step visits cells in an order that follows their place
+in memory (`runs/2026-12-27-top-mirroring.rst`). A `make signoff` from a
+clean checkout therefore stops at the ECO stage unless its rebuilt top happens
+to repeat the release, or `ECO_BASE` names a kept build of the release. This
+is the one row of `signoff/pending` (`eco-base`). A later `make signoff` from
+an empty `build/` at 52e4723, with `ECO_BASE`, rebuilt the slice with the
+release's layout and SIGNOFF PASS, and a top that matched the release up to
+the tree stage and then differed in one delay buffer; it was stopped before
+the ECO (`runs/2026-12-27-make-signoff-empty-build.rst`). Release 1.0 stays
+buildable, and the rebuilt base top signs off on its own. The slice's route
+still takes about 2 h 40 min on 8 threads.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -126,8 +132,10 @@ The test command, which `.ci/run` calls on a fresh clone:
 It runs `signoff run --only lock,design,bench,coverage,mutants` for both
 levels and for the release 1.1 ECO level on the patched copy, the slice's flow
 through placement with the floorplan check, `signoff run --early` on the
-placed slice and on the top's netlist, and the checks of the cell-list report
-and the floorplan check on bad inputs. It takes about 24 minutes.
+placed slice and on the top's netlist, the release 1.1 unit bench of the core
+registers on the patched copy and on release 1.0's file, and the checks of the
+cell-list report and the floorplan check on bad inputs. It takes about 24
+minutes on an unloaded machine.
 
 | Command | Result |
 |---|---|
@@ -141,6 +149,7 @@ and the floorplan check on bad inputs. It takes about 24 minutes.
 | `make eco-sources` | release 1.1 sources: `rtl/`, `tb/` and `model/` with `eco/*.patch` applied, in `build/eco/src/` |
 | `make eco-rob_top` | the release 1.1 ECO on `build/rob_top/6_final.odb` (or `ECO_BASE`), after its layout digest check, to GDS in `build/rob_top_eco/` |
 | `make eco-base-check-fails ECO_OTHER_BASE=...` | the ECO stage must stop on a top that is not the release |
+| `make eco-regs-bench`, `make eco-regs-bench-fails` | release 1.1 unit bench of `rob_core_regs` (every sum of drops at every edge around a counter read), and the same bench failing on release 1.0's file |
 | `make views` | hand-off views of the slice and the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC a mode and corner with the budgets as numbers) with a manifest, in `build/views/`; `make views-sdc-fails` shows the SDC check rejecting bad constraints |
 | `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 5 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars, and `ECO_BASE` names a kept release build of the top |
 | `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
