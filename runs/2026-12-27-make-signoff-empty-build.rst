@@ -10,8 +10,12 @@ three hours with CI, the experiments of that record and a buffer ECO trial,
 so its times are longer than an unloaded run's.
 
 The run was stopped at the end of the working session while the base top
-was in its last stages, so the ECO, the signoff runs of both tops and the
-target scripts did not run from this build. The steps that had ended:
+was in its last stages, before the waves with the ECO, the signoff runs of
+both tops and the target scripts. While the top was routing, the ECO stage
+and the ECO level's release run were started by hand in the same build with
+the same make targets and variables (``make eco-rob_top`` and ``make
+signoff-run-rob_top_eco SIGNOFF_FLAGS=--release``), since they need only the
+slice and the kept base. The steps of the run that had ended:
 
 ::
 
@@ -39,12 +43,30 @@ What repeated
    * - Base top, ``4_cts``
      - ``93c653b7...``
      - ``2e57f2e0...``, one delay buffer oriented otherwise
+   * - ECO top, ``6_final``, on the kept release top
+     - ``5005517e...``
+     - ``5005517e...`` (``top-eco-a``), the same
 
 The slice built from synthesis gave the release slice's layout exactly, and
 its detailed route passed through the same violation counts (12,261, 2,392,
 2,209, 139, 23, 19, 19, 0). Its release run gave SIGNOFF PASS with 29 checks and
 the figures of ``slice-signoff-c`` (setup +7.5 ps, hold +3.7 ps at FF, 23,248
 synthesized cells), and its four chains shifted 4,429 flops.
+
+The ECO stage found its base to be the release by the layout digest, added
+52 cells, rerouted 109 nets with no router violation, and gave the DEF of
+``top-eco-a`` exactly, in 1,207 s::
+
+    eco: base /var/cache/rob-msignoff3/build/rob_top/6_final.odb has the release's layout digest de4e2f3b3c4c29fabc4f226c4af2a4cd3a01744459231d86e15651138381a8ab
+    eco: 52 cells added
+    eco: 109 nets rerouted, 89 other nets rewritten by the router, 0 router violations, 0 open nets, every net routed
+    eco: routed setup 29.1 ps, hold 52.7 ps at ss and 17.0 ps at ff
+
+The ECO level's release run had passed 26 checks when the session ended,
+``frozen`` (against the kept release top), ``equiv``, ``rtl``, ``gatesim``,
+``bench``, ``coverage``, ``routing`` and ``lvs`` among them, with none failed.
+``mutants``, ``drc``, ``goals`` and ``record`` had not ended, so it gave no
+verdict.
 
 The top's synthesis and every stage up to the clock tree's first session
 repeated the release build byte for byte. The tree stage then mirrored 3,065
@@ -58,10 +80,9 @@ build.
 Not run from this commit
 ------------------------
 
-The ECO, the release runs of the base top and of the ECO level, the target
-scripts and the IR sum were not reached. They last ran in
-runs/2026-12-26-make-signoff-1-1.rst (838a372), where every step passed. That
-run's slice is the one this run rebuilt (same DEF), and its ECO started from
-the same kept release top, so its ECO level and target scripts ran on the
-layouts that this run would have given them. A whole ``make signoff`` from
+The release run of the base top, the target scripts and the IR sum were not
+reached. They last ran in runs/2026-12-26-make-signoff-1-1.rst (838a372),
+where every step passed. That run's slice and ECO top have the DEF of this
+run's, so its target scripts ran on the layouts that this run would have
+given them. A whole ``make signoff`` from
 an empty ``build/`` takes about 5.5 hours on an unloaded machine.

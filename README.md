@@ -48,8 +48,9 @@ to repeat the release, or `ECO_BASE` names a kept build of the release. This
 is the one row of `signoff/pending` (`eco-base`). A later `make signoff` from
 an empty `build/` at 52e4723, with `ECO_BASE`, rebuilt the slice with the
 release's layout and SIGNOFF PASS, and a top that matched the release up to
-the tree stage and then differed in one delay buffer; it was stopped before
-the ECO (`runs/2026-12-27-make-signoff-empty-build.rst`). Release 1.0 stays
+the tree stage and then differed in one delay buffer. The ECO on the kept base
+in that build gave the layout of `top-eco-a` exactly, and the run was stopped
+before its last waves (`runs/2026-12-27-make-signoff-empty-build.rst`). Release 1.0 stays
 buildable, and the rebuilt base top signs off on its own. The slice's route
 still takes about 2 h 40 min on 8 threads.
 
