@@ -67,14 +67,33 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha $(TOP)/1_synth_level.sha
 
 # clock tree
 $(TOP)/4_cts_level.sha: FORCE $(ABSTRACT_VIEWS)
-	@$(STAMP) $@ -- flow/rob_top/clock.tcl flow/rob_top/balance.tcl $(ABSTRACT_VIEWS)
+	@$(STAMP) $@ -- flow/rob_top/clock.tcl flow/rob_top/tree_orientation.tcl flow/rob_top/tree_orientation.txt \
+	    flow/rob_top/balance.tcl $(ABSTRACT_VIEWS)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha $(TOP)/4_cts_level.sha
 	$(call top_stage,4_0_clock,PLACE_ODB=$(TOP)/3_place.odb OUT_ODB=$(TOP)/4_0_clock.odb $(OPENROAD_TOP) \
 	    flow/rob_top/clock.tcl)
 	$(call top_stage,4_cts,PLACE_ODB=$(TOP)/4_0_clock.odb $(OPENROAD_TOP) flow/cts.tcl)
+	$(call top_stage,4_cts_orientation,SOURCE_ODB=$@ OUT_ODB=$@ $(OPENROAD_TOP) flow/rob_top/tree_orientation.tcl)
+	@grep -h '^tree_orientation: .* turned$$' $(TOP)/logs/4_cts_orientation.log
 	$(call top_stage,4_cts_balance,CTS_ODB=$@ $(OPENROAD_TOP) flow/rob_top/balance.tcl)
 	@grep -h '^balance:' $(TOP)/logs/4_cts_balance.log
+
+# The list of the delay buffers' orientations is written from the release 1.0 top's tree database.
+RELEASE_TOP_CTS ?= $(TOP)/4_cts.odb
+.PHONY: tree-orientation-list
+tree-orientation-list:
+	ODB=$(RELEASE_TOP_CTS) OUT=flow/rob_top/tree_orientation.txt $(OPENROAD_TOP) scripts/tree_orientation.tcl
+
+# the placed top has no tree, so the orientation step must stop on it
+.PHONY: tree-orientation-fails
+tree-orientation-fails: $(TOP)/3_place.odb
+	@mkdir -p $(TOP)/logs
+	@if $(TOP_ENV) SOURCE_ODB=$< OUT_ODB=$(TOP)/tree_orientation_fails.odb $(OPENROAD_TOP) flow/rob_top/tree_orientation.tcl \
+	    > $(TOP)/logs/tree_orientation_fails.log 2>&1; then \
+	    echo "FAIL: tree_orientation.tcl accepted $<"; exit 1; fi
+	@grep -h 'tree_orientation: no .* not release' $(TOP)/logs/tree_orientation_fails.log
+	@echo "ok: tree_orientation.tcl stopped on $<"
 
 # global route, with the slices read as core cells and set back to blocks for detailed routing
 $(TOP)/5_1_grt_level.sha: FORCE
