@@ -28,7 +28,7 @@ help:
 	@echo "make final-DESIGN               fill, final netlist, DEF and SPEF per corner"
 	@echo "make gds-DESIGN                 GDS by KLayout"
 	@echo "make tree-orientation-list      the top's delay buffer orientations from RELEASE_TOP_CTS, the release 1.0 tree"
-	@echo "make tree-orientation-fails     the orientation step must stop on a top without release 1.0's tree"
+	@echo "make tree-orientation-fails     the orientation step must stop on TREE_OTHER_ODB, a top without release 1.0's tree"
 	@echo "make eco-sources                release 1.1 sources: rtl/, tb/ and model/ with eco/*.patch, in build/eco/src"
 	@echo "make eco-rob_top                release 1.1 ECO on the released top's routed database, to GDS"
 	@echo "make eco-base-check-fails       the ECO stage must stop on ECO_OTHER_BASE, a top that is not the release"

@@ -85,15 +85,18 @@ RELEASE_TOP_CTS ?= $(TOP)/4_cts.odb
 tree-orientation-list:
 	ODB=$(RELEASE_TOP_CTS) OUT=flow/rob_top/tree_orientation.txt $(OPENROAD_TOP) scripts/tree_orientation.tcl
 
-# the placed top has no tree, so the orientation step must stop on it
+# The placed top has no tree, so the orientation step must stop on it. The database is not a
+# prerequisite, since making it here would rebuild the abstract from SLICE_STAGE.
+TREE_OTHER_ODB ?= $(TOP)/3_place.odb
 .PHONY: tree-orientation-fails
-tree-orientation-fails: $(TOP)/3_place.odb
+tree-orientation-fails:
+	@[ -f $(TREE_OTHER_ODB) ] || { echo "tree-orientation-fails: no $(TREE_OTHER_ODB), build the top first"; exit 1; }
 	@mkdir -p $(TOP)/logs
-	@if $(TOP_ENV) SOURCE_ODB=$< OUT_ODB=$(TOP)/tree_orientation_fails.odb $(OPENROAD_TOP) flow/rob_top/tree_orientation.tcl \
-	    > $(TOP)/logs/tree_orientation_fails.log 2>&1; then \
-	    echo "FAIL: tree_orientation.tcl accepted $<"; exit 1; fi
-	@grep -h 'tree_orientation: no .* not release' $(TOP)/logs/tree_orientation_fails.log
-	@echo "ok: tree_orientation.tcl stopped on $<"
+	@if $(TOP_ENV) SOURCE_ODB=$(TREE_OTHER_ODB) OUT_ODB=$(TOP)/tree_orientation_fails.odb $(OPENROAD_TOP) \
+	    flow/rob_top/tree_orientation.tcl > $(TOP)/logs/tree_orientation_fails.log 2>&1; then \
+	    echo "FAIL: tree_orientation.tcl accepted $(TREE_OTHER_ODB)"; exit 1; fi
+	@grep -h 'tree_orientation: .* not .*release 1.0' $(TOP)/logs/tree_orientation_fails.log
+	@echo "ok: tree_orientation.tcl stopped on $(TREE_OTHER_ODB)"
 
 # global route, with the slices read as core cells and set back to blocks for detailed routing
 $(TOP)/5_1_grt_level.sha: FORCE
