@@ -337,12 +337,14 @@ own signoff run (``signoff/rob_top_eco.toml``).
        run.
      - serious
      - The stop stands, since an ECO on another top would not be release
-       1.1. ``ECO_BASE`` names a kept build of the release, which the stage
-       checks the same way. The repeatability of the top stays open
-       (``signoff/pending``, row ``eco-base``).
+       1.1. A session after the mirroring gives the tree's 237 delay
+       buffers their orientation in the release top, from a list written
+       from that top's tree database, and stops on any other tree. The
+       rebuilt top is then the release.
      - The ECO stage's base check on a rebuilt top and on the kept release
-       build (runs/2026-12-26-eco-base.rst), and the cause of the
-       difference (runs/2026-12-27-top-mirroring.rst)
+       build (runs/2026-12-26-eco-base.rst), the cause of the difference
+       (runs/2026-12-27-top-mirroring.rst), and the rebuilt base accepted
+       in ``make signoff`` (runs/2026-12-27-rebuilt-base.rst)
 
 The following cases were worked through the written change and the patched
 RTL and were found sound.

@@ -32,10 +32,11 @@ Releases
      - runs/2026-12-26-make-signoff-release.rst
    * - 1.1
      - the commit that adds this row
-     - 838a372, with the RTL of 1.0 and ``eco/``
+     - 838a372, with the RTL of 1.0 and ``eco/``, and e2930e9 for the
+       top's tree orientation, which leaves every layout as it was
      - ``slice-signoff-c``, ``top-eco-a`` on ``top-signoff-c``
-     - runs/2026-12-26-make-signoff-1-1.rst, and from an empty ``build/``,
-       stopped before the ECO, runs/2026-12-27-make-signoff-empty-build.rst
+     - runs/2026-12-27-rebuilt-base.rst, on the slice of
+       runs/2026-12-27-make-signoff-empty-build.rst
 
 Release 1.1 makes ``DONE_DROPS`` and ``ISSUE_DROPS`` clear on read, and
 ``ID`` reads 0x0B51 (interface specification, Register ring). Software that
@@ -755,9 +756,8 @@ itself and the views keep the scan arcs of both modes.
 Open items
 ----------
 
-``signoff/pending`` holds one row, ``eco-base``, for the repeatability of the
-top below. The items below are open outside the signoff command and the target
-scripts, on ``top-eco-a`` with ``slice-signoff-c``.
+``signoff/pending`` is empty. The items below are open outside the signoff
+command and the target scripts, on ``top-eco-a`` with ``slice-signoff-c``.
 
 .. list-table::
    :header-rows: 1
@@ -774,21 +774,15 @@ scripts, on ``top-eco-a`` with ``slice-signoff-c``.
        about 5 hours. Three changes were judged against it and none was
        kept (runs/2026-12-25-slice-route-time.rst).
    * - Repeatability of the top
-     - The top is not bit for bit repeatable on the same inputs. In its
-       clock-tree stage at 8 threads, ``optimize_mirroring`` orients eight
-       delay buffers of the tree differently from run to run, because it
-       visits cells in an order that follows their place in memory. The
-       database before that step repeats, and the step repeats on one
-       thread or in a session of its own (runs/2026-12-27-top-mirroring.rst).
-       Every later stage follows from it. A rebuild at the release's inputs
-       ended with a first route pass of 4,381 violations against 4,571 and
-       setup +19.9 ps against +29.1 ps (runs/2026-12-26-eco-base.rst). The
-       release 1.1 ECO checks its base by layout digest, so it runs only on
-       the release's own database or on a rebuild that happens to repeat it.
-       A later base that make can rebuild exactly needs the mirroring step
-       on one thread or in a session of its own. With the step in a session
-       of its own, two builds from the release's ``4_0_clock.odb`` gave the
-       same routed DEF.
+     - At 8 threads ``optimize_mirroring`` in the top's clock-tree stage
+       orients a few stacked delay buffers of the tree differently from
+       run to run (runs/2026-12-27-top-mirroring.rst). A session after it
+       gives the tree's 237 delay buffers their release 1.0 orientation
+       (``flow/rob_top/tree_orientation.txt``), so the rebuilt top is the
+       release byte for byte (runs/2026-12-27-rebuilt-base.rst). The list
+       holds only for the release 1.0 tree, and the session stops on any
+       other. A later change of the top's tree needs its own list or
+       another fix.
    * - Timing of the slice's view
      - ``write_timing_model`` leaves the slice's derates out of the view,
        so the top's own timing of a path into a slice can read a few ps

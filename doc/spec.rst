@@ -839,11 +839,14 @@ of the top differs in its bytes from one machine to another, even where its
 layout is the same. The ECO stage therefore checks its base
 against the release by the sha256 of the DEF written from it, which holds the
 netlist, placement, pins and wires and not the database's own encoding, and
-stops if they differ. The top's clock-tree stage is not repeatable from run to
-run (at 8 threads its mirroring step orients eight delay buffers of the tree
-differently each time), so a rebuilt top is the release only by chance, and
-the make variable ``ECO_BASE`` can name a kept build of the release, which the
-stage checks the same way.
+stops if they differ. At 8 threads the mirroring step of the top's clock-tree
+stage orients a few of the tree's stacked delay buffers differently from run
+to run. A session after that step gives every delay buffer of the tree the
+orientation that it has in the release top (``flow/rob_top/tree_orientation.txt``,
+written from that top's tree database), so the rebuilt top is the release. The
+session stops on a tree whose buffers are not those of the list. The make
+variable ``ECO_BASE`` can name another build of the release, which the stage
+checks the same way.
 
 In front of the D pin of each of the 32 counter flops the ECO places one new
 cell. For the bits that a sum can reach (4:0 of ``DONE_DROPS`` and 3:0 of

@@ -76,8 +76,10 @@ first detailed-route pass and every stage after it, as the rebuild of
 
 A base that make can rebuild exactly needs the mirroring step either in a
 session of its own on the stage's saved database or in a stage run at one
-thread. Neither was applied, because the release 1.0 scripts stay as they
-are for the 1.1 ECO, and either change gives a top that is not the release.
+thread. Neither was applied, because either change gives a top that is not
+the release. The fix that was applied instead sets the eight buffers, with
+every other delay buffer of the tree, to the release's orientation after the
+step (runs/2026-12-27-rebuilt-base.rst).
 
 The first was tried through detailed routing. Two builds from the release's
 ``4_0_clock.odb`` ran the tree stage without its mirroring step, the step in

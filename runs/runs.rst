@@ -837,6 +837,30 @@ something is in this folder, named by date and subject.
      - 26,092
      - 3,894.4
      - make-signoff-empty-build
+   * - ``top-rebuild-e``
+     - e2930e9
+     - top, on slice-rebuild-a
+     - tree stage to GDS in make signoff with the release bars (8 threads), the tree's delay buffers set to their release orientation after the mirroring; 6_final.odb bit for bit top-signoff-c; release run: PASS
+     - +29.1
+     - 0
+     - +52.8 SS, +15.6 FF
+     - 0
+     - 0
+     - 8,814
+     - 1,206.3
+     - rebuilt-base
+   * - ``top-eco-b``
+     - e2930e9
+     - top ECO, on top-rebuild-e and slice-rebuild-a
+     - release 1.1 ECO in the same make signoff, base accepted by its layout digest; same DEF as top-eco-a; release run: PASS; every target script passes
+     - +29.1
+     - 0
+     - +52.7 SS, +17.0 FF
+     - 0
+     - 0
+     - 8,866
+     - 1,211.0
+     - rebuilt-base
 
 WNS, TNS and hold are read from the stage's own report
 (``reports/6_final_summary.rpt`` for a final stage). The stage times SS and

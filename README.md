@@ -21,7 +21,7 @@ central channel and moves none (picture below the table).
 | Release | README commit | RTL, flow and configuration | Levels of record | `make signoff` record |
 |---|---|---|---|---|
 | 1.0 | f8feb9b | 94ab034 | `slice-signoff-c`, `top-signoff-c` | runs/2026-12-26-make-signoff-release.rst |
-| 1.1 | the commit that adds this row | 838a372 (RTL of 1.0 with `eco/`) | `slice-signoff-c`, `top-signoff-c`, `top-eco-a` | runs/2026-12-26-make-signoff-1-1.rst; from an empty `build/`, stopped before the ECO: runs/2026-12-27-make-signoff-empty-build.rst |
+| 1.1 | the commit that adds this row | 838a372 (RTL of 1.0 with `eco/`); e2930e9 for the top's tree orientation, same layouts | `slice-signoff-c`, `top-signoff-c`, `top-eco-a` | runs/2026-12-27-rebuilt-base.rst, on the slice of runs/2026-12-27-make-signoff-empty-build.rst |
 
 Release 1.1 makes the drop counters `DONE_DROPS` and `ISSUE_DROPS` clear on
 read, and `ID` reads 0x0B51. It is a functional ECO on the routed top of
@@ -33,34 +33,31 @@ slice and its views are those of release 1.0.
 ## Status
 
 Release 1.1 is signed off on the release 1.0 slice and the ECO of the
-release 1.0 top. `make signoff SIGNOFF_FLAGS=--release` ran at 838a372 and
-every step passed: the slice, the base top and the ECO level each give SIGNOFF
-PASS in their release runs, and every target script passes on the ECO's top
-(`runs/2026-12-26-make-signoff-1-1.rst`). That run did not start from an empty
-`build/`. Its slice database was copied from the release 1.0 build, and its
-ECO started from the release 1.0 top of that build (`ECO_BASE`), because the
-top rebuilt from the same inputs is not the release. At 8 threads the top's
-clock-tree stage orients eight delay buffers differently from run to run,
-because its mirroring step visits cells in an order that follows their place
-in memory (`runs/2026-12-27-top-mirroring.rst`). A `make signoff` from a
-clean checkout therefore stops at the ECO stage unless its rebuilt top happens
-to repeat the release, or `ECO_BASE` names a kept build of the release. This
-is the one row of `signoff/pending` (`eco-base`). A later `make signoff` from
-an empty `build/` at 52e4723, with `ECO_BASE`, rebuilt the slice with the
-release's layout and SIGNOFF PASS, and a top that matched the release up to
-the tree stage and then differed in one delay buffer. The ECO on the kept base
-in that build gave the layout of `top-eco-a` exactly, and the run was stopped
-before its last waves (`runs/2026-12-27-make-signoff-empty-build.rst`). Release 1.0 stays
-buildable, and the rebuilt base top signs off on its own. The slice's route
-still takes about 2 h 40 min on 8 threads.
+release 1.0 top. `make signoff SIGNOFF_FLAGS=--release` ran at e2930e9 with
+no `ECO_BASE`, and every step passed: the slice, the rebuilt base top and the
+ECO level each give SIGNOFF PASS in their release runs, and every target
+script passes on the ECO's top (`runs/2026-12-27-rebuilt-base.rst`). The
+rebuilt top's final database is that of release 1.0 byte for byte, and the
+ECO stage accepted it by its layout digest. At 8 threads the mirroring step of
+the top's clock-tree stage orients a few stacked delay buffers differently
+from run to run (`runs/2026-12-27-top-mirroring.rst`), so a session after it
+now gives every delay buffer of the tree its release 1.0 orientation.
+
+That run went on in the build of a `make signoff` started from an empty
+`build/` at 52e4723 and stopped in the top
+(`runs/2026-12-27-make-signoff-empty-build.rst`). Its slice was kept, since
+no input of the slice had changed, and the top and everything after it ran
+at e2930e9. A single `make signoff` from an empty `build/` to the end has not
+yet run for release 1.1. It takes about 5.5 hours unloaded, because the
+slice's route still takes about 2 h 40 min on 8 threads.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff`, release bars | SIGNOFF PASS at each level, scripts pass | every step passes | 838a372, slice and ECO base from the release 1.0 build | met, not from an empty `build/` |
+| `make signoff`, release bars | SIGNOFF PASS at each level, scripts pass | every step passes | e2930e9, top and ECO rebuilt, slice from an empty-build run at 52e4723 | met, not in one run from an empty `build/` |
 | Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `slice-signoff-c` | met |
-| Release run (`--release`), base top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +19.9 ps, hold +16.0 ps at FF | `top-rebuild-d`, rebuilt at the release's inputs | met |
-| Release run (`--release`), ECO level | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen`, `equiv` and `rtl` among them | `top-eco-a`, 838a372 | met |
-| ECO base is the release | layout digest of `top-signoff-c` | `de4e2f3b...`, the release's; a rebuilt top and `top-signoff-b` stopped the stage | `make eco-base-check-fails` | met on the kept base |
+| Release run (`--release`), base top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +29.1 ps, hold +15.6 ps at FF | `top-rebuild-e`, rebuilt, the release's database | met |
+| Release run (`--release`), ECO level | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen`, `equiv` and `rtl` among them | `top-eco-b` (layout of `top-eco-a`), e2930e9 | met |
+| ECO base is the release | layout digest of `top-signoff-c` | `de4e2f3b...` from the rebuilt top; a top with other mirroring and `top-signoff-b` stopped the stage | `top-rebuild-e`, `make eco-base-check-fails` | met |
 | ECO cells added, removed, moved | 52, 0, 0 (the ECO's own goals) | 52, 0, 0 | `top-eco-a` | met |
 | ECO nets rerouted | 200 (the ECO's own goal) | 198 | `top-eco-a` | met |
 | Setup at SS, slice, final | met | +7.5 ps | `slice-signoff-c`, release run | met |
@@ -148,11 +145,12 @@ minutes on an unloaded machine.
 | `make route-ports-rob_top` | ECO on a top whose route failed at a buffer on a slice's scan port: the buffers come off and the nets are routed again |
 | `make buffer-eco-rob_top` | hold and slew buffers added to the routed top and routed in place, into `5_3_eco_route.odb`, outside the flow's chain |
 | `make eco-sources` | release 1.1 sources: `rtl/`, `tb/` and `model/` with `eco/*.patch` applied, in `build/eco/src/` |
-| `make eco-rob_top` | the release 1.1 ECO on `build/rob_top/6_final.odb` (or `ECO_BASE`), after its layout digest check, to GDS in `build/rob_top_eco/` |
+| `make eco-rob_top` | the release 1.1 ECO on `build/rob_top/6_final.odb` (or on another build named by `ECO_BASE`), after its layout digest check, to GDS in `build/rob_top_eco/` |
 | `make eco-base-check-fails ECO_OTHER_BASE=...` | the ECO stage must stop on a top that is not the release |
+| `make tree-orientation-list RELEASE_TOP_CTS=...`, `make tree-orientation-fails` | the list of the tree's delay buffer orientations from the release 1.0 top's `4_cts.odb`, and the orientation step stopping on a top without that tree |
 | `make eco-regs-bench`, `make eco-regs-bench-fails` | release 1.1 unit bench of `rob_core_regs` (every sum of drops at every edge around a counter read), and the same bench failing on release 1.0's file |
 | `make views` | hand-off views of the slice and the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC a mode and corner with the budgets as numbers) with a manifest, in `build/views/`; `make views-sdc-fails` shows the SDC check rejecting bad constraints |
-| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 5 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars, and `ECO_BASE` names a kept release build of the top |
+| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 5 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
 
 `build/` is created by the flow; a stage reruns when the content of its
