@@ -136,6 +136,10 @@ The register spread was 80.7 ps at SS and 59.4 ps at FF, with a macro lead of
 ``3_place.odb`` as expected, and the same target failed when pointed at the
 build's own ``4_cts.odb``, whose tree is the release's.
 
+``make views`` in the same build at 572ff28 wrote and checked 30 views. The 12
+SDC views read clean on the final netlists, and the manifest names the
+databases ``slice-signoff-c`` and ``top-eco-a`` by their layout digests.
+
 Not run
 -------
 
