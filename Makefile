@@ -27,6 +27,7 @@ help:
 	@echo "make buffer-eco-DESIGN          hold and slew buffers added to the routed database, outside the flow"
 	@echo "make final-DESIGN               fill, final netlist, DEF and SPEF per corner"
 	@echo "make gds-DESIGN                 GDS by KLayout"
+	@echo "make chain-buffer-order-list    the numbering of the top's chain buffers from RELEASE_TOP_SYNTH, the release 1.0 netlist"
 	@echo "make tree-orientation-list      the top's delay buffer orientations from RELEASE_TOP_CTS, the release 1.0 tree"
 	@echo "make tree-orientation-fails     the orientation step must stop on TREE_OTHER_ODB, a top without release 1.0's tree"
 	@echo "make eco-sources                release 1.1 sources: rtl/, tb/ and model/ with eco/*.patch, in build/eco/src"

@@ -60,7 +60,7 @@ endef
 
 # synthesis, which keeps the merges' select chains (flow/rob_top/synth.tcl)
 $(TOP)/1_synth_level.sha: FORCE
-	@$(STAMP) $@ -- flow/rob_top/synth.tcl
+	@$(STAMP) $@ -- flow/rob_top/synth.tcl flow/rob_top/chain_buffer_order.txt
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha $(TOP)/1_synth_level.sha
 	$(call top_stage,1_synth,CONNS=$(CONNS) RTL_FILES="$(call rtl_files,rob_top)" OUT=$@ $(YOSYS) -c flow/rob_top/synth.tcl)
@@ -81,6 +81,12 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha $(TOP)/4_cts_level.sha
 
 # The list of the delay buffers' orientations is written from the release 1.0 top's tree database.
 RELEASE_TOP_CTS ?= $(TOP)/4_cts.odb
+# The numbering of the chains' inserted buffers is written from the release 1.0 top's netlist.
+RELEASE_TOP_SYNTH ?= $(TOP)/1_synth.v
+.PHONY: chain-buffer-order-list
+chain-buffer-order-list:
+	NETLIST=$(RELEASE_TOP_SYNTH) OUT=flow/rob_top/chain_buffer_order.txt tclsh scripts/chain_buffer_order.tcl
+
 .PHONY: tree-orientation-list
 tree-orientation-list:
 	ODB=$(RELEASE_TOP_CTS) OUT=flow/rob_top/tree_orientation.txt $(OPENROAD_TOP) scripts/tree_orientation.tcl

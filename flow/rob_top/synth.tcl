@@ -75,6 +75,45 @@ setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$port_buffer
 opt_clean -purge
+
+# insbuf numbers the buffers that it puts on the chains' constant and pass-through stages in an order
+# that follows the run's heap layout (splitnets orders its wires by address), so the netlist changed with
+# the environment. The buffers take the numbering of the release 1.0 netlist from a list instead.
+proc selected {args} {
+    set file $::build/selection.txt
+    tee -q -o $file select -list {*}$args
+    set handle [open $file]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    return $names
+}
+set handle [open flow/rob_top/chain_buffer_order.txt]
+set release_order [lsearch -all -inline -not -glob [split [string trim [read $handle]] \n] #*]
+close $handle
+
+set buffers [lsort [selected w:*.chain* {%ci1:+[Y]} {n:$auto$insbuf*} %i]]
+set driver {}
+foreach buffer $buffers {
+    set net [lindex [selected $buffer {%co1:+[Y]} w:* %i] 0]
+    dict set driver [string range $net [string length $design/] end] [string range $buffer [string length $design/] end]
+}
+set order {}
+foreach net $release_order {
+    if {[dict exists $driver $net]} { lappend order $net }
+}
+set unlisted {}
+foreach net [dict keys $driver] {
+    if {$net ni $order} { lappend unlisted $net }
+}
+if {[llength $unlisted]} {
+    error "chain buffers on nets that flow/rob_top/chain_buffer_order.txt does not list: $unlisted"
+}
+yosys cd $design
+set names [lmap buffer $buffers { string range $buffer [string length $design/] end }]
+dict for {net cell} $driver { yosys rename $cell chain_buffer_[lsearch -exact $order $net] }
+foreach net $order name $names { yosys rename chain_buffer_[lsearch -exact $order $net] $name }
+yosys cd ..
+puts "synth: [llength $order] chain buffers numbered as in release 1.0"
 select -assert-none t:\$*
 check
 
