@@ -340,11 +340,15 @@ own signoff run (``signoff/rob_top_eco.toml``).
        1.1. A session after the mirroring gives the tree's 237 delay
        buffers their orientation in the release top, from a list written
        from that top's tree database, and stops on any other tree. The
-       rebuilt top is then the release.
+       rebuilt top is then the release. Synthesis numbered 12 buffers of
+       the merge chains by the process environment, and now numbers them as
+       in the release netlist, from a list.
      - The ECO stage's base check on a rebuilt top and on the kept release
        build (runs/2026-12-26-eco-base.rst), the cause of the difference
-       (runs/2026-12-27-top-mirroring.rst), and the rebuilt base accepted
-       in ``make signoff`` (runs/2026-12-27-rebuilt-base.rst)
+       (runs/2026-12-27-top-mirroring.rst), the rebuilt base accepted
+       in ``make signoff`` (runs/2026-12-27-rebuilt-base.rst), and the
+       synthesis order (runs/2026-12-27-top-synthesis-order.rst), after
+       which no whole ``make signoff`` has run
 
 The following cases were worked through the written change and the patched
 RTL and were found sound.

@@ -770,9 +770,10 @@ command and the target scripts, on ``top-eco-a`` with ``slice-signoff-c``.
        of the release. A change to the chip's clock at ``clk`` or to the
        slices' placement moves it first.
    * - Slice route time
-     - About 2 h 40 min on 8 threads, which keeps ``make signoff`` at
-       about 5 hours. Three changes were judged against it and none was
-       kept (runs/2026-12-25-slice-route-time.rst).
+     - About 2 h 40 min to 3 h on 8 threads (3 h 2 min in
+       runs/2026-12-27-top-synthesis-order.rst), which keeps ``make
+       signoff`` at about 6 hours. Three changes were judged against it and
+       none was kept (runs/2026-12-25-slice-route-time.rst).
    * - Repeatability of the top
      - At 8 threads ``optimize_mirroring`` in the top's clock-tree stage
        orients a few stacked delay buffers of the tree differently from
@@ -782,7 +783,14 @@ command and the target scripts, on ``top-eco-a`` with ``slice-signoff-c``.
        release byte for byte (runs/2026-12-27-rebuilt-base.rst). The list
        holds only for the release 1.0 tree, and the session stops on any
        other. A later change of the top's tree needs its own list or
-       another fix.
+       another fix. The top's synthesis numbered 12 buffers of the merge
+       chains in an order that changed with the process environment, so a
+       ``make signoff`` from an empty ``build/`` at 34ec86e rebuilt a top
+       that is not the release, and the ECO stage stopped on it. The
+       buffers now take their release 1.0 numbering from
+       ``flow/rob_top/chain_buffer_order.txt``, and four environments gave
+       the release netlist (runs/2026-12-27-top-synthesis-order.rst). A whole
+       ``make signoff`` from an empty ``build/`` has not passed since.
    * - Timing of the slice's view
      - ``write_timing_model`` leaves the slice's derates out of the view,
        so the top's own timing of a path into a slice can read a few ps

@@ -844,7 +844,11 @@ stage orients a few of the tree's stacked delay buffers differently from run
 to run. A session after that step gives every delay buffer of the tree the
 orientation that it has in the release top (``flow/rob_top/tree_orientation.txt``,
 written from that top's tree database), so the rebuilt top is the release. The
-session stops on a tree whose buffers are not those of the list. The make
+session stops on a tree whose buffers are not those of the list. In the same
+way the top's synthesis numbers the 12 buffers that it puts on the merge
+chains' constant and pass-through stages as in the release netlist
+(``flow/rob_top/chain_buffer_order.txt``), since their order otherwise changes
+with the process environment. The make
 variable ``ECO_BASE`` can name another build of the release, which the stage
 checks the same way.
 

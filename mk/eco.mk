@@ -22,7 +22,7 @@ $(ECO_SRC)/applied.sha: $(ECO)/sources.sha
 	@cp $< $@
 
 # equivalence reference: the patched RTL through the top's own synthesis script
-$(ECO)/1_synth.sha: FORCE $(ECO_SRC)/applied.sha
+$(ECO)/1_synth.sha: FORCE $(ECO_SRC)/applied.sha $(CELLLIST)/banned.txt
 	@$(STAMP) $@ "yosys=$(YOSYS_VERSION)" "CONNS=$(CONNS)" -- flow/rob_top/synth.tcl flow/rob_top/chain_buffer_order.txt flow/settings.tcl \
 	    flow/rob_top/settings.tcl $(CELLLIST)/banned.txt $(call rtl_files,rob_top_eco)
 

@@ -861,6 +861,30 @@ something is in this folder, named by date and subject.
      - 8,866
      - 1,211.0
      - rebuilt-base
+   * - ``slice-rebuild-b``
+     - 34ec86e
+     - slice, 28
+     - RTL to GDS from an empty build/ in make signoff for release 1.1 (8 threads, alone on the machine); same DEF as slice-signoff-c; release run: PASS
+     - +7.5
+     - 0
+     - +30.9 SS, +3.9 FF
+     - not read
+     - 0
+     - 26,092
+     - 3,894.4
+     - top-synthesis-order
+   * - ``top-rebuild-f``
+     - 34ec86e
+     - top, on slice-rebuild-b
+     - RTL to GDS in the same make signoff; 12 chain buffers of 1_synth.v numbered unlike the release, so the layout differs (DEF 99076fdd); the ECO stage stopped on this base
+     - +24.5
+     - 0
+     - +52.1 SS, +15.4 FF
+     - not read
+     - 0
+     - 8,814
+     - not read
+     - top-synthesis-order
 
 WNS, TNS and hold are read from the stage's own report
 (``reports/6_final_summary.rpt`` for a final stage). The stage times SS and

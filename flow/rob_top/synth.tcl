@@ -76,9 +76,9 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$port_buffer
 opt_clean -purge
 
-# insbuf numbers the buffers that it puts on the chains' constant and pass-through stages in an order
-# that follows the run's heap layout (splitnets orders its wires by address), so the netlist changed with
-# the environment. The buffers take the numbering of the release 1.0 netlist from a list instead.
+# insbuf numbers the buffers that it puts on the chains' constant and pass-through stages in the order of
+# the wires after splitnets and flatten, and that order changes with the process environment, so the
+# netlist did too. The buffers take the numbering of the release 1.0 netlist from a list instead.
 proc selected {args} {
     set file $::build/selection.txt
     tee -q -o $file select -list {*}$args

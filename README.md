@@ -48,8 +48,13 @@ That run went on in the build of a `make signoff` started from an empty
 (`runs/2026-12-27-make-signoff-empty-build.rst`). Its slice was kept, since
 no input of the slice had changed, and the top and everything after it ran
 at e2930e9. A single `make signoff` from an empty `build/` to the end has not
-yet run for release 1.1. It takes about 5.5 hours unloaded, because the
-slice's route still takes about 2 h 40 min on 8 threads.
+yet passed for release 1.1. The one started at 34ec86e rebuilt the slice
+exactly, but its top's netlist numbered 12 buffers of the merge chains
+otherwise, so the top was not the release and the ECO stage stopped on it
+(`runs/2026-12-27-top-synthesis-order.rst`). The top's synthesis now gives
+those buffers their release 1.0 numbering, and gave the release's netlist in
+every environment tried. A whole run takes about 6 hours unloaded, because
+the slice's route still takes about 3 hours on 8 threads.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -147,10 +152,11 @@ minutes on an unloaded machine.
 | `make eco-sources` | release 1.1 sources: `rtl/`, `tb/` and `model/` with `eco/*.patch` applied, in `build/eco/src/` |
 | `make eco-rob_top` | the release 1.1 ECO on `build/rob_top/6_final.odb` (or on another build named by `ECO_BASE`), after its layout digest check, to GDS in `build/rob_top_eco/` |
 | `make eco-base-check-fails ECO_OTHER_BASE=...` | the ECO stage must stop on a top that is not the release |
+| `make chain-buffer-order-list RELEASE_TOP_SYNTH=...` | the numbering of the buffers that synthesis puts on the top's merge chains, from the release 1.0 top's `1_synth.v` |
 | `make tree-orientation-list RELEASE_TOP_CTS=...`, `make tree-orientation-fails` | the list of the tree's delay buffer orientations from the release 1.0 top's `4_cts.odb`, and the orientation step stopping on a top without that tree |
 | `make eco-regs-bench`, `make eco-regs-bench-fails` | release 1.1 unit bench of `rob_core_regs` (every sum of drops at every edge around a counter read), and the same bench failing on release 1.0's file |
 | `make views` | hand-off views of the slice and the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC a mode and corner with the budgets as numbers) with a manifest, in `build/views/`; `make views-sdc-fails` shows the SDC check rejecting bad constraints |
-| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 5 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 6 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
 
 `build/` is created by the flow; a stage reruns when the content of its
