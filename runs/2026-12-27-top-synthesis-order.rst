@@ -16,6 +16,22 @@ meant to:
     scan-slice     pass      68 s  scan-shift-rob_slice
     signoff-slice  pass     510 s  signoff-run-rob_slice
     eco            FAIL      28 s  eco-rob_top
+    signoff-top    pass    2301 s  signoff-run-rob_top
+    cell-report    FAIL       2 s  cell-report-final
+    clock-skew     FAIL      19 s  clock-skew
+    flat-timing    FAIL      40 s  flat-timing
+    floorplan-eco  FAIL      27 s  check-floorplan-eco
+    idle-power     FAIL      90 s  idle-power
+    reset-xcheck   FAIL       1 s  reset-xcheck
+    scan-top       FAIL       1 s  scan-shift-rob_top
+    signoff-eco    FAIL       2 s  signoff-run-rob_top_eco
+    ir-sum         FAIL       1 s  ir-sum
+    whole run 20231 s
+    verdict: SIGNOFF FAIL rob_top_eco (not signed off): 1 passed; failed: design, bench, ...
+    verdict: SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    verdict: SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO stage stopped with::
 
     Error: eco_clear_on_read.tcl, 16 eco: build/rob_top/6_final.odb is not the release base: layout digest 99076fdddae4fd6e5a58bf52c410f89549010ffa4b270e70865c04c36570c5ef, expected de4e2f3b3c4c29fabc4f226c4af2a4cd3a01744459231d86e15651138381a8ab
 
@@ -48,7 +64,10 @@ meant to:
      - +24.5, +52.1, +15.4 ps
      - +29.1, +52.8, +15.6 ps
 
-The slice took 14,338 s to GDS against 12,509 s in the release 1.0 run on this
+Every step after the ECO needs the ECO's top, so each of them failed within
+seconds. The rebuilt top, which is not the release, gave SIGNOFF PASS in its
+own release run with 30 checks (setup +24.5 ps, FF hold +15.4 ps, 1,206.3 um2
+of cells). The slice took 14,338 s to GDS against 12,509 s in the release 1.0 run on this
 machine (runs/2026-12-26-make-signoff-release.rst), with the same layout and
 route passes.
 

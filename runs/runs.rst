@@ -876,14 +876,14 @@ something is in this folder, named by date and subject.
    * - ``top-rebuild-f``
      - 34ec86e
      - top, on slice-rebuild-b
-     - RTL to GDS in the same make signoff; 12 chain buffers of 1_synth.v numbered unlike the release, so the layout differs (DEF 99076fdd); the ECO stage stopped on this base
+     - RTL to GDS in the same make signoff; 12 chain buffers of 1_synth.v numbered unlike the release, so the layout differs (DEF 99076fdd); the ECO stage stopped on this base; release run: PASS
      - +24.5
      - 0
      - +52.1 SS, +15.4 FF
      - not read
      - 0
      - 8,814
-     - not read
+     - 1,206.3
      - top-synthesis-order
 
 WNS, TNS and hold are read from the stage's own report
