@@ -574,6 +574,13 @@ register, one gated edge of every clock gate and the round trip of the other
 domain's synchronizer and handshake (Design specification, Clocks, resets and
 modes).
 
+No register has an asynchronous reset. The synchronizers sample each reset pin
+as data, so assertion as well as release takes two edges of the receiving
+clock, and both clocks must run while a reset is low. A reset that is low while
+a clock is stopped does not reach that clock's domain. With ``clk`` stopped,
+for example at power-up before the clock generator locks, ``issue_ready``,
+``cmpl_valid`` and ``retire_valid`` keep the values that they had.
+
 Scan
 ----
 

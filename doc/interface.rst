@@ -288,7 +288,11 @@ event that arrives at its west port in the same cycle as the transfer of its
 issue record, or earlier, is always dropped as early. One that arrives 64 or
 more cycles after that transfer is always accepted if the entry is still
 outstanding. Between these two times the outcome depends on the traffic ahead
-of the issue record.
+of the issue record. The placement engine must therefore not send a done event
+earlier than 64 cycles after the transfer of its issue record. A dropped event
+leaves its entry unfinished, and the connection retires nothing from that entry
+on until another done event for the entry is accepted or a core reset clears
+the connection. ``DONE_DROPS`` counts the drop but does not name the entry.
 
 Retirement
 ~~~~~~~~~~
@@ -425,10 +429,13 @@ add a cycle).
      - 11
 
 A fence behind any number of finished entries meets the same bound, and so
-does a fence behind entries whose records are held up by ``cmpl_ready`` while
-at most eight records wait in the slice. With more, the retired-entry queue
-holds the scanner. The design
-reaches 9 and 10 cycles for the two results.
+does a fence behind entries whose records are held up by ``cmpl_ready``, as
+long as at most five records of connections of the fence's slice (the same
+``conn[2:0]``) wait to be taken at any time until the release. A record waits
+from the retirement of its entry. With more, the retired-entry queue can hold
+the scanner. The design reaches 9 cycles for a fence release. A completion
+record takes 10 cycles with up to three finished entries ahead of the entry
+and 11 with four to seven.
 
 The block sustains one issue record, one done event and one completion record
 in every cycle, spread over all connections, and also when all traffic goes to
@@ -492,21 +499,25 @@ no frame is sent, ``ring_out_strobe`` and ``ring_out_data`` are 0.
 
 The ring master keeps at most one request for node 0 outstanding and sends
 nothing else on the ring until its response has passed. The node holds a
-request from its header until the response's data word has left. A frame whose
-header reaches ``ring_in`` while the node is sending its response is lost
-whole, and a request for node 0 that arrives while the node holds one is
-forwarded unchanged. A response waits for the data word of a frame being
-forwarded. A header that is not followed by a data word is dropped without a
-response.
+request from its header until the response's data word has left. A request for
+node 0 that arrives while the node holds one is forwarded unchanged. A frame is
+lost whole if its header reaches ``ring_in`` in the cycle before the
+response's header appears on ``ring_out`` or in that same cycle. A frame whose
+header arrives in the next cycle, while the response's data word is on
+``ring_out``, is not lost. A response waits for the data word of a frame being
+forwarded. A request that the node takes is dropped without a response if its
+header is not followed by a data word. Any other header that is not lost is
+forwarded one cycle after it arrives, whether or not a data word follows.
 
 If the core reset is seen in the same ring cycle as the acknowledge of a core
 register access, the response has status 1. A write, or from release 1.1 a
 counter read, may then have been performed, but the core reset clears the
 register in any case.
 
-The response to a ring-domain register leaves within 4 ring cycles of the
-request's last word. The response to a core register leaves within 16 ring
-cycles.
+The header of the response to a ring-domain register, or to an address without
+a register, leaves within 4 ring cycles of the request's last word. The header
+of the response to a core register leaves within 16 ring cycles. The data word
+follows in the next cycle.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -600,14 +611,22 @@ low and done events are dropped without being counted. ``issue_ready`` rises wit
 the rising edge of ``rst_n``. From the cycle in which it first rises, every
 input is handled normally, including a done event in that cycle, which is
 dropped and counted because no entry is outstanding. A core reset alone leaves
-the ring node working: accesses to core registers answer with status 1 from no
-later than 4 ring cycles after ``rst_n`` falls until the core leaves reset.
+the ring node working. An access to a core register whose header reaches
+``ring_in`` from 4 ring cycles after ``rst_n`` falls until 1 ring cycle before
+it rises is answered with status 1, and one whose header arrives 1 ring cycle
+or more after the rise is performed. Within 1 ring cycle of the rise either
+can happen, depending on the ring edge at which the synchronizer takes the
+rise.
 
 From no later than 3 ring cycles after ``ring_rst_n`` falls until it rises,
-``ring_out_strobe`` is 0 and frames on ``ring_in`` are lost. The node takes a frame whose header arrives 4 or more ring cycles
-after ``ring_rst_n`` rises. A ring reset alone leaves the core running: the
-traffic ports are not affected, and a core register write that the core had
-already performed stays performed. From release 1.1 the same holds for a
+``ring_out_strobe`` is 0. Nothing may reach ``ring_in`` from the fall of
+``ring_rst_n`` until 4 ring cycles after its rise, and this includes frames of
+other nodes in flight on the ring. Frames whose header arrives later are
+handled normally. The node leaves reset expecting a header, so the data word of
+a frame cut by the rise is forwarded as a lone word or, if it reads as a
+request for node 0, taken as one. A ring reset alone leaves the core running:
+the traffic ports are not affected, and a core register write that the core
+had already performed stays performed. From release 1.1 the same holds for a
 counter read, so the counter stays cleared although its response is lost.
 
 After a core reset, a connection must not issue again until every done event

@@ -238,7 +238,7 @@ every cycle.
    * - ``done_drop``
      - out
      - 2
-     - Done events dropped in this cycle
+     - Number of done events dropped in this cycle, 0 to 2
    * - ``issue_drop``
      - out
      - 1

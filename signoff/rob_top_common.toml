@@ -55,7 +55,7 @@ reason = "address, write flag and data are held from before the request rises un
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "no register has an asynchronous reset, and each reset pin is sampled as data by a two-flop synchronizer in each domain, so assertion and release both take two edges of the receiving clock, which must run while the reset is low"
 
 # structure
 [[allow]]
