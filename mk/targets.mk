@@ -15,8 +15,12 @@ TARGET_SLICE_NETLIST ?= $(TARGET_SLICE_BUILD)/$(TARGET_STAGE).v
 # parasitics: extracted, estimated from placement, or none
 TARGET_PARASITICS ?= $(if $(filter 6_final,$(TARGET_STAGE)),extracted,estimated)
 spef = $(if $(filter none,$(TARGET_PARASITICS)),,$(1)/$(TARGET_STAGE)$(if $(filter estimated,$(TARGET_PARASITICS)),_estimate)_$(2).spef)
+
+# copies of the kit's sequential Liberty without the clock gates' condition (scripts/kit_liberty.tcl)
+TARGET_LIBERTY = $(TARGETS_DIR)/liberty
 target_env = TOP_NETLIST=$(TARGET_TOP_NETLIST) SLICE_NETLIST=$(TARGET_SLICE_NETLIST) \
-	TOP_SPEF=$(call spef,$(TARGET_TOP_BUILD),$(1)) SLICE_SPEF=$(call spef,$(TARGET_SLICE_BUILD),$(1))
+	TOP_SPEF=$(call spef,$(TARGET_TOP_BUILD),$(1)) SLICE_SPEF=$(call spef,$(TARGET_SLICE_BUILD),$(1)) \
+	LIBERTY_DIR=$(TARGET_LIBERTY)
 
 # Wires of a placed level are estimated in a session of its own. The kit has one set of RC rules, so both
 # corners' files hold the same values. The database is not a prerequisite, so that these targets never
@@ -113,7 +117,7 @@ expect_failure = status=$$?; grep -E '^(FAIL|Error)' $(1); \
 
 PLACED_TOP_NETLIST ?= $(BUILD)/top/rob_top/3_place.v
 PLACED_SLICE_NETLIST ?= $(BUILD)/rob_slice/3_place.v
-PLACED_ENV = TOP_NETLIST=$(PLACED_TOP_NETLIST) SLICE_NETLIST=$(PLACED_SLICE_NETLIST)
+PLACED_ENV = TOP_NETLIST=$(PLACED_TOP_NETLIST) SLICE_NETLIST=$(PLACED_SLICE_NETLIST) LIBERTY_DIR=$(TARGET_LIBERTY)
 FAILS_DIR := $(TARGETS_DIR)/fails
 
 flat-timing-fails:

@@ -127,12 +127,12 @@ SLICE_FINAL := $(BUILD)/rob_slice/6_final
 FLAT_ECO_CHECKS := ss:shift ff:func ff:shift
 flat_eco_env = TOP_NETLIST=$(TOP)/5_3_eco.v TOP_SPEF=$(TOP)/5_3_eco_$(1).spef SLICE_NETLIST=$(SLICE_FINAL).v \
 	SLICE_SPEF=$(SLICE_FINAL)_$(1).spef CORNER=$(1) MODE=$(2) SDC=constraints/rob_top_$(2).sdc \
-	SWAPS=$(TOP)/5_4_flat_proposed.txt
+	SWAPS=$(TOP)/5_4_flat_proposed.txt LIBERTY_DIR=$(TOP)/liberty
 
 $(TOP)/5_4_flat.sha: FORCE $(TOP)/5_3_eco.odb $(SLICE_FINAL).v $(SLICE_FINAL)_ss.spef $(SLICE_FINAL)_ff.spef
 	@$(STAMP) $@ "openroad=$(OPENROAD_VERSION)" -- flow/flat_eco.tcl flow/eco_swap.tcl scripts/flat_timing.tcl \
-	    flow/rob_top/settings.tcl constraints/rob_top_func.sdc constraints/rob_top_shift.sdc $(TOP)/5_3_eco.odb \
-	    $(SLICE_FINAL).v $(SLICE_FINAL)_ss.spef $(SLICE_FINAL)_ff.spef
+	    scripts/kit_liberty.tcl flow/rob_top/settings.tcl constraints/rob_top_func.sdc constraints/rob_top_shift.sdc \
+	    $(TOP)/5_3_eco.odb $(SLICE_FINAL).v $(SLICE_FINAL)_ss.spef $(SLICE_FINAL)_ff.spef
 
 $(TOP)/5_4_flat.odb: $(TOP)/5_4_flat.sha
 	@rm -f $(TOP)/5_4_flat_rejected_*.txt

@@ -17,7 +17,10 @@ proc need_file {path} {
 }
 
 # libraries of one corner
-foreach lib [kit_libs $corner $place_flavors] { read_liberty $lib }
+source scripts/kit_liberty.tcl
+if {![info exists env(LIBERTY_DIR)] || $env(LIBERTY_DIR) eq ""} { error "LIBERTY_DIR is not set" }
+read_kit_liberty $corner $env(LIBERTY_DIR)
+set liberty "copies in $env(LIBERTY_DIR)"
 foreach lib [macro_files lib] { read_liberty $lib }
 
 # flat design
@@ -117,7 +120,7 @@ puts -nonewline $log
 if {$failed} { error $message }
 if {[regexp -line {^Warning.* not found\.?$} $log line]} { error "constraints match nothing: $line" }
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
-puts "flat_timing: corner $corner, mode $mode, clocks $clocks, parasitics $parasitics"
+puts "flat_timing: corner $corner, mode $mode, clocks $clocks, parasitics $parasitics, sequential Liberty $liberty"
 
 # clock_skew.tcl and idle_power.tcl load the design here and stop
 if {[info exists flat_design_only]} return
