@@ -115,7 +115,7 @@ expect_failure = status=$$?; grep -E '^(FAIL|Error)' $(1); \
 	grep -Eq '$(3)' $(1) || { echo "FAIL $(2): no failure naming '$(3)'"; exit 1; }; \
 	echo "ok $(2) rejected"
 
-PLACED_TOP_NETLIST ?= $(BUILD)/top/rob_top/3_place.v
+PLACED_TOP_NETLIST ?= $(BUILD)/rob_top/3_place.v
 PLACED_SLICE_NETLIST ?= $(BUILD)/rob_slice/3_place.v
 PLACED_ENV = TOP_NETLIST=$(PLACED_TOP_NETLIST) SLICE_NETLIST=$(PLACED_SLICE_NETLIST) LIBERTY_DIR=$(TARGET_LIBERTY)
 FAILS_DIR := $(TARGETS_DIR)/fails
