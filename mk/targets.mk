@@ -1,6 +1,6 @@
 # targets across the hierarchy
 .PHONY: flat-timing clock-skew idle-power ir-sum cell-report-final \
-	flat-timing-fails clock-skew-fails clock-skew-macro-fails idle-power-fails ir-sum-fails
+	flat-timing-fails flat-timing-gated-fails clock-skew-fails clock-skew-macro-fails idle-power-fails ir-sum-fails
 
 TARGETS_DIR := $(BUILD)/targets
 STA := sta -no_init -no_splash -threads 4 -exit
@@ -128,6 +128,30 @@ flat-timing-fails:
 	@$(PLACED_ENV) TOP_SPEF=tests/cases/flat_missing.spef SLICE_SPEF=tests/cases/flat_missing.spef CORNER=ss \
 	    MODE=func SDC=constraints/rob_top_func.sdc $(STA) scripts/flat_timing.tcl > $(FAILS_DIR)/flat_spef.out 2>&1; \
 	$(call expect_failure,$(FAILS_DIR)/flat_spef.out,missing SPEF,missing file tests/cases/flat_missing.spef)
+	@$(PLACED_ENV) TOP_SPEF= SLICE_SPEF= KIT_LIBERTY=own CORNER=ss MODE=shift SDC=constraints/rob_top_shift.sdc \
+	    $(STA) scripts/flat_timing.tcl > $(FAILS_DIR)/flat_own_liberty.out 2>&1; \
+	$(call expect_failure,$(FAILS_DIR)/flat_own_liberty.out,placed levels on the kit's own Liberty,unconstrained endpoints in shift)
+
+# Eight slices with one flop behind a clock gate each, in shift. Read with the kit's own clock gates, no rising
+# edge reaches the flops and their outputs are unconstrained. Read with the copies, the flops are timed and
+# hold the worst hold paths.
+GATED_ENV = TOP_NETLIST=tests/cases/flat_gated_top.v SLICE_NETLIST=tests/cases/flat_gated_slice.v TOP_SPEF= SLICE_SPEF= \
+	LIBERTY_DIR=$(TARGET_LIBERTY) CORNER=ss MODE=shift SDC=tests/cases/flat_gated_shift.sdc
+
+flat-timing-gated-fails:
+	@mkdir -p $(FAILS_DIR)
+	@$(GATED_ENV) KIT_LIBERTY=own $(STA) scripts/flat_timing.tcl > $(FAILS_DIR)/flat_gated_own.out 2>&1; \
+	$(call expect_failure,$(FAILS_DIR)/flat_gated_own.out,gated flops on the kit's own Liberty,8 unconstrained endpoints in shift)
+	@grep -q '^FAIL 8 register clock pins without a rising clock edge' $(FAILS_DIR)/flat_gated_own.out \
+	    || { echo "FAIL gated flops on the kit's own Liberty: their clock pins see a rising edge"; exit 1; }
+	@! grep -q '^Endpoint: u_slice_[0-7]/u_flop ' $(FAILS_DIR)/flat_gated_own.out \
+	    || { echo "FAIL gated flops on the kit's own Liberty: a path to a gated flop is timed"; exit 1; }
+	@$(GATED_ENV) $(STA) scripts/flat_timing.tcl > $(FAILS_DIR)/flat_gated.out 2>&1 \
+	    || { grep -E '^(flat_timing|FAIL|Error)' $(FAILS_DIR)/flat_gated.out; echo "FAIL gated flops on the copies"; exit 1; }
+	@grep -q '^Endpoint: u_slice_[0-7]/u_flop ' $(FAILS_DIR)/flat_gated.out \
+	    || { echo "FAIL gated flops on the copies: no path to a gated flop among the worst"; exit 1; }
+	@grep -E '^flat_timing: (0 |8 register|ss shift)' $(FAILS_DIR)/flat_gated.out
+	@echo "ok gated flops timed on the copies"
 
 # the placed levels have no clock tree, which the script must refuse
 clock-skew-fails:

@@ -17,10 +17,17 @@ proc need_file {path} {
 }
 
 # libraries of one corner
+# KIT_LIBERTY=own reads the kit's sequential files as shipped, which only the fails targets do, to show that
+# shift then times no register behind a clock gate.
 source scripts/kit_liberty.tcl
-if {![info exists env(LIBERTY_DIR)] || $env(LIBERTY_DIR) eq ""} { error "LIBERTY_DIR is not set" }
-read_kit_liberty $corner $env(LIBERTY_DIR)
-set liberty "copies in $env(LIBERTY_DIR)"
+if {[info exists env(KIT_LIBERTY)] && $env(KIT_LIBERTY) eq "own"} {
+    foreach lib [kit_libs $corner $place_flavors] { read_liberty $lib }
+    set liberty "the kit's own"
+} else {
+    if {![info exists env(LIBERTY_DIR)] || $env(LIBERTY_DIR) eq ""} { error "LIBERTY_DIR is not set" }
+    read_kit_liberty $corner $env(LIBERTY_DIR)
+    set liberty "copies in $env(LIBERTY_DIR)"
+}
 foreach lib [macro_files lib] { read_liberty $lib }
 
 # flat design
@@ -135,11 +142,41 @@ foreach {pattern what} {
 } {
     if {[regexp $pattern $log -> count] && $count > 0} { fail "$count $what" }
 }
+foreach line [regexp -all -inline -line {^Warning:.*$} $log] {
+    if {![regexp {There (?:is|are) \d+ (unconstrained endpoints?|register/latch pins?|pins?|combinational loops?)} $line]} {
+        error "check_setup line not understood: $line"
+    }
+}
 
-# In shift, check_setup lists the SI pins of the scan flops and the D pins cut by scan_en as unconstrained,
-# where each level's own sign-off finds none, so the count is only reported.
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $log -> count] && $count > 0} {
-    puts "flat_timing: note $count endpoints reported unconstrained by check_setup"
+# Every endpoint is constrained in both modes once the clock gates pass the rising edge. With the kit's own
+# clock gates, shift leaves the scan and data pins and macro inputs behind every gate unconstrained, and the
+# ports that they drive.
+set unconstrained {}
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.\n((?:  \S+\n)*)} $log -> count names]} {
+    set unconstrained $names
+    if {[llength $unconstrained] != $count} {
+        error "check_setup names [llength $unconstrained] of $count unconstrained endpoints"
+    }
+}
+puts "flat_timing: [llength $unconstrained] unconstrained endpoints in $mode"
+if {[llength $unconstrained]} {
+    fail "[llength $unconstrained] unconstrained endpoints in $mode: [join [lrange $unconstrained 0 4] {, }]"
+}
+
+# rising clock edge at every register
+# Every flop of the cell list and the ring macro take the rising edge, so a clock pin that sees only the fall
+# belongs to a register that nothing times.
+set clock_pins [all_registers -clock_pins -edge_triggered]
+set untimed {}
+foreach pin $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || [string match -nocase *inf* $arrival]} {
+        lappend untimed [get_full_name $pin]
+    }
+}
+puts "flat_timing: [llength $clock_pins] register clock pins, [llength $untimed] without a rising clock edge"
+if {[llength $untimed]} {
+    fail "[llength $untimed] register clock pins without a rising clock edge: [join [lrange $untimed 0 4] {, }]"
 }
 
 # worst paths
