@@ -42,6 +42,7 @@ help:
 	@echo "make views                      hand-off views of both levels with a manifest, in build/views"
 	@echo "make views-sdc-fails            the SDC views' check must reject bad constraints"
 	@echo "make flat-timing-gated-fails    flat timing in shift must reject flops behind clock gates on the kit's own Liberty"
+	@echo "make flat-eco-gated-fails       the flat repair's hold check must stop on a swap behind a gate that nothing times"
 	@echo "make clock-skew-macro-fails     the skew script must reject a macro clock lead over its limit"
 	@echo "make fifo-bound                 proof of the issue FIFO's bound of four records"
 	@echo "make model                      protocol models (rumur), outside CI"

@@ -36,6 +36,22 @@ proc hold_through {name} {
     return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
+# An empty result passes only where the mode itself leaves the cell without a hold check: its outputs are
+# held constant by the case analysis, or every path through it is a crossing under set_max_delay, whose hold
+# the constraints leave out. Anything else stops the session, since a path that nothing times can hide a
+# hold miss.
+proc no_hold_reason {name} {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set values [lsort -unique [lmap pin $outputs {sta::pin_sim_logic_value $pin}]]
+    if {[llength [lsearch -all -not -regexp $values {^[01]$}]] == 0} { return "outputs held at $values" }
+    set ends [find_timing_paths -path_delay max -through $outputs -group_path_count 100000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint]
+    set crossings [llength [lmap end $ends { if {![$end is_path_delay]} continue; set end }]]
+    if {[llength $ends] && $crossings == [llength $ends]} { return "$crossings max-delay crossing endpoints only" }
+    error "flat_eco: no hold path through $name at $::corner in $::mode, with [llength $ends] setup endpoints of which\
+        $crossings are max-delay crossings"
+}
+
 proc read_swaps {path} {
     set swaps {}
     set handle [open $path]
@@ -102,6 +118,9 @@ if {$step eq "propose"} {
     set kept {}
     dict for {name master} $swaps {
         set after [hold_through $name]
+        if {$after eq ""} {
+            puts "flat_eco: $name has no hold check at ss in func, [no_hold_reason $name]"
+        }
         if {$after ne "" && $after < $flat_eco_hold_floor} {
             replace_cell [get_cells $name] [lib_cell [dict get $original $name]]
             set before [hold_through $name]
@@ -136,7 +155,11 @@ if {$step eq "propose"} {
         lassign $swap name master faster
         set after [hold_through $name]
         set was [dict get $before $name]
-        if {$after eq "" || $after >= $flat_eco_hold_floor || ($was ne "" && $after >= $was)} continue
+        if {$after eq ""} {
+            puts "flat_eco: $name has no hold check at $corner in $mode, [no_hold_reason $name]"
+            continue
+        }
+        if {$after >= $flat_eco_hold_floor || ($was ne "" && $after >= $was)} continue
         puts [format "flat_eco: %s stays %s, hold %.1f ps as %s at %s in %s" $name $master $after $faster $corner $mode]
         lappend rejected $swap
     }

@@ -1,6 +1,7 @@
 # targets across the hierarchy
 .PHONY: flat-timing clock-skew idle-power ir-sum cell-report-final \
-	flat-timing-fails flat-timing-gated-fails clock-skew-fails clock-skew-macro-fails idle-power-fails ir-sum-fails
+	flat-timing-fails flat-timing-gated-fails flat-eco-gated-fails clock-skew-fails clock-skew-macro-fails \
+	idle-power-fails ir-sum-fails
 
 TARGETS_DIR := $(BUILD)/targets
 STA := sta -no_init -no_splash -threads 4 -exit
@@ -152,6 +153,23 @@ flat-timing-gated-fails:
 	    || { echo "FAIL gated flops on the copies: no path to a gated flop among the worst"; exit 1; }
 	@grep -E '^flat_timing: (0 |8 register|ss shift)' $(FAILS_DIR)/flat_gated.out
 	@echo "ok gated flops timed on the copies"
+
+# The flat repair's hold check of a swap on the top's buffer into the first slice's gated flop, in shift. On
+# the kit's own Liberty no hold path passes the buffer, which must stop the session. On the copies the path
+# is timed.
+flat-eco-gated-fails:
+	@mkdir -p $(FAILS_DIR)
+	@$(GATED_ENV) KIT_LIBERTY=own STEP=check SWAPS=tests/cases/flat_gated_swaps.txt \
+	    REJECTED=$(FAILS_DIR)/flat_eco_gated_own.txt $(STA) flow/flat_eco.tcl > $(FAILS_DIR)/flat_eco_gated_own.out 2>&1; \
+	$(call expect_failure,$(FAILS_DIR)/flat_eco_gated_own.out,swap behind a gate on the kit's own Liberty,no hold path through u_data)
+	@$(GATED_ENV) STEP=check SWAPS=tests/cases/flat_gated_swaps.txt REJECTED=$(FAILS_DIR)/flat_eco_gated.txt \
+	    $(STA) flow/flat_eco.tcl > $(FAILS_DIR)/flat_eco_gated.out 2>&1 \
+	    || { grep -E '^(flat_eco|FAIL|Error)' $(FAILS_DIR)/flat_eco_gated.out; echo "FAIL swap behind a gate on the copies"; exit 1; }
+	@grep -E '^flat_eco: ' $(FAILS_DIR)/flat_eco_gated.out
+	@grep -q '^flat_eco: 0 of 1 swaps cost hold at ss in shift' $(FAILS_DIR)/flat_eco_gated.out \
+	    && ! grep -q 'has no hold check' $(FAILS_DIR)/flat_eco_gated.out \
+	    || { echo "FAIL swap behind a gate on the copies: no hold path timed through u_data"; exit 1; }
+	@echo "ok swap behind a gate checked on the copies"
 
 # the placed levels have no clock tree, which the script must refuse
 clock-skew-fails:
