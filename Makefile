@@ -43,7 +43,7 @@ help:
 	@echo "make views-sdc-fails            the SDC views' check must reject bad constraints"
 	@echo "make flat-timing-gated-fails    flat timing in shift must reject flops behind clock gates on the kit's own Liberty"
 	@echo "make flat-eco-gated-fails       the flat repair's hold check must stop on a swap behind a gate that nothing times"
-	@echo "make clock-skew-macro-fails     the skew script must reject a macro clock lead over its limit"
+	@echo "make clock-skew-spread-fails    the skew script must reject a clk sink spread over 100 ps, ring macros included"
 	@echo "make fifo-bound                 proof of the issue FIFO's bound of four records"
 	@echo "make model                      protocol models (rumur), outside CI"
 	@echo "make model-fails                the planted-fault model must be rejected"

@@ -1,6 +1,6 @@
 # targets across the hierarchy
 .PHONY: flat-timing clock-skew idle-power ir-sum cell-report-final \
-	flat-timing-fails flat-timing-gated-fails flat-eco-gated-fails clock-skew-fails clock-skew-macro-fails \
+	flat-timing-fails flat-timing-gated-fails flat-eco-gated-fails clock-skew-fails clock-skew-spread-fails \
 	idle-power-fails ir-sum-fails
 
 TARGETS_DIR := $(BUILD)/targets
@@ -52,14 +52,13 @@ flat-timing: target-parasitics
 	    grep -E '^(flat_timing|FAIL|Error)' $$report; \
 	done; done; exit $$status
 
-# clock skew through the hierarchy, once the tree is built, and the ring macros' lead on the registers
-# MACRO_LIMIT_PS replaces the script's limit on that lead.
+# clock skew through the hierarchy over every clk sink, the ring macros included, once the tree is built
 clock-skew: target-parasitics
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; for corner in ss ff; do \
 	    report=$(TARGETS_DIR)/clock_skew_$$corner.rpt; \
 	    spefs=$$([ $$corner = ss ] && echo '$(call target_env,ss)' || echo '$(call target_env,ff)'); \
-	    env $$spefs CORNER=$$corner MODE=func SDC=constraints/rob_top_func.sdc MACRO_LIMIT_PS=$(MACRO_LIMIT_PS) \
+	    env $$spefs CORNER=$$corner MODE=func SDC=constraints/rob_top_func.sdc \
 	        $(STA) scripts/clock_skew.tcl > $$report 2>&1 || status=1; \
 	    grep -E '^(flat_timing|clock_skew|level|rob_top|u_slice|FAIL|Error)' $$report; \
 	done; exit $$status
@@ -178,12 +177,13 @@ clock-skew-fails:
 	    $(STA) scripts/clock_skew.tcl > $(FAILS_DIR)/skew_no_tree.out 2>&1; \
 	$(call expect_failure,$(FAILS_DIR)/skew_no_tree.out,placed levels without a tree,no clock tree at rob_top)
 
-# the final levels at SS against a macro limit of 50 ps, which their macros' lead must exceed
-clock-skew-macro-fails: target-parasitics
+# built trees whose ring macros lead the registers by 137 ps at SS, while the registers lie within 5 ps
+clock-skew-spread-fails:
 	@mkdir -p $(FAILS_DIR)
-	@$(call target_env,ss) CORNER=ss MODE=func SDC=constraints/rob_top_func.sdc MACRO_LIMIT_PS=50 \
-	    $(STA) scripts/clock_skew.tcl > $(FAILS_DIR)/skew_macro_limit.out 2>&1; \
-	$(call expect_failure,$(FAILS_DIR)/skew_macro_limit.out,macro lead over a 50 ps limit,FAIL macro offset .* above 50 ps)
+	@TOP_NETLIST=tests/cases/skew_spread_top.v SLICE_NETLIST=tests/cases/skew_spread_slice.v TOP_SPEF= SLICE_SPEF= \
+	    LIBERTY_DIR=$(TARGET_LIBERTY) CORNER=ss MODE=func SDC=tests/cases/skew_spread.sdc \
+	    $(STA) scripts/clock_skew.tcl > $(FAILS_DIR)/skew_spread.out 2>&1; \
+	$(call expect_failure,$(FAILS_DIR)/skew_spread.out,macros ahead of the registers,FAIL spread .* above 100 ps)
 
 idle-power-fails:
 	@mkdir -p $(FAILS_DIR)
