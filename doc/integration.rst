@@ -124,8 +124,9 @@ no rising edge passes a clock gate in ``shift``. Read that way, the shift
 view of ``slice-signoff-c`` at SS leaves 4,793 endpoints unconstrained. The
 views are therefore written and checked on copies of the kit's sequential
 Liberty without that condition (``scripts/kit_liberty.tcl``), which is also
-how the signoff runs read it. A chip that times ``shift`` in OpenSTA needs
-the same copies.
+how the signoff runs, the flat timing, clock skew and idle power scripts and
+the top's flat repair stage read it. A chip that times ``shift`` in OpenSTA
+needs the same copies.
 
 The views of ``slice-signoff-c`` and ``top-signoff-c`` were compared once
 with the constraints that the release signoff runs wrote out for each mode
@@ -506,8 +507,13 @@ new extraction), is:
      - 354.0
      - 413.4
 
-The spread over all core registers is 80.7 ps at SS and 59.4 ps at FF,
-within the target of 100 ps. 56.9 ps of it at SS lies inside each slice.
+The spread over all core registers is 80.7 ps at SS and 59.4 ps at FF, and
+56.9 ps of it at SS lies inside each slice. The 32 ring macros are clocked
+ahead of the registers (Design specification, Ring macro clock). Their clock
+pins see the edge at 555.1 to 611.3 ps at SS and 337.1 to 380.8 ps at FF on
+``top-signoff-c`` with ``slice-signoff-c``, so the spread over every ``clk``
+sink is 136.3 ps at SS and 76.2 ps at FF. The core-domain skew target of
+100 ps is missed at SS.
 
 Clock budget
 ~~~~~~~~~~~~

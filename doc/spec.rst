@@ -502,10 +502,13 @@ The four ring macros of a slice are clocked ahead of its registers. The tree
 stage takes their clock pins off before the tree is built and joins each to
 the nearest leaf of ``clk``, which mostly drives clock gates, so a macro sees
 the edge about one gate and two buffers before the registers behind those
-gates (``flow/cts.tcl``). The lead is the late clock arrival at the latest
-``clk`` register less that at the earliest macro. ``make clock-skew``
-reports it beside the register spread at SS and FF and fails when it is
-above 200 ps.
+gates (``flow/cts.tcl``). The macros are sinks of ``clk`` like the
+registers, so the core-domain skew of 100 ps is held over both. ``make
+clock-skew`` takes the late clock arrival at every ``clk`` register and
+macro clock pin, at SS and FF, and fails when the latest less the earliest
+is above 100 ps. The design misses this target at SS, where the earliest
+sink is a macro and the latest a register (see the table below), and it is
+not signed off on it.
 
 The lead pays for the hold of the macros' inputs. The macro's model is
 typical only and asks for 50 ps of hold at every corner, while its write
@@ -550,15 +553,17 @@ late clock arrival of its register less that of its macro).
      - +11.5
      - none, the path gains from the lead
 
-The read data's hold at FF sets the bound. The read data changes 196.2 ps
+The read data's hold at FF bounds the lead. The read data changes 196.2 ps
 after the macro's clock (218 ps in the model, less the macro's early derate
 of 10%) and passes two ``AO21`` cells of the formatter (37.1 ps at FF). The
 capturing register needs 3.4 ps of hold and 8 ps of uncertainty, and the
 macro's own branch of the tree reads 13.3 ps earlier in the early analysis
-than in the late one. This leaves 208.6 ps. The limit is 200 ps, below that
-bound. It is held on the whole block, where the latest register can sit in
-another slice than the earliest macro, so the figure includes the skew
-between slices and is larger than the lead that any macro path sees.
+than in the late one. This leaves 208.6 ps, so the lead could grow to that
+figure before a macro path fails. Bringing every sink within 100 ps would
+take about 36 ps out of the lead at SS and, if the lead scales between the
+corners as it does now, about 20 ps at FF. That is more than the 11.5 ps of
+write hold, so the write data and address would need hold repair in front
+of every macro.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +578,7 @@ between slices and is larger than the lead that any macro path sees.
    * - Lead inside each slice
      - 112.5
      - 47.5
-   * - Lead over the block (limit 200)
+   * - Every ``clk`` sink, earliest (a macro) to latest (a register), limit 100
      - 136.3
      - 76.2
 

@@ -22,8 +22,9 @@ matches nothing, an unparsed report).
      - 0 ps
      - ``scripts/flat_timing.tcl``
    * - ``clock-skew``
-     - Spread of the ``clk`` arrival over every core register of both
-       levels, and the worst launch-to-capture skew, at SS and FF
+     - Spread of the ``clk`` arrival over every core register and ring
+       macro of both levels, and the worst launch-to-capture skew, at SS
+       and FF
      - 100 ps
      - ``scripts/clock_skew.tcl``
    * - ``idle-power``
@@ -84,8 +85,10 @@ Flat timing
 -----------
 
 One OpenSTA session is run for each corner and mode. It reads the kit's
-Liberty of that corner and the ring macro's view, never the slice's abstract,
-links ``rob_top`` and reads ``constraints/rob_top_MODE.sdc`` as written, so
+Liberty of that corner, with the sequential files taken from copies whose
+clock gates carry no condition on the falling ``CLK`` to ``GCLK`` arc
+(``scripts/kit_liberty.tcl``, written to ``build/targets/liberty``), and the
+ring macro's view, never the slice's abstract. It links ``rob_top`` and reads ``constraints/rob_top_MODE.sdc`` as written, so
 the port budgets still refer to the mean register arrival given by
 ``at_mean_arrival``. Tap and fill cells are the only instances allowed without
 a Liberty view.
@@ -94,9 +97,28 @@ Clocks are propagated when the net from every level's clock root (the
 ``clk`` port of the top and of each slice) drives only buffers or inverters,
 which is the case once the trees are built. Otherwise clocks are ideal, and
 the first line of the report says so and names the levels without a tree.
-The script then checks for unconstrained endpoints, register clock pins
-without a clock and combinational loops, reports the three worst paths of
-each path group, and prints WNS and TNS for setup and hold.
+The script fails on any unconstrained endpoint, in both modes, and on a
+register clock pin that the rising edge of its clock does not reach. Read
+from the kit's own files, the clock gates pass no rising edge in ``shift``,
+because OpenSTA takes the fall arc's condition as met with ``scan_en`` at 1
+and then drops the unconditioned rise arc, so no register behind a gate is
+timed there. The placed levels then leave 57,082 endpoints unconstrained in
+``shift`` (the scan and data pins and macro inputs behind every gate, and
+the output ports that they drive) and 36,796 of 36,858 register clock pins
+without a rising edge. Read from the copies, both counts are 0 in both
+modes, and ``func`` timing is the same with either file, endpoint for
+endpoint. The script also fails on register pins without a clock and on
+combinational loops, and reports the three worst paths of each path group
+with WNS and TNS for setup and hold.
+
+The top's flat repair stage (``flow/flat_eco.tcl``) loads the design the same
+way. A swap through whose cell no hold path is timed passes a hold check only
+if the mode holds the cell's outputs constant or every setup path through the
+cell is a ``set_max_delay`` crossing, whose hold the constraints leave out.
+Any other such swap stops the stage. On the placed top 227 of the 4,395
+cells other than registers have no hold path in either mode: 209 (208 in
+``shift``) with constant outputs, 11 on the crossings and 7 merge chain
+stages without a load, which no setup path passes.
 
 Clock skew
 ----------
@@ -104,14 +126,16 @@ Clock skew
 The script loads the flat design as above in ``func`` and refuses to measure
 while any level lacks a clock tree, because the arrival spread of an
 unbuffered net says nothing about the tree. It takes the late arrival of the
-rising edge at the clock pin of every ``clk`` register, clock gates and ring
-macros excluded, and reports the earliest and latest register and the spread
-for each level and for the whole block. The launch-to-capture skew is taken
+rising edge at the clock pin of every ``clk`` sink, the ring macros included
+and the clock gates left out, since a gate is not a sink of the tree. It
+reports the registers' and the macros' earliest and latest arrival for each
+level, and the spread over every sink of the whole block, with the register
+spread alone for information. The launch-to-capture skew is taken
 from ``report_clock_skew`` for setup and hold, with the clock uncertainty
 removed, and is reported only. That report also counts the clock-gating
 checks, whose capture is a gate's clock pin, ahead of the gate's registers by
-design (about 240 ps for a root gate). The spread must stay within 100 ps,
-which bounds the skew between every pair of registers.
+design (about 240 ps for a root gate). The spread over every sink must stay
+within 100 ps, which bounds the skew between every pair of sinks.
 
 Idle power
 ----------
@@ -178,8 +202,27 @@ target expects exit status 1 and a failure that names the fault.
      - Failure
    * - ``flat-timing-fails``
      - ``tests/cases/flat_slice_unlinked.v`` as the slice, with a flop of a
-       cell that no library holds; a SPEF file that does not exist
-     - ``unlinked instances``, ``missing file``
+       cell that no library holds; a SPEF file that does not exist; the
+       placed levels in ``shift`` read from the kit's own sequential Liberty
+     - ``unlinked instances``, ``missing file``, ``unconstrained endpoints
+       in shift``
+   * - ``flat-timing-gated-fails``
+     - Eight slices with one ``DFFHQNx1`` behind an ``ICGx1`` each, with
+       ``scan_en`` held at 1 (``tests/cases/flat_gated_*``), read from the
+       kit's own sequential Liberty, then from the copies
+     - ``8 unconstrained endpoints in shift`` and 8 clock pins without a
+       rising edge. The copies must pass, with a path to a gated flop among
+       the worst
+   * - ``flat-eco-gated-fails``
+     - The same case, with a swap of the top's buffer into the first slice's
+       gated flop (``tests/cases/flat_gated_swaps.txt``), in the repair's
+       hold check in ``shift``
+     - ``no hold path through u_data``. The copies must time the buffer
+   * - ``clock-skew-spread-fails``
+     - Planted trees (``tests/cases/skew_spread_*``): eight slices of 128
+       flops and four macros, the macros 137.3 ps ahead of the latest
+       register at SS, the registers within 4.7 ps
+     - ``spread 137.3 ps above 100 ps``
    * - ``clock-skew-fails``
      - The placed levels, which have no clock tree
      - ``no clock tree at rob_top``
@@ -202,45 +245,43 @@ These results are estimates. They were measured on the placed slice
 so clocks are ideal.
 
 Flat timing, from ``make flat-timing TARGET_STAGE=3_place
-TARGET_TOP_BUILD=build/top/rob_top``, with wires estimated from placement:
+TARGET_PARASITICS=none`` on the placed slice of the layout run of
+2026-12-27 and the top placed on its abstract at 4 threads, with the
+sequential Liberty read from the copies, without wires and with ideal
+clocks:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 25 25 25 25
 
    * - Corner
      - Mode
      - Setup WNS (ps)
      - Hold WNS (ps)
-     - Hold TNS (ps)
    * - SS
      - ``func``
-     - -3.8
-     - -5.8
-     - -267.3
+     - +130.9
+     - +5.5
    * - SS
      - ``shift``
-     - 946.7
-     - -5.8
-     - -126.4
+     - +668.3
+     - +5.5
    * - FF
      - ``func``
-     - 376.1
-     - -7.4
-     - -696.0
+     - +457.7
+     - -7.3
    * - FF
      - ``shift``
-     - 1034.3
-     - -7.4
-     - -172.5
+     - +896.0
+     - -7.3
 
-The setup miss at SS (TNS -318.7 ps) is the slice's own placed miss (WNS
--3.8 ps, TNS -39.8 ps) in each of the eight copies. Note that the top was
-placed on the abstract of an earlier placement of the slice
-(``build/top/rob_slice``), not of the netlist linked here. Hold is not yet repaired
-at this stage. Without parasitics (``TARGET_PARASITICS=none``) the SS
-``func`` setup WNS is 113.4 ps and the hold WNS -10.8 ps, on the top's scan
-inputs.
+Hold is not yet repaired at this stage, and the FF misses (TNS -4,621.3 ps)
+are the slices' ring entry flops into the macros. The shift setup figure at
+SS is the 1,111 ps bound of the register access crossing. Read from the kit's
+own files, the same levels gave +958.8 ps and +34.5 ps in ``shift`` at SS,
+with most of the block untimed. The scan input ``scan_in[3]`` into the first
+flop of a chain in ``u_slice_0``, timed only with the copies, has +21.5 ps of
+hold at SS and +6.0 ps at FF.
 
 Idle power, from ``make idle-power TARGET_STAGE=3_place
 TARGET_TOP_BUILD=build/top/rob_top`` (wires estimated from placement), and
