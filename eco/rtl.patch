@@ -73,3 +73,16 @@
      localparam [15:0] CONFIG_VALUE = 8 * CONNS;
  
      localparam [1:0] STATUS_DONE = 2'd0;
+--- a/rtl/rob_slice.v
++++ b/rtl/rob_slice.v
+@@ -254,8 +254,9 @@
+ 
+ `ifndef SYNTHESIS
+     // busy must cover every eligible connection, or the root gate stops a pick
++    // (not in scan shift, where scan_en holds every gate open)
+     always @(posedge clk) begin
+-        if (rst_n && (|u_scanner.eligible) && !busy) begin
++        if (!scan_en && rst_n && (|u_scanner.eligible) && !busy) begin
+             $fatal(1, "rob_slice: a connection is eligible while the slice reports no work");
+         end
+     end
