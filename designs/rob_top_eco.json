@@ -11,7 +11,7 @@
     "rtl/rob_formatter.v",
     "rtl/rob_notice.v",
     "rtl/rob_slice_in.v",
-    "rtl/rob_slice.v",
+    "build/eco/src/rtl/rob_slice.v",
     "rtl/rob_sync.v",
     "rtl/rob_clock_ctrl.v",
     "rtl/rob_issue_steer.v",

@@ -10,8 +10,8 @@ ci: ci-signoff ci-flow ci-early ci-checks
 
 ci-signoff: ci-signoff-rob_slice ci-signoff-rob_top ci-signoff-rob_top_eco
 
-# the release 1.1 level runs on the patched copy
-ci-signoff-rob_top_eco: eco-sources
+# every level reads the patched copy
+ci-signoff-rob_slice ci-signoff-rob_top ci-signoff-rob_top_eco: eco-sources
 
 ci-signoff-%:
 	@mkdir -p $(CI_OUT)

@@ -1,6 +1,6 @@
 # release 1.1: the clear-on-read change as an ECO on the released top
 # rtl/, tb/ and model/ stay at release 1.0. The patches in eco/ are applied to a copy in build/eco/src,
-# which the ECO level's design file names.
+# which the ECO level's design file names, and every level's for rob_slice.v.
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -20,6 +20,10 @@ $(ECO_SRC)/applied.sha: $(ECO)/sources.sha
 	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@cp $< $@
+
+# the copy comes before any rule that reads a file of it
+$(ECO_SRC)/%: | $(ECO_SRC)/applied.sha ;
+$(BUILD)/rob_slice/1_synth.sha $(BUILD)/rob_top/1_synth.sha: | $(ECO_SRC)/applied.sha
 
 # equivalence reference: the patched RTL through the top's own synthesis script
 $(ECO)/1_synth.sha: FORCE $(ECO_SRC)/applied.sha $(CELLLIST)/banned.txt
@@ -132,3 +136,4 @@ eco-regs-bench-fails: eco-sources
 	    tail -n 20 $(REGS_BENCH)/release_1_0.log; echo "FAIL the unit bench does not fail on release 1.0"; exit 1; fi
 	@grep '^BENCH FAIL' $(REGS_BENCH)/release_1_0.log
 	@echo "ok the unit bench fails on release 1.0"
+

@@ -71,7 +71,7 @@ check-floorplan-eco: $(BUILD)/rob_top_eco/6_final.odb
 # SIGNOFF_FLAGS=--release applies the release bars, as for a release.
 SIGNOFF_FLAGS ?=
 
-signoff-run-%:
+signoff-run-%: eco-sources
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) $(SIGNOFF_DEFINES_$*) --out $(SIGNOFF_DIR)/$* > $(SIGNOFF_DIR)/$*.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures|note)' $(SIGNOFF_DIR)/$*.log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$*.log || exit 1; exit $$status
