@@ -342,9 +342,19 @@
    endclass
  
  endpackage
+--- a/tb/rob_bus.sv
++++ b/tb/rob_bus.sv
+@@ -3,6 +3,7 @@
+ interface rob_bus;
+   logic        clk;
+   logic        clk_stop = 0;
++  logic        scan_clocks = 0;
+   logic        ring_clk;
+   logic        rst_n;
+   logic        ring_rst_n;
 --- a/tb/rob_env.sv
 +++ b/tb/rob_env.sv
-@@ -12,9 +12,15 @@
+@@ -12,9 +12,19 @@
    localparam int RING_TIMEOUT = 40;
    localparam int RING_LATENCY = 4;
    localparam int CORE_LATENCY = 16;
@@ -352,6 +362,10 @@
    localparam int FENCE_BOUND = 9;
    localparam int CMPL_BOUND = 11;
 +  localparam int EDGE_HISTORY = 1024;
++  localparam int SHIFT_ROUNDS = 3;
++  localparam int SHIFT_MIN = 100;
++  localparam int SHIFT_MAX = 200;
++  localparam int SHIFT_RESET = 16;
 +
 +  // A request level rises at the first ring edge after the capture of its data
 +  // word, and the core performs the access at its third edge after that level
@@ -361,7 +375,15 @@
  
    localparam int PHASE_RUN = 0;
    localparam int PHASE_RESET = 1;
-@@ -94,6 +100,8 @@
+@@ -57,6 +67,7 @@
+   realtime core_run_time;
+   event stepped;
+   bit stir;
++  bit in_shift;
+ 
+   // random numbers
+   longint unsigned rng_state;
+@@ -94,6 +105,8 @@
    int range_records;
    int range_dones;
    int offers_held;
@@ -370,7 +392,23 @@
  
    function void fail(string message);
      if (!failed) begin
-@@ -667,6 +675,23 @@
+@@ -462,6 +475,15 @@
+       -> stepped;
+       return;
+     end
++    if (in_shift) begin
++      bus.issue_valid = 0;
++      bus.done0_valid = 0;
++      bus.done1_valid = 0;
++      bus.cmpl_ready = 1;
++      bus.scan_in = {3'(rng()), rng()};
++      -> stepped;
++      return;
++    end
+     ir = bus.issue_ready;
+     cv = bus.cmpl_valid;
+     cd = bus.cmpl_data;
+@@ -667,6 +689,23 @@
      -> stepped;
    endtask
  
@@ -394,7 +432,7 @@
    // core helpers
    task wait_cycles(int n);
      repeat (n) @(stepped);
-@@ -766,6 +791,8 @@
+@@ -766,6 +805,8 @@
    bit ring_tx_in_reset;
    longint ring_header_cycle;
    longint ring_last_cycle;
@@ -403,7 +441,7 @@
    int rx_state;
    bit [15:0] rx_header;
    longint rx_start;
-@@ -786,6 +813,7 @@
+@@ -786,12 +827,19 @@
      bit allow_cut;
  
      rcycle++;
@@ -411,7 +449,19 @@
      if (stir) begin
        bus.ring_in_strobe = rng() % 2;
        bus.ring_in_data = 16'(rng());
-@@ -834,8 +862,10 @@
+       -> ring_stepped;
+       return;
+     end
++    if (in_shift) begin
++      bus.ring_in_strobe = 0;
++      bus.ring_in_data = 0;
++      -> ring_stepped;
++      return;
++    end
+     os = bus.ring_out_strobe;
+     od = bus.ring_out_data;
+ 
+@@ -834,8 +882,10 @@
          ring_header_cycle = rcycle;
        bus.ring_in_strobe = 1;
        bus.ring_in_data = ring_tx.pop_front();
@@ -423,7 +473,7 @@
      end else begin
        ring_tx.delete();
        bus.ring_in_strobe = 0;
-@@ -880,6 +910,36 @@
+@@ -880,6 +930,36 @@
      end
    endtask
  
@@ -460,7 +510,7 @@
    // core reset state that a register request meets (0 running, 1 in reset, 2 either)
    function int core_state_at(realtime request_time);
      if (!bus.rst_n && rst_fall_time <= request_time - 4 * RING_PERIOD - 1.0)
-@@ -890,15 +950,23 @@
+@@ -890,15 +970,23 @@
      return 2;
    endfunction
  
@@ -484,7 +534,7 @@
      bit [15:0] low;
      bit [15:0] high;
  
-@@ -906,6 +974,7 @@
+@@ -906,6 +994,7 @@
      ring_send(request_header(write, address), wdata);
      request_time = $realtime;
      ring_response(f, answered);
@@ -492,7 +542,7 @@
      if (!answered)
        fail($sformatf("no response to %s of register %h", write ? "write" : "read", address));
      status = f.header[13:12];
-@@ -938,15 +1007,32 @@
+@@ -938,15 +1027,32 @@
                       address, expected));
      end
  
@@ -526,7 +576,7 @@
    endtask
  
    task reg_read_check(bit [7:0] address, output bit [15:0] value);
-@@ -960,16 +1046,15 @@
+@@ -960,16 +1066,15 @@
      reg_access(1, address, value, status, rdata);
    endtask
  
@@ -546,7 +596,7 @@
    endtask
  
    // connections served, as CONFIG reports them
-@@ -1183,7 +1268,7 @@
+@@ -1183,7 +1288,7 @@
      gen_next_mode = TRAFFIC_NONE;
      drain();
      check_counters(1);
@@ -555,7 +605,7 @@
        fail("drops in the workload");
  
      wait_cycles(20);
-@@ -1945,8 +2030,13 @@
+@@ -1945,8 +2050,13 @@
      reg_access(0, REG_CLOCK_FORCE, 0, status, value);
      if (status != STATUS_IN_RESET)
        fail("CLOCK_FORCE answered during the core reset");
@@ -569,7 +619,7 @@
      reg_read_check(REG_ID, value);
      reg_read_check(REG_CONFIG, value);
      // events while in reset are dropped uncounted
-@@ -1970,6 +2060,9 @@
+@@ -1970,6 +2080,9 @@
      if (!issue_result.exists(r.id) || issue_cycle_of[r.id] != cycle - 2)
        fail("record offered during reset not taken in the first ready cycle");
      check_all_registers();
@@ -579,7 +629,7 @@
  
      // reuse from seq 0, where nothing retires without a new event
      foreach (held[i])
-@@ -2051,6 +2144,18 @@
+@@ -2051,6 +2164,18 @@
      return latency + 6;
    endfunction
  
@@ -598,7 +648,7 @@
    // one access met by a reset that starts offset ring cycles after the request is queued
    task ring_sweep_one(bit write, bit [7:0] address, bit [15:0] wdata, int offset, bit core, bit ring,
                        real phase_ns);
-@@ -2061,14 +2166,20 @@
+@@ -2061,14 +2186,20 @@
      bit [15:0] prior[3];
      bit [7:0] core_registers[3] = '{REG_CLOCK_FORCE, REG_DONE_DROPS, REG_ISSUE_DROPS};
      int status;
@@ -619,7 +669,7 @@
      if (ring)
        ring_reset_fall();
      if (core)
-@@ -2117,29 +2228,49 @@
+@@ -2117,29 +2248,49 @@
  
      sweep_outcome[status < 0 ? 3 : status]++;
  
@@ -673,7 +723,7 @@
    endtask
  
    task test_reset_ring();
-@@ -2158,13 +2289,27 @@
+@@ -2158,13 +2309,27 @@
      for (int kind = 0; kind < 3; kind++) begin
        // from before the header to past the end of the response
        int span = sweep_span(kind != 2);
@@ -701,7 +751,86 @@
  
      // a request sent during the reset is lost, and a header exactly four
      // ring cycles after the reset rises is taken
-@@ -2341,16 +2486,11 @@
+@@ -2229,6 +2394,78 @@
+     check_all_registers();
+   endtask
+ 
++  // scan shift
++  int shift_rounds;
++  int shift_cycles_total;
++
++  // Both resets are asserted for the last cycles of shift, so that the slices of the RTL are already in
++  // reset when scan_en falls.
++  task shift_round();
++    int cycles = urange(SHIFT_MIN, SHIFT_MAX);
++
++    // traffic at the functional rates
++    random_traffic_setup(conns_total, 1);
++    traffic_mode = TRAFFIC_RANDOM;
++    gen_next_mode = TRAFFIC_RANDOM;
++    ready_mode = READY_RANDOM;
++    ready_per_mille = urange(300, 1000);
++    traffic_pause = 0;
++    wait_cycles(urange(600, 2000));
++
++    // issue port idle and done events stopped, with entries left open
++    traffic_pause = 1;
++    issue_drain_queue();
++    clear_done_events();
++    wake_done_valid = 0;
++    wait_cycles(urange(1, 30));
++
++    // shift at 100 MHz, scan_in random in every cycle
++    judge_core = 0;
++    judge_ring = 0;
++    in_shift = 1;
++    bus.scan_clocks = 1;
++    bus.scan_en = 1;
++    wait_cycles(cycles);
++    bus.rst_n = 0;
++    bus.ring_rst_n = 0;
++    wait_cycles(SHIFT_RESET);
++    bus.scan_en = 0;
++    bus.scan_in = 0;
++    bus.scan_clocks = 0;
++    in_shift = 0;
++    shift_rounds++;
++    shift_cycles_total += cycles + SHIFT_RESET;
++    $display("shift: round %0d, %0d cycles with scan_en high", shift_rounds, cycles + SHIFT_RESET);
++
++    // both resets at their minimum length
++    fork
++      core_reset_pulse();
++      ring_reset_pulse();
++    join
++    wait_core_running();
++    ring_cycles(4);
++    check_all_registers();
++  endtask
++
++  task test_shift(int rounds);
++    for (int round = 0; round < rounds; round++)
++      shift_round();
++
++    // full function after the last round
++    random_traffic_setup(conns_total, 1);
++    traffic_mode = TRAFFIC_RANDOM;
++    gen_next_mode = TRAFFIC_RANDOM;
++    traffic_pause = 0;
++    ready_mode = READY_RANDOM;
++    ready_per_mille = 700;
++    wait_cycles(2000);
++    drain();
++    ready_mode = READY_HIGH;
++    check_counters();
++    check_all_registers();
++    $display("shift: %0d rounds, %0d cycles in shift", shift_rounds, shift_cycles_total);
++  endtask
++
+   // one record a cycle on one connection, each finished early, until its tail reaches stop_at
+   task wrap_advance(int conn, bit [15:0] stop_at);
+     longint stall = cycle;
+@@ -2341,16 +2578,11 @@
  
    // A counter write in the middle of a drop in every cycle. The drops that
    // reach the counter after the write edge add to the written value, and the
@@ -720,7 +849,7 @@
      int status;
      bit [15:0] rdata;
  
-@@ -2359,7 +2499,7 @@
+@@ -2359,7 +2591,7 @@
          for (int p = 0; p < 2; p++) begin
            int conn = any_conn();
            schedule_done(conn, model.head[conn] - 16'(urange(1, 200)), first + k, p);
@@ -729,7 +858,7 @@
          end
      end else begin
        for (int k = 0; k < length; k++) begin
-@@ -2369,36 +2509,239 @@
+@@ -2369,36 +2601,239 @@
          r.force_send = 1;
          r.expect_result = 0;
          issue_q.push_back(r);
@@ -761,14 +890,7 @@
 +    $display("write met drops: register %h wrote %h read %h, %0d drops lost of %0d", address, value, rdata,
 +             int'(value) + total - int'(rdata), total);
 +  endtask
- 
--    reg_access(0, address, 0, status, rdata, 0);
--    if (rdata < value + 16'(certain) || rdata > value + 16'(certain + either))
--      fail($sformatf("register %h reads %h after a write of %h met %0d drops (expected %h..%h)", address, rdata, value,
--                     drop_cycle.size(), value + 16'(certain), value + 16'(certain + either)));
--    $display("write met drops: register %h wrote %h read %h, %0d drops after the response, %0d around the write",
--             address, value, rdata, certain, either);
--    model.write_done(address, rdata);
++
 +  // Drops planned to reach the counters at the edges from three before to four
 +  // after the access edge of one request, done_count[j + 3] and issue_count[j + 3]
 +  // at edge j. At the access edge a drop of edge -1 is already in the counter,
@@ -829,7 +951,14 @@
 +      end
 +    join_none
 +    reg_access(write, address, wdata, status, value);
-+
+ 
+-    reg_access(0, address, 0, status, rdata, 0);
+-    if (rdata < value + 16'(certain) || rdata > value + 16'(certain + either))
+-      fail($sformatf("register %h reads %h after a write of %h met %0d drops (expected %h..%h)", address, rdata, value,
+-                     drop_cycle.size(), value + 16'(certain), value + 16'(certain + either)));
+-    $display("write met drops: register %h wrote %h read %h, %0d drops after the response, %0d around the write",
+-             address, value, rdata, certain, either);
+-    model.write_done(address, rdata);
 +    if (status != STATUS_DONE || access_first != target - at_tie || access_last != target)
 +      fail($sformatf("bench: access to register %h at edges %0d..%0d (status %0d), planned for %0d", address,
 +                     access_first, access_last, status, target));
@@ -991,7 +1120,7 @@
    endtask
  
    task test_registers();
-@@ -2446,7 +2789,7 @@
+@@ -2446,7 +2881,7 @@
        issue_wait(r, result, seq, at);
      end
      check_counters(1);
@@ -1000,7 +1129,7 @@
        fail("bench: counters did not reach saturation");
      reg_write_check(REG_DONE_DROPS, 0);
      reg_write_check(REG_ISSUE_DROPS, 0);
-@@ -2457,6 +2800,11 @@
+@@ -2457,6 +2892,11 @@
      write_during_drops(REG_ISSUE_DROPS, 16'h0C30);
      check_counters(1);
  
@@ -1012,7 +1141,7 @@
      // unmapped addresses and read-only registers
      foreach (unmapped[i]) begin
        bit [7:0] a = unmapped[i];
-@@ -2505,6 +2853,8 @@
+@@ -2505,6 +2945,8 @@
      $display("checked: held completions %0d, held issue offers %0d, reset cycles %0d", checks_stable,
               offers_held, checks_reset);
      $display("checked: register responses %0d, forwarded frames %0d", checks_register, checks_forward);
@@ -1021,7 +1150,20 @@
      $display("checked: latency cases %0d, rate windows %0d, round-robin turns %0d", checks_latency, checks_rate,
               checks_fairness);
      $display("ring response latency max: ring registers %0d, core registers %0d", ring_latency_max[0],
-@@ -2565,6 +2915,14 @@
+@@ -2528,8 +2970,12 @@
+ 
+   task run();
+     realtime limit_ns;
++    int rounds;
+     failed = 0;
+     stir = 0;
++    in_shift = 0;
++    shift_rounds = 0;
++    shift_cycles_total = 0;
+     cycle = 0;
+     rcycle = 0;
+     judge_core = 0;
+@@ -2565,6 +3011,14 @@
      range_records = 0;
      range_dones = 0;
      offers_held = 0;
@@ -1036,7 +1178,7 @@
      ring_tx_in_reset = 0;
      bus.clk_stop = 0;
      log_port = PORT_NONE;
-@@ -2572,6 +2930,9 @@
+@@ -2572,6 +3026,9 @@
      ring_latency_max[1] = 0;
      foreach (sweep_outcome[i])
        sweep_outcome[i] = 0;
@@ -1046,9 +1188,101 @@
      rx_state = 0;
      ring_header_cycle = 0;
      ring_last_cycle = 0;
+@@ -2593,6 +3050,8 @@
+       test_name = "workload";
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
++    if (!$value$plusargs("rounds=%d", rounds))
++      rounds = SHIFT_ROUNDS;
+     clk_period = read_period();
+     reset_min_ns = 16.0 * clk_period > 5.0 * RING_PERIOD ? 16.0 * clk_period : 5.0 * RING_PERIOD;
+     rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hBF58476D1CE4E5B9) ^ 64'(test_name.len());
+@@ -2605,6 +3064,7 @@
+     bus.ring_rst_n = 0;
+     bus.scan_en = 0;
+     bus.scan_in = 0;
++    bus.scan_clocks = 0;
+     bus.issue_valid = 0;
+     bus.issue_data = 0;
+     bus.done0_valid = 0;
+@@ -2620,6 +3080,8 @@
+       "random": limit_ns = 30000;
+       "wrap": limit_ns = 90000;
+       "gaps": limit_ns = 40000;
++      "reset_both": limit_ns = 25000 + 12000 * rounds;
++      "shift": limit_ns = 10000 + 12000 * rounds;
+       default: limit_ns = 25000;
+     endcase
+     fork
+@@ -2644,6 +3106,7 @@
+       stir = 0;
+       @(stepped);
+       test_reset_both();
++      test_shift(rounds);
+       finish_run(200);
+     end else begin
+       start_up();
+@@ -2689,6 +3152,10 @@
+           test_registers();
+           finish_run(40);
+         end
++        "shift": begin
++          test_shift(rounds);
++          finish_run(200);
++        end
+         default: fail($sformatf("unknown test %s", test_name));
+       endcase
+     end
 --- a/tb/rob_tb.sv
 +++ b/tb/rob_tb.sv
-@@ -69,6 +69,9 @@
+@@ -31,7 +31,10 @@
+     .scan_out        (bus.scan_out)
+   );
+ 
+-  // clk from +period_ns, held low while clk_stop is set, ring_clk at 5 ns with an unrelated phase
++  localparam real SCAN_PERIOD = 10.0;
++
++  // clk from +period_ns, held low while clk_stop is set, ring_clk at 5 ns with an unrelated phase,
++  // and both at 100 MHz while scan_clocks is set
+   initial begin
+     real period;
+     real low;
+@@ -44,20 +47,29 @@
+       if (bus.clk_stop)
+         wait (!bus.clk_stop);
+       bus.clk = 1;
+-      #(period - low);
++      #(bus.scan_clocks ? SCAN_PERIOD / 2 : period - low);
+       bus.clk = 0;
+-      #(low);
++      #(bus.scan_clocks ? SCAN_PERIOD / 2 : low);
+     end
+   end
+ 
++  // In shift ring_clk rises a quarter period after clk, away from the falling edge of clk at which
++  // scan_in changes.
+   initial begin
+     bus.ring_clk = 0;
+     #1.7;
++    bus.ring_clk = 1;
++    #2.5;
+     forever begin
+-      bus.ring_clk = 1;
+-      #2.5;
+       bus.ring_clk = 0;
+-      #2.5;
++      if (bus.scan_clocks) begin
++        @(posedge bus.clk);
++        #(SCAN_PERIOD / 4);
++      end else begin
++        #2.5;
++      end
++      bus.ring_clk = 1;
++      #(bus.scan_clocks ? SCAN_PERIOD / 2 : 2.5);
+     end
+   end
+ 
+@@ -69,6 +81,9 @@
    always @(negedge bus.clk)
      env.core_step();
  
