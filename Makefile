@@ -34,6 +34,7 @@ help:
 	@echo "make eco-rob_top                release 1.1 ECO on the released top's routed database, to GDS"
 	@echo "make eco-base-check-fails       the ECO stage must stop on ECO_OTHER_BASE, a top that is not the release"
 	@echo "make eco-regs-bench             release 1.1 unit bench of the core registers; eco-regs-bench-fails runs it on 1.0"
+	@echo "make eco-shift-bench            release 1.1 top bench through scan shift; eco-shift-bench-fails runs it on 1.0's slice"
 	@echo "make signoff                    every level to GDS, the ECO, signoff on each and the target scripts"
 	@echo "make abstract-rob_slice         the slice's LEF and Liberty for rob_top, from SLICE_STAGE=$(SLICE_STAGE)"
 	@echo "make check-cell-report          the cell report on its test netlists"

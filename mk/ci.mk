@@ -27,7 +27,8 @@ ci-early: ci-flow
 	signoff run signoff/rob_top.toml --early $(BUILD)/rob_top/1_synth.v --out $(CI_OUT)/early_rob_top
 
 ci-checks: check-cell-report check-cell-report-fails check-floorplan-fails reset-xcheck reset-xcheck-fails ci-scan \
-	eco-regs-bench eco-regs-bench-fails flat-timing-gated-fails flat-eco-gated-fails clock-skew-spread-fails
+	eco-regs-bench eco-regs-bench-fails eco-shift-bench eco-shift-bench-fails \
+	flat-timing-gated-fails flat-eco-gated-fails clock-skew-spread-fails
 
 # chains of the placed slice, and a netlist with broken chains
 ci-scan: ci-flow

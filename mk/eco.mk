@@ -137,3 +137,41 @@ eco-regs-bench-fails: eco-sources
 	@grep '^BENCH FAIL' $(REGS_BENCH)/release_1_0.log
 	@echo "ok the unit bench fails on release 1.0"
 
+# The top's bench through scan shift (+test=shift), on the patched copy and with release 1.0's rob_slice.v,
+# whose assertion on busy fires in shift. A run takes one start state from its seed.
+SHIFT_BENCH := $(ECO)/shift_bench
+SHIFT_SEEDS := 1 2 3 4 5 6 7 8
+SHIFT_FILES = $(shell python3 -c 'import json; d = json.load(open("designs/rob_top_eco.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+define shift_bench
+	@mkdir -p $(SHIFT_BENCH)/$(1)
+	@verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --Mdir $(SHIFT_BENCH)/$(1)/obj \
+	    --cc --main --exe --prefix Vbench --top-module rob_tb -o bench tb/cells/ICGx1_ASAP7_75t_R.v \
+	    $(patsubst %/rob_slice.v,$(2),$(SHIFT_FILES)) > $(SHIFT_BENCH)/$(1)/build.log 2>&1 \
+	    || { tail -n 20 $(SHIFT_BENCH)/$(1)/build.log; exit 1; }
+	@$(MAKE) -s -C $(SHIFT_BENCH)/$(1)/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	    >> $(SHIFT_BENCH)/$(1)/build.log 2>&1 || { tail -n 20 $(SHIFT_BENCH)/$(1)/build.log; exit 1; }
+	@for seed in $(SHIFT_SEEDS); do \
+	    timeout 60 $(SHIFT_BENCH)/$(1)/obj/bench +test=shift +rounds=1 +seed=$$seed \
+	        > $(SHIFT_BENCH)/$(1)/seed_$$seed.log 2>&1; \
+	    log=$(SHIFT_BENCH)/$(1)/seed_$$seed.log; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%(Fatal|Error)' $$log; then echo "seed $$seed: pass"; \
+	    else echo "seed $$seed: FAIL $$(grep -m 1 -E 'BENCH FAIL|%(Fatal|Error)' $$log)"; fi; \
+	done | tee $(SHIFT_BENCH)/$(1)/summary.txt
+endef
+
+.PHONY: eco-shift-bench eco-shift-bench-fails
+
+eco-shift-bench: eco-sources
+	$(call shift_bench,patched,$(ECO_SRC)/rtl/rob_slice.v)
+	@! grep -q FAIL $(SHIFT_BENCH)/patched/summary.txt || { echo "FAIL the shift bench"; exit 1; }
+
+# every failure must be the assertion, and at least one seed must show it
+eco-shift-bench-fails: eco-sources
+	$(call shift_bench,release_1_0,rtl/rob_slice.v)
+	@summary=$(SHIFT_BENCH)/release_1_0/summary.txt; \
+	fired=$$(grep -c 'FAIL .*a connection is eligible while the slice reports no work' $$summary); \
+	if [ $$fired -eq 0 ] || [ $$(grep -c FAIL $$summary) -ne $$fired ]; then \
+	    echo "FAIL the shift bench does not fail on release 1.0's assertion alone"; exit 1; fi; \
+	echo "ok the assertion of release 1.0 fires in shift in $$fired of $(words $(SHIFT_SEEDS)) seeds"
