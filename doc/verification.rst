@@ -580,17 +580,62 @@ drops made.
      - A ring reset swept over a read of ``ISSUE_DROPS``: each step is not
        performed, performed and lost, or answered, and a performed read
        leaves the counter at 0. All three outcomes occur (4, 3 and 5 steps).
+   * - ``reset_both``
+     - After the release 1.0 cases, three rounds of scan shift (below), then
+       random traffic and a full drain
    * - every run
      - ``ID`` reads 0x0B51
 
+*Scan shift.* Each round runs random traffic for 600 to 2,000 cycles at the
+functional rates, then holds the issue port idle and stops the done events
+with entries still open. ``scan_en`` is then raised, both clocks run at
+100 MHz with ``ring_clk`` a quarter period behind ``clk``, and ``scan_in``
+takes a random value in every cycle for 116 to 216 cycles. Both resets are
+asserted for the last 16 of them, so that the slices of the RTL are in reset
+when ``scan_en`` falls. Both resets are then applied at their minimum length,
+and every register must read its reset value. The slice's assertion that
+``busy`` covers every eligible connection is on throughout, and holds only
+while ``scan_en`` is low (``eco/rtl.patch``). Release 1.0's assertion fires
+within 11 ns of the start of shift in the start states where it fires. The
+rounds stand in ``reset_both`` because all twelve runs are used.
+``+test=shift`` runs the rounds alone, ``+rounds=N`` of them.
+
+.. list-table:: Scan shift runs
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Patched ``rob_slice.v``
+     - Release 1.0 ``rob_slice.v``
+   * - ``reset_both`` in ``signoff run --only bench`` (18,718 cycles)
+     - passes
+     - stops on the assertion in round 1, the other eleven runs pass
+   * - ``make eco-shift-bench``, ``make eco-shift-bench-fails``, seeds 1 to
+       8, one round each
+     - 8 of 8 pass
+     - fires in seeds 3, 5 and 8
+   * - ``+test=shift +rounds=1``, seeds 1 to 40
+     - not run
+     - fires in 18 of 40
+
+The shift rounds have run on the RTL only. In the final netlist the top's
+reset synchronizers lie on the chains, so for up to four ``clk`` edges after
+``scan_en`` falls a slice can leave reset on the state that shift left, where
+the assertion can still fire in the gate-level runs of ``reset_both``.
+
 The workload, latency and rate figures are those of release 1.0 (1,000
 records per 1,000 cycles, fence release 9 and completion 11 cycles, 12,672
-cycles in ``workload``), and the twelve runs take about 21 s. Coverage is
+cycles in ``workload``), and the twelve runs take 19.3 s of simulation
+(``signoff run signoff/rob_top_eco.toml --only lock,design,bench``). Coverage is
 100% of lines (488) and 98.995% of branches (197 of 199), the two missed
 branches being those of ``rob_ring_node`` explained above. The mutant check
-caught 26 of 30 in the ``all`` draw and 18 of 20 in ``control``. Its
-survivors are the release 1.0 survivors answered above, and the three drawn
-mutants in the changed files were caught. Four hand-made faults of the
+catches 26 of 30 in the ``all`` draw and 19 of 20 in ``control``
+(``signoff run signoff/rob_top_eco.toml --only mutants -j 4``, 1,018 s).
+Control mutant 98, the tail gate enable answered above, was set aside by the
+check's rule in that run and its replacement was caught, where earlier runs
+kept it as a survivor. The other survivors (15, 19, 21, 30 and 106) are the
+release 1.0 survivors answered above, and the four drawn mutants in
+``rob_core_regs`` and ``rob_ring_node`` were caught. Four hand-made faults of the
 clear-on-read logic (a read that zeroes the counter, a read that also counts
 its edge's drops, a clear one edge late, a saturated read that restarts at 0)
 each fail ``registers``. On the release 1.0 RTL the 1.1 bench fails
