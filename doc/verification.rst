@@ -633,7 +633,9 @@ catches 26 of 30 in the ``all`` draw and 19 of 20 in ``control``
 (``signoff run signoff/rob_top_eco.toml --only mutants -j 4``, 1,018 s).
 Control mutant 98, the tail gate enable answered above, was set aside by the
 check's rule in that run and its replacement was caught, where earlier runs
-kept it as a survivor. The other survivors (15, 19, 21, 30 and 106) are the
+kept it as a survivor. The base top's run with the release 1.0 bench sets it
+aside in the same way and gives the same figures (990 s), so the change does
+not come from the shift rounds. The other survivors (15, 19, 21, 30 and 106) are the
 release 1.0 survivors answered above, and the four drawn mutants in
 ``rob_core_regs`` and ``rob_ring_node`` were caught. Four hand-made faults of the
 clear-on-read logic (a read that zeroes the counter, a read that also counts
