@@ -257,7 +257,8 @@ eligible only after a done flop is set, a head advance or a fence write, and
 each of these keeps ``busy`` high for the cycle that follows. While it stays
 eligible, either a pick is made in every cycle or a full queue holds the
 pick, and both report work. A simulation assertion in the slice checks that
-``busy`` is high whenever a connection is eligible. Every output is driven by
+``busy`` is high whenever a connection is eligible outside reset and scan
+shift, since ``scan_en`` holds every clock gate open in shift. Every output is driven by
 a register except ``busy``, ``cmpl_more`` and ``notice_more``.
 
 Top
@@ -817,9 +818,10 @@ Release 1.1 makes ``DONE_DROPS`` and ``ISSUE_DROPS`` clear on read, so that
 software that reads a counter once per collective phase counts every drop
 once. In release 1.0 a drop that falls between a read and the write that
 clears the counter is lost. ``ID`` reads 0x0B51 instead of 0x0B50, so that
-software can tell the releases apart. The ports, the slices,
+software can tell the releases apart. The ports, the slices' netlists,
 ``CLOCK_FORCE``, ``CONFIG``, the response timing and scan are those of
-release 1.0.
+release 1.0. The slice's RTL differs only in its ``busy`` assertion, which
+release 1.0 also checked in scan shift, where it could fire.
 
 *Counters.* Each slice reports its drops as registered pulses. The top
 registers the pulses of all eight slices, sums them at the next edge

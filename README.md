@@ -28,37 +28,32 @@ read, and `ID` reads 0x0B51. It is a functional ECO on the routed top of
 release 1.0: `rtl/`, `tb/` and `model/` stay as released, the change is a
 patch in `eco/`, and `flow/rob_top/eco_clear_on_read.tcl` makes it on the
 released top's database after checking that database's layout digest. The
-slice and its views are those of release 1.0.
+slice's netlist, layout and views are those of release 1.0. Its RTL differs
+in one simulation assertion, which release 1.0 also checked in scan shift,
+where it could fire. The fix is part of `eco/rtl.patch`, and every level's
+design file names the patched `rob_slice.v`.
 
 ## Status
 
-Release 1.1 is signed off on the release 1.0 slice and the ECO of the
-release 1.0 top. `make signoff SIGNOFF_FLAGS=--release` ran at e2930e9 with
-no `ECO_BASE`, and every step passed: the slice, the rebuilt base top and the
-ECO level each give SIGNOFF PASS in their release runs, and every target
-script passes on the ECO's top (`runs/2026-12-27-rebuilt-base.rst`). The
-rebuilt top's final database is that of release 1.0 byte for byte, and the
-ECO stage accepted it by its layout digest. At 8 threads the mirroring step of
-the top's clock-tree stage orients a few stacked delay buffers differently
-from run to run (`runs/2026-12-27-top-mirroring.rst`), so a session after it
-now gives every delay buffer of the tree its release 1.0 orientation.
+Release 1.1 is not signed off. The core-domain skew target of 100 ps is held
+over every `clk` sink, and the 32 ring macros are clocked ahead of the
+registers, so the spread is 136.3 ps at SS (the latest register less the
+earliest macro, on `top-signoff-c` with `slice-signoff-c`). The lead closes
+the macros' write hold at FF, and the miss is listed in `signoff/pending`.
+`make clock-skew`, and with it `make signoff`, fails on it.
 
-That run went on in the build of a `make signoff` started from an empty
-`build/` at 52e4723 and stopped in the top
-(`runs/2026-12-27-make-signoff-empty-build.rst`). Its slice was kept, since
-no input of the slice had changed, and the top and everything after it ran
-at e2930e9. A single `make signoff` from an empty `build/` to the end has not
-yet passed for release 1.1. The one started at 34ec86e rebuilt the slice
-exactly, but its top's netlist numbered 12 buffers of the merge chains
-otherwise, so the top was not the release and the ECO stage stopped on it
-(`runs/2026-12-27-top-synthesis-order.rst`). The top's synthesis now gives
-those buffers their release 1.0 numbering, and gave the release's netlist in
-every environment tried. A whole run takes about 6 hours unloaded, because
-the slice's route still takes about 3 hours on 8 threads.
+Flat timing now reads the same copies of the kit's sequential Liberty as the
+signoff runs, whose clock gates pass the rising edge in `shift`, and fails on
+any unconstrained endpoint. Read from the kit's own files, no register behind
+a clock gate was timed in `shift`, so the shift figures of the earlier runs
+stand for a few ungated flops only. The flat figures below were measured
+before this change, and no `make signoff` has finished since. The other
+figures of the table belong to the layouts of release 1.1, which the change
+leaves as they are.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff`, release bars | SIGNOFF PASS at each level, scripts pass | every step passes | e2930e9, top and ECO rebuilt, slice from an empty-build run at 52e4723 | met, not in one run from an empty `build/` |
+| `make signoff`, release bars | SIGNOFF PASS at each level, scripts pass | every step passed at e2930e9 with the earlier scripts; `make clock-skew` now fails at SS | e2930e9 | missed |
 | Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `slice-signoff-c` | met |
 | Release run (`--release`), base top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +29.1 ps, hold +15.6 ps at FF | `top-rebuild-e`, rebuilt, the release's database | met |
 | Release run (`--release`), ECO level | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen`, `equiv` and `rtl` among them | `top-eco-b` (layout of `top-eco-a`), e2930e9 | met |
@@ -71,11 +66,10 @@ the slice's route still takes about 3 hours on 8 threads.
 | Hold at SS, TT and FF, top, final, both modes | met | +52.7 ps (SS), +33.0 ps (TT), +17.0 ps (FF) | `top-eco-a`, release run | met |
 | Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.7 ps at TT, port skew 19.9 ps at SS | `top-eco-a`, release run | met |
 | Router violations, slice and top | 0 | 0 and 0 | `slice-signoff-c`, `top-eco-a` | met |
-| Flat timing, func, SS setup and hold | met | +10.8 ps, +33.3 ps | `make flat-timing` in make signoff | met |
-| Flat timing, func, FF setup and hold | met | +341.9 ps, +3.9 ps | same | met |
-| Flat timing, shift, SS and FF | met | +387.0/+63.3 ps (SS), +688.0/+25.6 ps (FF) | same | met |
-| Core skew through the hierarchy, registers | 100 ps | spread 80.7 ps at SS, 59.4 ps at FF | `make clock-skew` in make signoff | met |
-| Ring macros' clock lead, earliest macro to latest register | 200 ps | 136.3 ps at SS, 76.2 ps at FF | same | met |
+| Flat timing, func, SS setup and hold | met | +10.8 ps, +33.3 ps | `make flat-timing` in make signoff at e2930e9, the kit's own sequential Liberty | met, not measured with the copies |
+| Flat timing, func, FF setup and hold | met | +341.9 ps, +3.9 ps | same | met, not measured with the copies |
+| Flat timing, shift, SS and FF, every register timed | met | not measured on the final levels with the copies | | open |
+| Core-domain skew over every `clk` sink, registers and ring macros | 100 ps | 136.3 ps at SS, 76.2 ps at FF (registers alone 80.7 ps and 59.4 ps) | `make clock-skew` in make signoff at e2930e9, as the latest register less the earliest macro | missed |
 | Fence release latency | 9 cycles | 9 | bench, both releases | met |
 | Completion latency | 11 cycles | 11 | bench, both releases | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, both releases | met |
@@ -94,8 +88,8 @@ with 5% derates and the stated uncertainty, on extracted parasitics. The bench
 figures come from `signoff run --only bench` on every level in CI. Figures
 that pass through the SRAM macros rest on their typical-only model and are
 estimates. The idle-power activity comes from the workload run of the release
-1.0 RTL, which reads no counter, so the two releases behave alike in it. Run
-records are in `runs/`.
+1.0 RTL with release 1.1's `rob_slice.v`, which reads no counter, so the two
+releases behave alike in it. Run records are in `runs/`.
 
 ![cells added by the release 1.1 ECO](runs/rob_top_eco_cells.png)
 
@@ -136,9 +130,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` for both
 levels and for the release 1.1 ECO level on the patched copy, the slice's flow
 through placement with the floorplan check, `signoff run --early` on the
 placed slice and on the top's netlist, the release 1.1 unit bench of the core
-registers on the patched copy and on release 1.0's file, and the checks of the
-cell-list report and the floorplan check on bad inputs. It takes about 24
-minutes on an unloaded machine.
+registers and the top bench through scan shift, each on the patched copy and
+on release 1.0's file, and the checks of the cell-list report, the floorplan
+check, flat timing, the flat repair and clock skew on bad inputs. It takes
+about 24 minutes on an unloaded machine.
 
 | Command | Result |
 |---|---|
@@ -154,10 +149,12 @@ minutes on an unloaded machine.
 | `make eco-base-check-fails ECO_OTHER_BASE=...` | the ECO stage must stop on a top that is not the release |
 | `make chain-buffer-order-list RELEASE_TOP_SYNTH=...` | the numbering of the buffers that synthesis puts on the top's merge chains, from the release 1.0 top's `1_synth.v` |
 | `make tree-orientation-list RELEASE_TOP_CTS=...`, `make tree-orientation-fails` | the list of the tree's delay buffer orientations from the release 1.0 top's `4_cts.odb`, and the orientation step stopping on a top without that tree |
+| `make eco-shift-bench`, `make eco-shift-bench-fails` | the release 1.1 top bench through scan shift from eight seeds, and the same bench stopping on release 1.0's `busy` assertion |
 | `make eco-regs-bench`, `make eco-regs-bench-fails` | release 1.1 unit bench of `rob_core_regs` (every sum of drops at every edge around a counter read), and the same bench failing on release 1.0's file |
 | `make views` | hand-off views of the slice and the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC a mode and corner with the budgets as numbers) with a manifest, in `build/views/`; `make views-sdc-fails` shows the SDC check rejecting bad constraints |
 | `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 6 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
+| `make flat-timing-gated-fails`, `make flat-eco-gated-fails`, `make clock-skew-spread-fails` | planted cases: a register behind a clock gate untimed in `shift` on the kit's own Liberty, a flat repair swap without a timed hold path, and sinks spread over 100 ps |
 
 `build/` is created by the flow; a stage reruns when the content of its
 inputs changes.
