@@ -618,10 +618,17 @@ rounds stand in ``reset_both`` because all twelve runs are used.
      - not run
      - fires in 18 of 40
 
-The shift rounds have run on the RTL only. In the final netlist the top's
-reset synchronizers lie on the chains, so for up to four ``clk`` edges after
-``scan_en`` falls a slice can leave reset on the state that shift left, where
-the assertion can still fire in the gate-level runs of ``reset_both``.
+In the netlist the top's reset synchronizers and reset pipeline lie on the
+chains, so for up to four ``clk`` edges after ``scan_en`` falls a slice can
+be out of reset on the state that shift left. The rounds were also run once
+outside signoff on a top placed from the patched sources, with its chains and
+the slice as RTL, cells without delay from the TT Liberty and random or
+all-ones starts. ``reset_both`` passed from 12 starts and ``+test=shift
++rounds=10`` from 80. A slice was out of reset after shift in 3,164 of 6,400
+slice rounds, for 1 to 4 edges, and never had an eligible connection while
+reporting no work. With release 1.0's ``rob_slice.v`` the same runs stop on
+the assertion. That harness is not part of the repository, and the gate-level
+runs of the signoff command on the final netlist are the check of record.
 
 The workload, latency and rate figures are those of release 1.0 (1,000
 records per 1,000 cycles, fence release 9 and completion 11 cycles, 12,672
