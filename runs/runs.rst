@@ -885,6 +885,42 @@ something is in this folder, named by date and subject.
      - 8,814
      - 1,206.3
      - top-synthesis-order
+   * - ``slice-rebuild-c``
+     - ee6a5b6
+     - slice, 28
+     - RTL to GDS from an empty build/ in make signoff for release 1.1 (8 threads); same DEF as slice-signoff-c; release run at 24e3df0 on the patched rob_slice.v: PASS
+     - +7.5
+     - 0
+     - +30.9 SS, +3.9 FF
+     - not read
+     - 0
+     - 26,092
+     - 3,894.4
+     - flat-shift-and-skew
+   * - ``top-rebuild-g``
+     - 24e3df0
+     - top, on slice-rebuild-c
+     - RTL to GDS in make signoff with the release bars (8 threads); 1_synth.v and 4_cts.odb as the release, flat repair with the patched Liberty proposed no swap, layout digest de4e2f3b; release run: PASS
+     - +29.1
+     - 0
+     - +52.8 SS, +15.6 FF
+     - not read
+     - 0
+     - 8,814
+     - 1,206.3
+     - flat-shift-and-skew
+   * - ``top-eco-c``
+     - 24e3df0
+     - top ECO, on top-rebuild-g and slice-rebuild-c
+     - release 1.1 ECO in the same make signoff; same DEF as top-eco-a; release run: PASS; every target script passes but clock-skew (136.3 ps over every sink at SS)
+     - +29.1
+     - 0
+     - +52.7 SS, +17.0 FF
+     - not read
+     - 0
+     - 8,866
+     - 1,211.0
+     - flat-shift-and-skew
 
 WNS, TNS and hold are read from the stage's own report
 (``reports/6_final_summary.rpt`` for a final stage). The stage times SS and

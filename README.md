@@ -35,53 +35,55 @@ design file names the patched `rob_slice.v`.
 
 ## Status
 
-Release 1.1 is not signed off. The core-domain skew target of 100 ps is held
-over every `clk` sink, and the 32 ring macros are clocked ahead of the
-registers, so the spread is 136.3 ps at SS (the latest register less the
-earliest macro, on `top-signoff-c` with `slice-signoff-c`). The lead closes
-the macros' write hold at FF, and the miss is listed in `signoff/pending`.
-`make clock-skew`, and with it `make signoff`, fails on it.
+Release 1.1 is not signed off, because it misses the core-domain skew
+target. The 32 ring macros are sinks of `clk` and are clocked ahead of the
+registers, so the spread over every `clk` sink is 136.3 ps at SS against
+100 ps (76.2 ps at FF). The lead closes the macros' write hold at FF, and the
+miss is listed in `signoff/pending`.
 
-Flat timing now reads the same copies of the kit's sequential Liberty as the
-signoff runs, whose clock gates pass the rising edge in `shift`, and fails on
-any unconstrained endpoint. Read from the kit's own files, no register behind
-a clock gate was timed in `shift`, so the shift figures of the earlier runs
-stand for a few ungated flops only. The flat figures below were measured
-before this change, and no `make signoff` has finished since. The other
-figures of the table belong to the layouts of release 1.1, which the change
-leaves as they are.
+`make signoff SIGNOFF_FLAGS=--release` ran at 24e3df0 on a slice built from
+an empty `build/` at ee6a5b6, whose inputs differ only in the design file's
+name for the patched `rob_slice.v` (`runs/2026-12-28-flat-shift-and-skew.rst`).
+Every layout repeated release 1.1 (slice DEF `e7b76d59...`, base top layout
+digest `de4e2f3b...`, ECO DEF `5005517e...`). The slice, the base top and the
+ECO level each give SIGNOFF PASS in their release runs, and every target
+script passes except `make clock-skew`, so `make signoff` fails. Flat timing
+reads the same copies of the kit's sequential Liberty as the signoff runs, on
+which the clock gates pass the rising edge in `shift`, and times every
+register in both modes.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| `make signoff`, release bars | SIGNOFF PASS at each level, scripts pass | every step passed at e2930e9 with the earlier scripts; `make clock-skew` now fails at SS | e2930e9 | missed |
-| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `slice-signoff-c` | met |
-| Release run (`--release`), base top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +29.1 ps, hold +15.6 ps at FF | `top-rebuild-e`, rebuilt, the release's database | met |
-| Release run (`--release`), ECO level | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen`, `equiv` and `rtl` among them | `top-eco-b` (layout of `top-eco-a`), e2930e9 | met |
-| ECO base is the release | layout digest of `top-signoff-c` | `de4e2f3b...` from the rebuilt top; a top with other mirroring and `top-signoff-b` stopped the stage | `top-rebuild-e`, `make eco-base-check-fails` | met |
-| ECO cells added, removed, moved | 52, 0, 0 (the ECO's own goals) | 52, 0, 0 | `top-eco-a` | met |
-| ECO nets rerouted | 200 (the ECO's own goal) | 198 | `top-eco-a` | met |
-| Setup at SS, slice, final | met | +7.5 ps | `slice-signoff-c`, release run | met |
-| Hold at SS and FF, slice, final | met | +28.8 ps, +3.7 ps | `slice-signoff-c`, release run | met |
-| Setup at SS, top, final, both modes | met | +29.1 ps | `top-eco-a`, release run | met |
-| Hold at SS, TT and FF, top, final, both modes | met | +52.7 ps (SS), +33.0 ps (TT), +17.0 ps (FF) | `top-eco-a`, release run | met |
-| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.7 ps at TT, port skew 19.9 ps at SS | `top-eco-a`, release run | met |
-| Router violations, slice and top | 0 | 0 and 0 | `slice-signoff-c`, `top-eco-a` | met |
-| Flat timing, func, SS setup and hold | met | +10.8 ps, +33.3 ps | `make flat-timing` in make signoff at e2930e9, the kit's own sequential Liberty | met, not measured with the copies |
-| Flat timing, func, FF setup and hold | met | +341.9 ps, +3.9 ps | same | met, not measured with the copies |
-| Flat timing, shift, SS and FF, every register timed | met | not measured on the final levels with the copies | | open |
-| Core-domain skew over every `clk` sink, registers and ring macros | 100 ps | 136.3 ps at SS, 76.2 ps at FF (registers alone 80.7 ps and 59.4 ps) | `make clock-skew` in make signoff at e2930e9, as the latest register less the earliest macro | missed |
+| `make signoff`, release bars | SIGNOFF PASS at each level, scripts pass | every step passes but `make clock-skew` | 24e3df0, slice built at ee6a5b6 | missed |
+| Release run (`--release`), slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `slice-rebuild-c` (layout of `slice-signoff-c`), 24e3df0 | met |
+| Release run (`--release`), base top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, setup +29.1 ps, hold +15.6 ps at FF | `top-rebuild-g` (layout of `top-signoff-c`), 24e3df0 | met |
+| Release run (`--release`), ECO level | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `frozen`, `equiv` and `rtl` among them | `top-eco-c` (layout of `top-eco-a`), 24e3df0 | met |
+| ECO base is the release | layout digest of `top-signoff-c` | `de4e2f3b...` from the rebuilt top; a top with other mirroring and `top-signoff-b` stopped the stage | `top-rebuild-g`, `make eco-base-check-fails` | met |
+| ECO cells added, removed, moved | 52, 0, 0 (the ECO's own goals) | 52, 0, 0 | `top-eco-c` | met |
+| ECO nets rerouted | 200 (the ECO's own goal) | 198 | `top-eco-c` | met |
+| Setup at SS, slice, final | met | +7.5 ps | `slice-rebuild-c`, release run | met |
+| Hold at SS and FF, slice, final | met | +28.8 ps, +3.7 ps | `slice-rebuild-c`, release run | met |
+| Setup at SS, top, final, both modes | met | +29.1 ps | `top-eco-c`, release run | met |
+| Hold at SS, TT and FF, top, final, both modes | met | +52.7 ps (SS), +33.0 ps (TT), +17.0 ps (FF) | `top-eco-c`, release run | met |
+| Slew, capacitance, clocks at the top | 320 ps, port skew 55.6 ps, clock slew 60 ps | all items pass, clock slew 45.7 ps at TT, port skew 19.9 ps at SS | `top-eco-c`, release run | met |
+| Router violations, slice and top | 0 | 0 and 0 | `slice-rebuild-c`, `top-eco-c` | met |
+| Flat timing, func, SS setup and hold | met, no endpoint unconstrained | +10.8 ps, +33.3 ps | `make flat-timing` in make signoff at 24e3df0, on `top-eco-c` | met |
+| Flat timing, func, FF setup and hold | met | +341.9 ps, +3.9 ps | same | met |
+| Flat timing, shift, every register timed, SS setup and hold | met, no endpoint unconstrained | +390.3 ps, +33.3 ps | same | met |
+| Flat timing, shift, FF setup and hold | met | +689.6 ps, +3.9 ps | same | met |
+| Core-domain skew over every `clk` sink, registers and ring macros | 100 ps | 136.3 ps at SS, 76.2 ps at FF (registers alone 80.7 ps and 59.4 ps) | `make clock-skew` in make signoff at 24e3df0 | missed at SS |
 | Fence release latency | 9 cycles | 9 | bench, both releases | met |
 | Completion latency | 11 cycles | 11 | bench, both releases | met |
 | Issue and completion rate | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench, both releases | met |
-| Banned cells, each level | 0 | 0 and 0 | cell report in make signoff | met |
+| Banned cells, each level | 0 | 0 and 0 | cell report in make signoff at 24e3df0 | met |
 | SLVT share, each level | 28% | 2.3% (slice), 2.4% (top) | same | met |
-| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` in make signoff | met |
-| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` in make signoff | met |
-| Instances | about 25,000 and 17,000 | 26,092 (slice), 8,866 (top) | `slice-signoff-c`, `top-eco-a` | CONNS = 28 |
-| Idle power against workload | 15% | 9.9% (1.269 mW against 12.866 mW at TT) | `make idle-power` in make signoff | met |
-| Static IR drop, slice's share | 0.5% | 0.353% (VDD), 0.369% (VSS) | `slice-signoff-c`, release run | met |
-| Static IR drop, top's share | 2.0% | 0.372% (VDD), 0.418% (VSS) | `top-eco-a`, release run | met |
-| Static IR drop, summed over the levels | 2.5% | 0.725% (VDD), 0.787% (VSS) | `make ir-sum` in make signoff | met |
+| Scan shift, final netlists | every chain shifts | 35 chains, 36,826 flops | `make scan-shift-rob_top` in make signoff at 24e3df0 | met |
+| No control output unknown after reset, final netlists | none | none, 400 cycles | `make reset-xcheck` in make signoff at 24e3df0 | met |
+| Instances | about 25,000 and 17,000 | 26,092 (slice), 8,866 (top) | `slice-rebuild-c`, `top-eco-c` | CONNS = 28 |
+| Idle power against workload | 15% | 9.9% (1.269 mW against 12.866 mW at TT) | `make idle-power` in make signoff at 24e3df0 | met |
+| Static IR drop, slice's share | 0.5% | 0.353% (VDD), 0.369% (VSS) | `slice-rebuild-c`, release run | met |
+| Static IR drop, top's share | 2.0% | 0.372% (VDD), 0.418% (VSS) | `top-eco-c`, release run | met |
+| Static IR drop, summed over the levels | 2.5% | 0.725% (VDD), 0.787% (VSS) | `make ir-sum` in make signoff at 24e3df0 | met |
 
 Timing figures are at the SS corner for setup and at SS, TT and FF for hold,
 with 5% derates and the stated uncertainty, on extracted parasitics. The bench
@@ -152,7 +154,7 @@ about 24 minutes on an unloaded machine.
 | `make eco-shift-bench`, `make eco-shift-bench-fails` | the release 1.1 top bench through scan shift from eight seeds, and the same bench stopping on release 1.0's `busy` assertion |
 | `make eco-regs-bench`, `make eco-regs-bench-fails` | release 1.1 unit bench of `rob_core_regs` (every sum of drops at every edge around a counter read), and the same bench failing on release 1.0's file |
 | `make views` | hand-off views of the slice and the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC a mode and corner with the budgets as numbers) with a manifest, in `build/views/`; `make views-sdc-fails` shows the SDC check rejecting bad constraints |
-| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (about 6 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels from RTL to GDS, the release 1.1 ECO, a whole signoff run of the slice, the base top and the ECO level, and the target scripts on the ECO's top, with a summary in `build/signoff/summary.txt` (4 to 6 hours from an empty `build/`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make flat-timing`, `make clock-skew`, `make idle-power`, `make ir-sum` | the targets across the hierarchy on the final levels |
 | `make flat-timing-gated-fails`, `make flat-eco-gated-fails`, `make clock-skew-spread-fails` | planted cases: a register behind a clock gate untimed in `shift` on the kit's own Liberty, a flat repair swap without a timed hold path, and sinks spread over 100 ps |
 
