@@ -334,18 +334,19 @@ Results
      - 86 s
      - 78 s
    * - Line coverage
-     - 100 % (483 of 483)
+     - 100 % (484 of 484)
      - 100 % (191 of 191)
    * - Branch coverage
-     - 98.98 % (194 of 196)
+     - 98.98 % (195 of 197)
      - 100 % (83 of 83)
 
 The top's bench figures come from ``signoff run signoff/rob_top.toml --only
 lock,design,bench --out build/signoff_tb3_top``, which passes its lock,
 design and bench checks and reports ``bench_fence_release_latency_max`` 9 and
 ``bench_completion_latency_max`` 11. Its coverage figures come from the same
-command with ``--only lock,design,bench,coverage`` and ``--out
-build/signoff_tb2_final_top``. That bench did not yet have the fence at
+command with ``--only lock,design,bench,coverage``, run again once the design
+files named the patched ``rob_slice.v``, whose assertion adds one line and
+one branch. That bench did not yet have the fence at
 the repick, and two later changes touch only a printed count and the layout
 of the ``errors`` code. The slice's figures come from ``signoff run
 signoff/rob_slice.toml --only design,bench,gatesim,coverage,mutants --out
@@ -373,11 +374,11 @@ node 0 is open.
      - Control (bar 14 of 20)
      - Command
    * - top
-     - 1,288 s
+     - 990 s
      - 26 of 30 (one set aside)
-     - 18 of 20
-     - ``signoff run signoff/rob_top.toml --only mutants -j 4 --out
-       build/tbmut/mut_top``
+     - 19 of 20 (one set aside)
+     - ``signoff run signoff/rob_top.toml --only mutants -j 4``, with the
+       patched ``rob_slice.v``
    * - slice
      - 225 s
      - 26 of 30
