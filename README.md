@@ -134,8 +134,8 @@ through placement with the floorplan check, `signoff run --early` on the
 placed slice and on the top's netlist, the release 1.1 unit bench of the core
 registers and the top bench through scan shift, each on the patched copy and
 on release 1.0's file, and the checks of the cell-list report, the floorplan
-check, flat timing, the flat repair and clock skew on bad inputs. It takes
-about 24 minutes on an unloaded machine.
+check, flat timing, the flat repair and clock skew on bad inputs. It took
+14 minutes on an unloaded machine at 2f66bab.
 
 | Command | Result |
 |---|---|
