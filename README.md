@@ -128,8 +128,9 @@ The test command, which `.ci/run` calls on a fresh clone:
 
     make -j4 ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` for both
-levels and for the release 1.1 ECO level on the patched copy, the slice's flow
+It runs `signoff run --only lock,design,bench,coverage,mutants` for the
+slice, the base top and the release 1.1 ECO level, all three on the patched
+`rob_slice.v`, the slice's flow
 through placement with the floorplan check, `signoff run --early` on the
 placed slice and on the top's netlist, the release 1.1 unit bench of the core
 registers and the top bench through scan shift, each on the patched copy and
